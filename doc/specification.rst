@@ -1,0 +1,794 @@
+=======================
+Surdo-CDM specification
+=======================
+
+Design
+======
+
+Surdo-CDM is the despreading subsystem of a 77 GHz radar transceiver with four
+transmitters and four receivers. The transmitters share the chirp and are told
+apart by fast-time BPSK codes. For every tracked target the subsystem removes the
+target's Doppler slope from each receiver's range spectrum, strips each
+transmitter's code and keeps four bins around the target. The slope is corrected
+in a closed loop that combines all four receivers.
+
+We build it in IHP SG13G2 at 130 MHz as two levels:
+
+- ``cdm_rx``, the receiver partition, hardened once and placed four times
+  (``u_rx0`` to ``u_rx3``). It stores the range spectra and runs the lanes.
+- ``cdm_top``, which holds the four instances, the correction loop, the target
+  table, the registers and the output stream.
+
+The number of lanes per partition is ``LANES`` in package ``cdm_pkg``. We build
+and verify LANES = 2. Every figure below is for LANES = 2 unless it says
+otherwise. The ports, registers, bus words and reset behaviour are specified in
+the Surdo-CDM interface document.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Top level
+     - ``cdm_top``
+   * - Receiver partition
+     - ``cdm_rx``
+   * - Partition instances
+     - ``u_rx0`` top arm end, ``u_rx1`` top arm beside the elbow, ``u_rx2``
+       right arm below the elbow, ``u_rx3`` right arm end
+   * - Core clock
+     - ``clk``, 7.692 ns (130 MHz)
+   * - Fabric clock
+     - ``hclk``, 20 ns (50 MHz), asynchronous to ``clk``
+   * - Timing modes
+     - ``func``, and ``shift`` with ``clk`` and ``hclk`` at 40 ns (25 MHz)
+   * - Resets
+     - ``rst_n`` (core) and ``hresetn`` (fabric), both active low
+   * - Sizing parameter
+     - ``LANES``, planned 2, accepted 1 to 3
+   * - Wrappers
+     - ``cdm_sram_512x64``, ``cdm_sram_256x32``, ``cdm_clkgate``,
+       ``cdm_sync2``, ``cdm_rst_sync``
+
+Package constants: BINS = 256, CHIRP_SLOTS = 8, WINDOW = 32, TX = 4, KEEP = 4,
+SLOT_CYCLES = 288, LANE_OFFSET = SLOT_CYCLES / LANES (144) and
+TARGETS = 8 × LANES (16).
+
+Data flow
+=========
+
+Receiver partition
+------------------
+
+- ``rx_ingest`` registers the spectra port, pairs two bins into a 64-bit word and
+  writes the cube. The range-FFT block cannot be stalled, so a bin that arrives
+  without a chirp to belong to is dropped and counted. A completion bit per chirp
+  slot tells the lanes whether a chirp was written whole.
+- ``rx_cube`` holds the last eight chirps in two ``cdm_sram_512x64`` banks. Chirp
+  slot c is in bank c mod 2 at word 128 (c div 2) + bin div 2, with the even bin
+  in bits [31:0].
+- ``rx_lane``, one per lane, takes one target per 288-cycle slot. It fetches a
+  32-bin window around the target's range bin, runs an inverse FFT, and then runs
+  two passes over the 32 time samples. Each pass rotates the samples by the
+  target's slope, strips one transmitter's code, runs a forward FFT and keeps
+  window bins 15 to 18, once per transmitter. A ``cdm_sram_256x32`` keeps the
+  time samples of eight targets for the second pass.
+- ``rx_fft`` is a streaming radix-2² single-delay-feedback engine taking one
+  sample per cycle. The inverse transform conjugates input and output.
+- ``rx_rotator`` multiplies sample n by exp(-j 2π slope n / 2^16).
+- ``rx_despread`` negates a sample whose code chip is 1.
+- ``rx_port`` registers the command bus and drives the response bus. First-pass
+  peaks go out at once. Results wait in a queue of at least 16 words per lane.
+- ``rx_config`` keeps two configuration sets of four code words. Each descriptor
+  names the set, so both passes of a target use one set.
+
+Top
+---
+
+- ``top_ahb`` is an AHB-Lite slave on ``hclk``. It holds no configuration.
+- ``top_cdc`` carries every register access between ``hclk`` and ``clk`` with a
+  four-phase handshake. It is the only place in the design where signals cross
+  between clocks. The partitions run on ``clk`` alone.
+- ``top_regs`` keeps the configuration on ``clk`` as a shadow set, which the host
+  writes, and an active set, which a commit loads at ``seq_frame``.
+- ``top_seq`` counts chirps and dispatches one target descriptor per lane and
+  slot.
+- ``top_targets`` is the target table, TARGETS entries of valid bit, range bin,
+  slope and loop-filter state.
+- ``top_estimator`` turns the four receivers' first-pass peaks into a corrected
+  slope and sends it back to all four partitions.
+- ``top_packer`` packs the results of all four receivers into blocks, one per
+  chirp, in a 1,024-word FIFO of two ``cdm_sram_512x64`` banks, and drives the
+  64-bit output stream.
+- ``top_reset`` holds the reset synchronizers.
+
+All four partitions receive the same command, strobe and reset nets, so they run
+in lockstep and present the same tag in the same cycle.
+
+Slot schedule
+=============
+
+The engine takes one sample in every cycle. A lane's slot of 288 cycles
+interleaves three targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Slot cycles
+     - Engine input
+     - Memory traffic
+   * - 0 to 127
+     - first pass of target n+1, transmitters 0 to 3, 32 cycles each
+     - reads the reorder buffer. During transmitter 0 each time sample is also
+       written to the window SRAM
+   * - 112
+     - (control) the lane takes its held descriptor as target n+2
+     - starts the window fetch, 16 or 17 cube words
+   * - 128 to 159
+     - inverse FFT of target n+2
+     - the engine output refills the reorder buffer
+   * - 160 to 287
+     - second pass of target n
+     - reads the window SRAM
+
+The 288 cycles are the engine's 128 + 32 + 128 input cycles with no idle cycle.
+
+- After a core reset, the global cycle count g is 0 at the first ``clk`` edge at
+  which the partitions see their ``rst_n`` high. Lane L's slot cycle is
+  (g - L × LANE_OFFSET) mod 288, and its first slot starts at g = L × 144. The
+  top keeps a copy of this count and sends lane L's descriptor at lane L's slot
+  cycle 0, so it is held in the partition long before cycle 112.
+- A slot without a held descriptor runs a bubble that produces no output.
+- The window SRAM sees 32 writes (slot cycles 0 to 31) and 128 reads (160 to
+  287), never both in one cycle. Target n+1 writes its own 32 words, chosen by
+  its target index, so it never overwrites the window that target n is reading.
+- Lanes are offset by 144 cycles, so their cube fetches at cycles 112 to about
+  150 never overlap.
+
+Latency windows
+---------------
+
+Let P be the engine path latency, from a sample entering the rotator to the
+transform output that it produces. The schedule holds for any P in a window that
+we derive here, and the lane parameters must keep P inside it.
+
+- The inverse FFT of target n+2 leaves the engine at slot cycles 128 + P to
+  159 + P. It must finish before the reorder buffer is read again at cycle 288,
+  so P ≤ 128.
+- The last first-pass peak of target n+1 is presented at about 131 + P. Its
+  corrected slope reaches the pending register 13 cycles later (see Correction
+  loop). The pending register is reloaded at cycle 160, so the corrected slope
+  must arrive after it: 131 + P + 13 > 160, which needs P ≥ 17.
+
+At LANES = 2 the peak and result bursts of the two lanes never meet. Each
+transform yields four kept bins in four consecutive cycles, every 32 cycles, and
+lane 1 is offset by 144 cycles, which is 16 cycles off the 32-cycle grid. Lane
+0's results and lane 1's peaks therefore alternate on the response bus.
+
+Rounds and throughput
+---------------------
+
+A round serves one chirp. The ``seq_chirp`` strobe m (counted from 0 after a core
+reset) requests the round for chirp m-1 when CTRL.run is 1. Its members are the
+entries that are valid at the strobe. The round starts at lane 0's next slot
+start and dispatches entry 8 L + k to lane L at that lane's k-th slot, or idles
+the slot when the entry is not a member. A request that arrives while a round is
+dispatching waits. A second waiting request replaces the first and is counted as
+an overrun.
+
+Derived figures at the nominal chirp of 2,662 cycles:
+
+- Eight targets per lane take 8 × 288 = 2,304 cycles, 86.6% of the chirp. The
+  partition finishes 16 targets per chirp.
+- A round starts at most 288 cycles after its registered strobe, and lane 1's
+  last dispatch is 7 × 288 + 144 = 2,160 cycles after the start. Dispatching
+  therefore ends at most 2,449 cycles after the strobe, 213 cycles before the next
+  one, so rounds never overrun at this period.
+- The last window fetch of the round for chirp m-1 ends at most about 2,610
+  cycles after strobe m. Chirp m+1, which is written into the same bank, starts
+  only at strobe m+1, 2,662 cycles after strobe m, so the writer and the fetches
+  never meet on a bank in normal operation.
+- A target's second pass ends 2 × 288 + 287 = 863 cycles after its dispatch.
+
+Numerics
+========
+
+Samples are 32 bits with I in [31:16] and Q in [15:0], 16-bit two's complement.
+sat16(v) clamps to -32768 to 32767, and ``>>>`` is an arithmetic shift that
+rounds toward minus infinity. Tables are Q14 with T(v) = 16384 v rounded half
+away from zero. The reference model implements these rules bit exactly, and
+every result word is compared with it.
+
+Forward FFT
+-----------
+
+The 32-point transform is radix-2² decimation in frequency. Its input is in
+natural order and its output in bit-reversed order: output position i holds bin
+bitrev5(i). The output is X[k] = (1/32) Σ x[n] W32^(nk), up to rounding.
+
+- W_N^k = (T(cos(2πk/N)), T(-sin(2πk/N))).
+- cmul(a, w) = (sat16((a.re w.re - a.im w.im) >>> 14),
+  sat16((a.re w.im + a.im w.re) >>> 14)).
+- mj(a) = (a.im, -a.re), computed at 17 bits and used only inside a sum.
+- half(u) = u >>> 1, with u computed at full width.
+
+Stage pair 1 (span 32), for n = 0 to 7::
+
+   a0 = half(x[n]   + x[n+16])     a1 = half(x[n]   - x[n+16])
+   a2 = half(x[n+8] + x[n+24])     a3 = half(x[n+8] - x[n+24])
+   y[n]    = half(a0 + a2)         y[n+8]  = half(a0 - a2)
+   y[n+16] = half(a1 + mj(a3))     y[n+24] = half(a1 - mj(a3))
+   y[n+8m] = cmul(y[n+8m], W32^(n r[m])),  r = (0, 2, 1, 3)
+
+Stage pair 2 (span 8) applies the same butterflies to each block of eight (base
+8b, b = 0 to 3, n = 0 and 1) on y[base+n], y[base+n+2], y[base+n+4] and
+y[base+n+6], then multiplies y[base+n+2m] by W8^(n r[m]) = W32^(4 n r[m]).
+
+The last radix-2 stage gives, for i = 0 to 15, z[2i] = half(y[2i] + y[2i+1]) and
+z[2i+1] = half(y[2i] - y[2i+1]).
+
+Every butterfly output passes through cmul, including exponent 0, where
+W^0 = (16384, 0) is exact.
+
+Inverse FFT, rotation and despreading
+-------------------------------------
+
+- The inverse FFT conjugates each input, runs the forward transform and
+  conjugates each output, with conj(v) = (v.re, sat16(-v.im)). The lane then
+  puts the time samples t[0..31] into natural order.
+- Rotation of sample n uses phase(n) = (slope × n) mod 2^16 and table index
+  i = phase[15:8], with c = T(cos(2πi/256)) and s = T(sin(2πi/256)). The result
+  is (sat16((x.re c + x.im s) >>> 14), sat16((x.im c - x.re s) >>> 14)).
+- Despreading for transmitter k at sample n returns v when CODEk bit n is 0, and
+  (sat16(-v.re), sat16(-v.im)) otherwise.
+
+Lane arithmetic
+---------------
+
+- The window is bins (range_bin - 16 + j) mod 256, j = 0 to 31, of the chirp slot
+  that the descriptor names, so window bin 16 is the target's range bin. A window
+  that starts on an odd bin takes 17 cube words. Windows wrap inside their chirp.
+- For each pass and transmitter k, s[n] = despread_k(rotate(t[n], slope, n)) and
+  X = FFT(s). Window bins 15, 16, 17 and 18 are kept as kept bins 0 to 3 and are
+  sent in that order, transmitter 0 first. Bin 15 is at output position 30, so the
+  bin selector presents the four kept bins in four consecutive cycles after the
+  transform's last output.
+- The first pass uses the descriptor's slope. The second pass uses the
+  second-pass slope (see Correction loop).
+
+Estimator and loop filter
+-------------------------
+
+With P(x) = I² + Q² as an unsigned 32-bit value, for every receiver r and
+transmitter k:
+
+- d = P(kept bin 2) - P(kept bin 0) and p = P(kept bin 1).
+- Dsum is the sum of the 16 values of d (signed, 38 bits) and Psum the sum of the
+  16 values of p (unsigned, 37 bits).
+- If Psum = 0, e = 0. Otherwise m is the position of the leading one of Psum and
+  mant the five bits below it, filled with zeros when m < 5. With
+  RECIP[mant] = min(65535, round(65536 × 32 / (32 + mant))),
+  e = clamp16((Dsum × RECIP[mant]) >>> (m + 4)). This approximates
+  4096 Dsum / Psum.
+
+The filter is an incremental proportional and integral filter on 17-bit signed
+values. It reads the entry's state e_prev and slope s from the target table when
+it finishes:
+
+- delta = ((e - e_prev) >>> kp_shift) + (e >>> ki_shift)
+- s_new = (s + delta) mod 2^16, and the state becomes e.
+
+kp_shift and ki_shift come from the active LOOP register at the cycle of the
+update (reset values 2 and 3).
+
+Correction loop
+===============
+
+The loop is counted from the cycle in which a lane's bin selector presents a
+target's last first-pass bin to the cycle in which the corrected slope is in that
+lane's pending-slope register in all four partitions. The limit is 16 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Cycles
+   * - Bin selector to partition output register
+     - 2
+   * - Partition output register to top input register
+     - 1 + s
+   * - Estimator, top input register of the last peak to top command register
+     - at most 8
+   * - Top command register to partition command register
+     - 1 + s
+   * - Partition command register to pending-slope register
+     - 1
+   * - Total
+     - at most 13 + 2s
+
+s is the number of repeater stations between the top and each partition. We
+plan s = 0, which gives 13 cycles and 3 cycles of margin. If flat timing needs
+stations, s = 1 gives 15 cycles. s must be equal on all four arms, because the
+estimator needs the four receivers' peaks in one cycle. LOOP_MAX reports the
+longest loop seen, counted as the estimator's cycles plus 5.
+
+Each lane holds three slopes:
+
+- the first-pass slope, from the descriptor
+- the pending slope, which the loop writes
+- the second-pass slope, constant through a second pass
+
+At slot cycle 160 the second-pass slope is loaded from the pending slope, and in
+the same cycle the pending slope is loaded with the first-pass slope of the
+target whose first pass just ended (target n+1). A corrected slope for that
+target then replaces it about 13 cycles later. A target whose update is skipped
+runs its second pass with its own first-pass slope. A corrected slope whose
+target index does not match target n+1 is ignored and reported on
+``st_error[2]``.
+
+The estimator makes no update, and sends nothing, when the loop is disabled. It
+counts a skipped update when any peak is marked (its descriptor named an
+incomplete chirp) or when the four partitions' peaks are not aligned (every peak
+word present from all four partitions in one cycle with equal tags). When only
+the entry's host-written flag blocks the update, the corrected slope is still sent
+to the partitions, because the target in flight uses it, but the table is not
+written.
+
+Configuration sets and commit
+=============================
+
+The host writes the shadow LOOP and CODE0 to CODE3 registers and arms a commit.
+The commit is taken at a registered ``seq_frame`` when three conditions hold:
+
+- It was armed before that cycle. A COMMIT write in the same cycle as the
+  registered ``seq_frame`` waits for the next one.
+- The inactive configuration set is free.
+- The configuration words of the previous commit have all been sent.
+
+Taking it copies the shadow registers to the active ones, toggles the active set,
+and writes the four code words of the new active set into that set in all four
+partitions (four configuration words on the command bus). Shadow writes made
+after the COMMIT write and before the commit is taken are part of it. A commit
+that cannot be taken waits, still armed, for a later ``seq_frame``.
+
+Each chirp records the active set at its ``seq_chirp`` strobe. When ``seq_frame``
+and ``seq_chirp`` are registered in the same cycle and a commit is taken there,
+the chirp records the new set, since it is the first chirp of the new frame. A
+descriptor names the set recorded for the chirp that it reads, so a chirp is
+always despread with the codes it was transmitted with.
+
+A set is free when no waiting or dispatching round names it, the last chirp
+recorded does not name it (its round is not requested yet), and 3 × 288 + 64 =
+928 cycles have passed since the last descriptor that named it. The 928 cycles
+cover the 863 cycles to the end of that target's second pass and the engine
+latency. At the nominal chirp period a set is therefore free at strobe n when the
+last round that named it started at strobe n-2 or earlier. With a new commit
+every frame of one chirp, a commit is taken at every second frame.
+
+Clocks, resets and test
+=======================
+
+- ``clk`` and ``hclk`` are asynchronous. ``top_cdc`` synchronizes its request
+  and acknowledge with ``cdm_sync2``. Every other ``hclk`` signal stays in the
+  AHB slave.
+- ``rst_n`` is synchronized once, in ``top_reset``, and the synchronized reset
+  is one timed net to the four partitions' ``rst_n`` and every top ``clk``
+  register, with the same number of register stages on every path. All ``clk``
+  logic therefore leaves reset on one edge, and the partitions do not
+  synchronize it again.
+- ``hresetn`` is synchronized on ``hclk`` for the AHB slave and the ``hclk``
+  side of ``top_cdc``. A third synchronizer gives the ``hclk`` side its view of
+  the core reset.
+- Every register has an asynchronous reset, except the data registers of the
+  crossing (address, write data and write flag on the ``hclk`` side, read data
+  on the ``clk`` side). Those load only while the handshake is idle in both
+  domains, so a reset of either domain in the middle of a transfer cannot change
+  what they hold: a register write completes intact or not at all.
+- Every clock gate is a ``cdm_clkgate`` with its test enable on ``scan_en``. The
+  target table and the configuration registers are gated.
+- Full scan uses sg13g2_sdfrbpq cells. Chains never mix ``clk`` and ``hclk``.
+  ``test_mode`` passes every reset synchronizer's input straight through, so the
+  tester controls the resets. Capture pulses one clock domain at a time, so no
+  capture path crosses domains and capture is not a timing mode.
+
+The reset lengths, the outcome of each reset alone and the first cycle in which
+each port accepts a transfer are given in the interface document, section
+Resets.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 38 8 14
+
+   * - Level
+     - Instances
+     - Macro
+     - Count
+     - Area (mm²)
+   * - ``cdm_rx``
+     - cube banks 0 and 1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 2 × 4
+     - 0.150 each
+   * - ``cdm_rx``
+     - window SRAM, one per lane
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 2 × 4
+     - 0.049 each
+   * - ``cdm_top``
+     - packer banks 0 and 1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 2
+     - 0.150 each
+
+That is 18 SRAMs. The wrappers tie A_DLY to 1 and the BIST inputs off. Reads
+take one cycle.
+
+Read budget
+-----------
+
+A 512x64 read is the longest path in the design. We derive its margin at the
+slow corner (1.08 V, 125 °C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - 512x64 (ns)
+     - 256x32 (ns)
+   * - Period less setup uncertainty, 7.692 - 0.25
+     - 7.442
+     - 7.442
+   * - Read, clock to data, from the macro's timing tables
+     - 6.42 to 6.73
+     - 5.13 to 5.44
+   * - Read with 5% late derate
+     - 6.74 to 7.07
+     - 5.39 to 5.71
+   * - Setup of the capturing scan flip-flop
+     - 0.30
+     - 0.30
+   * - Margin
+     - 0.40 to 0.07
+     - 1.75 to 1.43
+
+At the nominal read of 6.50 ns the 512x64 margin is 0.32 ns. Every nanosecond of
+clock path that the macro and its capture flip-flop do not share costs another
+0.1 ns, and the read time grows with the clock slew at A_CLK. We therefore:
+
+- drive each data output straight into one flip-flop placed at the pin, with no
+  logic between
+- hang the macro's clock pin and its capture flip-flops on one leaf branch
+- cap the A_CLK slew in the constraints
+- allow the macro to be clocked early by a measured amount, taken from the
+  margin of the paths into the macro
+
+The 256x32 leaves about 1.4 ns, enough for one small stage of logic after the
+read.
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The outline is an L: a box of about 1.6:1 whose lower-left corner is notched
+around the range-FFT block. The top arm holds ``u_rx0``, ``u_rx1`` and the elbow,
+where the top's logic and the packer SRAMs sit. The right arm holds ``u_rx2`` and
+``u_rx3``. Spectra enter on the notch's inner edges, each beside its partition.
+The output stream leaves on the right edge at the elbow. The AHB-Lite port,
+strobes and ``clk`` are on the top edge at the elbow. The notch carries no shapes
+of ours on any layer.
+
+Reference placement, with partitions of 1480 × 845 µm and an elbow of
+1020 × 845 µm (coordinates in µm, lower-left corners):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Block
+     - Lower-left corner
+     - Size
+   * - ``u_rx0``
+     - (20, 1790)
+     - 1480 × 845
+   * - ``u_rx1``
+     - (1540, 1790)
+     - 1480 × 845
+   * - elbow (top logic)
+     - (3060, 1790)
+     - 1020 × 845
+   * - ``u_rx2``
+     - (2600, 905)
+     - 1480 × 845
+   * - ``u_rx3``
+     - (2600, 20)
+     - 1480 × 845
+   * - Bounding box
+     - (0, 0)
+     - 4120 × 2675
+   * - Notch
+     - (0, 0)
+     - 2580 × 1750
+
+Channels between partitions are 40 µm. Margins along the outline are 40 µm on
+the top edge, the right edge and the notch's upper edge, and 20 µm on the other
+edges. All four instances are placed R0. Mirroring is allowed where it shortens
+the top's routes, rotation never.
+
+Partition size
+--------------
+
+We count utilization as cell and macro area over the partition's core area, as
+the floorplanning step does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Item
+     - Area (mm²)
+   * - Two 512x64 and two 256x32 SRAMs
+     - 0.399
+   * - About 4,000 scan flip-flops in reorder buffers and FFT delay lines, at
+       63.5 µm²
+     - 0.254
+   * - About 25,000 other cells, at 8 to 10 µm² on average
+     - 0.20 to 0.25
+   * - Total cell and macro area
+     - 0.85 to 0.90
+   * - Partition at 62% utilization
+     - 1.38 to 1.46
+
+Macro halos of 10 µm add 0.06 mm² that cannot hold cells. They come out of the
+38% of free area, so the standard-cell density outside the macros stays near 50%.
+The partition is sized from the first synthesis, with scan flip-flops and halos
+counted.
+
+The L's area follows from the partition area Ap. Keeping the partition at 1.75:1
+and the elbow at 0.86 mm², the channels and margins take about 0.65 mm²:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Ap (mm²)
+     - Partition (µm)
+     - Bounding box (µm)
+     - L (mm²)
+   * - 1.20
+     - 1449 × 828
+     - 4079 × 2624
+     - 6.29
+   * - 1.25
+     - 1479 × 845
+     - 4118 × 2675
+     - 6.50
+   * - 1.37
+     - 1548 × 885
+     - 4210 × 2795
+     - 7.00
+   * - 1.42
+     - 1576 × 901
+     - 4249 × 2843
+     - 7.21
+   * - 1.46
+     - 1598 × 913
+     - 4280 × 2879
+     - 7.38
+
+The requirements' outline of 6.3 mm² needs partitions of 1.20 mm² or less, and
+the 7 mm² reservation needs 1.37 mm² or less. The estimate at 62% gives 7.05 to
+7.38 mm², so the outline is expected to exceed the reservation unless the
+partition's utilization can rise to about 66% (0.90 mm² in 1.37 mm²). The
+storage-heavy units are reported on their own so that area is recovered where it
+is spent. A miss stays listed with its figure.
+
+Channels and margins
+--------------------
+
+Each partition has 147 ports. About 112 nets run between a far instance and the
+elbow, counting the eight scan links that some instances route to a neighbour
+instead:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Group
+     - Nets
+   * - Response (``rsp_valid``, ``rsp_kind``, ``rsp_tag``, ``rsp_data``)
+     - 44
+   * - Command (``cmd_*``)
+     - 43
+   * - Scan in and out
+     - 16
+   * - Status (``st_error``)
+     - 4
+   * - Strobes, ``scan_en``, ``test_mode``, ``rst_n``
+     - 5
+   * - Total
+     - 112
+
+The 34 spectra nets run only along the notch side, and ``clk`` comes from the
+clock trunk. Metal3 and Metal5 carry horizontal routes at a 0.48 µm pitch, Metal2
+and Metal4 vertical ones at 0.42 µm, and TopMetal1 vertical ones at 2.28 µm.
+Inside a partition's outline the top has only TopMetal1, between the straps. A
+40 µm margin therefore has 166 horizontal or 190 vertical tracks, and a 20 µm
+margin half that, before the top's supply straps.
+
+The cut that decides the top arm is the top margin at the right edge of
+``u_rx1``. Every one of ``u_rx1``'s nets leaves its top edge and passes that cut
+horizontally on its way to the elbow, together with the part of ``u_rx0``'s nets
+that runs above ``u_rx1``. An even split of ``u_rx0`` would put 56 + 112 = 168
+nets on 166 tracks. We therefore route at most 40 of ``u_rx0``'s nets above
+``u_rx1`` and at least 72 below it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Cut
+     - Nets
+     - Tracks
+   * - Top margin at the right edge of ``u_rx1`` (``u_rx0`` above and all of
+       ``u_rx1``)
+     - 152 or less
+     - 166
+   * - Notch upper margin below ``u_rx1``, and the channel between the top arm
+       and ``u_rx2`` (``u_rx0`` below)
+     - 72 or more, up to 112
+     - 166
+   * - Right margin beside ``u_rx2`` (``u_rx3``)
+     - 112
+     - 190, plus TopMetal1 over ``u_rx2``
+   * - Notch-side margins of the right arm (spectra)
+     - 34 per instance
+     - 95
+
+``u_rx2``'s own nets cross the channel above it vertically into the elbow, so
+they do not add to the horizontal count there. The partition's abstract leaves
+TopMetal1 open between its supply straps, so the top can route part of
+``u_rx3``'s nets over ``u_rx2``. The first cut is the one that the top's global
+routing must show without overflow.
+
+Inside the partition
+--------------------
+
+- The two cube banks face each other (bank 0 MX, bank 1 R0) across a logic
+  channel near the spectra pins, with a gap for the ``sp_*`` pins and their
+  registers.
+- The window SRAMs sit along the top edge with their pins toward their lanes.
+  Every SRAM has its pins on one long edge, which always faces logic.
+- Spectra pins are on the bottom edge at the left end. Clock, command, response,
+  status and strobes are on the top edge at the right end. Scan is on the top
+  edge.
+- The partition routes on Metal1 to Metal5, with its grid on Metal5 and
+  TopMetal1 and its supply pins on TopMetal1. Metal5 straps cross the SRAMs'
+  Metal4 supply pins.
+
+Clock tree
+----------
+
+``clk`` enters on the top edge at the elbow. The top's tree is a designed trunk
+with one branch along the top arm to ``u_rx1`` and ``u_rx0`` and one down the
+right arm to ``u_rx2`` and ``u_rx3``, with the near branches delayed to match the
+far ones. Insertion delay is at most 5.1 ns and skew at most 0.7 ns over every
+register of all four partitions and the top, measured from the flat timing.
+
+Power
+-----
+
+The partition's grid is on Metal5 and TopMetal1. The top owns a TopMetal2 grid
+that joins every partition's TopMetal1 supply pins. Static IR drop adds across
+the levels, so the 2.5% limit per rail is shared as 1.0% inside a partition and
+1.5% in the top.
+
+Port budgets
+============
+
+Every partition port is registered at the pin on both sides, so every path
+between a partition and the top is one cycle. The spectra and the strobes are the
+exceptions: they pass from the top's pins to the partitions' registers without a
+register in the top. One budget set serves all four
+placed contexts: its maximum delays come from the far instances (``u_rx0`` and
+``u_rx3``, about 1.5 mm of route from the elbow) and its minimum delays from the
+near ones (``u_rx1`` and ``u_rx2``, 40 µm from it). Budgets count from the mean
+clock arrival.
+
+We split each cycle of 7.442 ns (7.692 ns less 0.25 ns uncertainty) between the
+levels. The partition keeps 2.0 ns for a pin and the register beside it, which
+needs about 0.6 ns, so the top's budget is 5.4 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Cycle less uncertainty
+     - 7.442
+   * - Partition share, pin and register
+     - 2.0
+   * - Top share, the budget
+     - 5.4
+   * - Top path at a far instance: register 0.5 and about 2 mm of buffered
+       route 1.5
+     - 2.0
+   * - Left in the top's share for skew and repair
+     - 3.4
+
+The skew between an instance and the top, at most 0.7 ns, comes out of that
+margin.
+The minimum delays assume a register beside the pin in the top and a route of
+40 µm at the fast corner. The spectra enter the top with the requirements' 2.7
+ns and cross only a margin, so the partition assumes 3.5 ns for them. The strobes
+enter with 3.5 ns at the elbow and need up to 1.9 ns of route to a far instance,
+so they share the command bus's 5.4 ns, with a minimum of 0 ns. The budget
+set is listed in the Surdo-CDM integration notes, section Port budgets, and is
+rebudgeted once from flat timing.
+
+Sizing
+======
+
+``LANES`` sets the partition's size, planned 2 and accepted 1 to 3. At LANES = 1
+the partition finishes 8 targets per chirp. At LANES = 3 the lane offset is 96
+cycles, a multiple of the 32-cycle transform, so two lanes present their
+first-pass peaks in the same cycles: lane L's transmitter 3 and lane L+1's
+transmitter 0 meet. The response bus carries one word per cycle and peaks may not
+wait without lengthening the loop past 16 cycles, so LANES = 3 needs a second
+peak path or a different offset before it can be used.
+
+Results
+=======
+
+No level has been synthesized or laid out yet. These figures will be filled from
+the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Target
+     - Measured
+   * - Cells per partition
+     - about 29,000
+     - not yet measured
+   * - Cells in the top
+     - about 20,000
+     - not yet measured
+   * - Partition area
+     - about 1.3 mm²
+     - not yet measured
+   * - L outline
+     - 6.3 mm², 7 mm² reserved
+     - not yet measured
+   * - Worst setup slack, slow corner, flat
+     - 0 ns or more
+     - not yet measured
+   * - 512x64 read path slack, slow corner
+     - 0 ns or more
+     - not yet measured
+   * - Clock insertion delay and skew
+     - 5.1 ns and 0.7 ns
+     - not yet measured
+   * - Correction loop
+     - 16 cycles
+     - not yet measured
+   * - Cycles per target per lane
+     - 288
+     - not yet measured
+   * - Static IR drop, partition and top
+     - 1.0% and 1.5%
+     - not yet measured
