@@ -27,7 +27,6 @@ module top_estimator
 
   // Cycles from the last peak in the input register to the command register, and the
   // cycles outside the top that the correction loop adds to it.
-  localparam int UPDATE_LATENCY = 8;
   localparam int LOOP_OUTSIDE = 5;
 
   localparam int WORDS_PER_TARGET = TX * KEEP;
@@ -335,6 +334,23 @@ module top_estimator
   // A host write seen in the update cycle blocks the table write; the partitions still get the slope.
   assign table_write = slope_valid && !table_host_written;
 
+  // LOOP LATENCY
+  // Counts from the last peak in the input register to the slope in the command register,
+  // which is one cycle after slope_valid. The partition's own cycles are added as a constant.
+  logic [7:0] loop_count;
+  logic [7:0] loop_measured;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      loop_count <= '0;
+    else if (accept)
+      loop_count <= 8'd1;
+    else if (loop_count != 8'd255)
+      loop_count <= loop_count + 8'd1;
+  end
+
+  assign loop_measured = loop_count + 8'(1 + LOOP_OUTSIDE);
+
   // COUNTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -345,8 +361,8 @@ module top_estimator
       count_skipped <= update_skip || (slope_valid && table_host_written)
                      || (rejected && loop_enable);
       count_misaligned <= bad_cycle;
-      if (slope_valid)
-        loop_max <= 8'(UPDATE_LATENCY + LOOP_OUTSIDE);
+      if (slope_valid && loop_measured > loop_max)
+        loop_max <= loop_measured;
     end
   end
 
