@@ -1,0 +1,682 @@
+  // COMMON CHECKS
+  real hclk_period_ns = 20.0;
+  logic [15:0] unmapped [14] = '{16'h018, 16'h01C, 16'h030, 16'h038, 16'h03C, 16'h070, 16'h0FC,
+                                  16'h10C, 16'h1FC, 16'h200, 16'h7FFC, 16'h8000, 16'hFFFC, 16'h0500};
+
+
+  // Register, reset value and the bits that have one.
+  logic [15:0] default_address [19] = '{ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_IRQ_EN, ADDR_COMMIT, ADDR_LOOP,
+      ADDR_LOOP_ACTIVE, ADDR_CODE, ADDR_CODE + 16'd4, ADDR_CODE + 16'd8, ADDR_CODE + 16'd12,
+      ADDR_CODE_ACTIVE, ADDR_CODE_ACTIVE + 16'd4, ADDR_CODE_ACTIVE + 16'd8, ADDR_CODE_ACTIVE + 16'd12,
+      ADDR_CNT_DROPPED_CHIRPS, ADDR_CNT_SKIPPED, ADDR_CNT_MISALIGNED, ADDR_CNT_OVERRUNS};
+  logic [31:0] default_value [19] = '{ID_VALUE, 32'h0, 32'h0, 32'h0, 32'h0, LOOP_RESET, LOOP_RESET,
+      32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+  logic [31:0] default_mask [19] = '{32'hFFFF_FFFF, 32'h3, STATUS_MASK, 32'h7F, 32'hFFFF_FFFF, LOOP_MASK,
+      LOOP_MASK, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+      32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+
+  task automatic check_defaults(input bit core_reset, input int chirps, input int dropped_bins);
+    logic [31:0] value;
+    for (int i = 0; i < 19; i++) begin
+      value = default_value[i];
+      if (default_address[i] == ADDR_STATUS) begin
+        value[STATUS_CORE_RESET] = core_reset;
+        value[STATUS_BINS_DROPPED] = (dropped_bins != 0);
+      end
+      reg_check(default_address[i], value, default_mask[i], $sformatf("reset value at 0x%03h", default_address[i]));
+    end
+    reg_check(ADDR_CNT_CHIRPS, 32'(chirps), '1, "CNT_CHIRPS");
+    reg_check(ADDR_CNT_DROPPED_BINS, 32'(dropped_bins), '1, "CNT_DROPPED_BINS");
+    for (int i = 0; i < 2; i++)
+      reg_check(ADDR_LOOP_MAX + 16'(4 * i), 32'h0, '1, $sformatf("reset value at 0x%03h", ADDR_LOOP_MAX + 16'(4 * i)));
+    for (int i = 0; i < 3 * TARGETS; i++)
+      reg_check(entry_address(i / 3, i % 3), 32'h0, (i % 3 == 0) ? ENTRY_CTRL_MASK : 32'hFFFF,
+                $sformatf("entry %0d word %0d", i / 3, i % 3));
+  endtask
+
+  task automatic check_status_bit(input int bit_index, input bit value, input string what);
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    if (status[bit_index] !== value)
+      fail($sformatf("STATUS bit %0d (%s) reads %0d", bit_index, what, status[bit_index]));
+  endtask
+
+  // W1C: writing 0 keeps the bit, writing 1 clears it.
+  task automatic clear_status_bit(input int bit_index, input string what);
+    check_status_bit(bit_index, 1'b1, what);
+    reg_write(ADDR_STATUS, 32'h0);
+    check_status_bit(bit_index, 1'b1, {what, " after writing 0"});
+    reg_write(ADDR_STATUS, 32'h1 << bit_index);
+    check_status_bit(bit_index, 1'b0, {what, " after writing 1"});
+  endtask
+
+  task automatic check_irq(input logic value, input string what);
+    repeat (4) @(posedge hclk);
+    if (irq !== value) fail($sformatf("irq is %b %s", irq, what));
+  endtask
+
+  task automatic run_full_case(input string name);
+    load_case(name);
+    loop_traffic = case_ctrl[1];
+    program_case();
+    play_case(case_strobes, 0, 1);
+    check_counters(0, 0);
+    check_skipped();
+    check_final_table();
+    check_status_bit(STATUS_BINS_DROPPED, meta[META_DROPPED_BINS] != 0, "bins_dropped");
+    check_status_bit(STATUS_UPDATE_SKIPPED, meta[META_SKIPPED] != 0 || meta[META_SKIPPED_ALTERNATE] != 0,
+                     "update_skipped");
+  endtask
+
+  // Waits until both resets are high, then for the first hclk edge that sees them high.
+  task automatic wait_fabric_release();
+    wait (rst_n === 1'b1 && hresetn === 1'b1);
+    @(posedge hclk);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    run_full_case("workload");
+    reg_check(ADDR_CNT_SKIPPED, 32'h0, '1, "CNT_SKIPPED in steady operation");
+    report_throughput(case_strobes);
+  endtask
+
+  // CASES OF THE MODEL
+  task automatic test_commit();
+    string name;
+    name = "commit1";
+    void'($value$plusargs("case=%s", name));
+    run_full_case(name);
+  endtask
+
+  task automatic test_collision();
+    run_full_case("collision");
+  endtask
+
+  task automatic test_edges();
+    run_full_case("edges");
+  endtask
+
+  // After the case, chirp A gets rx3's spectrum so late that the next strobe cuts it, and
+  // the round for the chirp before it reads a slot that was never written.
+  task automatic test_incomplete();
+    int chirp_a;
+    int dropped;
+    int members;
+    logic [31:0] bins_before;
+    logic [31:0] skipped_before;
+    logic [31:0] slope_before [TARGETS];
+
+    run_full_case("incomplete");
+
+    stream_compare = 1'b0;
+    chirp_a = case_strobes;
+    members = $countones(valid_mask);
+    reg_read(ADDR_CNT_DROPPED_BINS, bins_before);
+    reg_read(ADDR_CNT_SKIPPED, skipped_before);
+    for (int e = 0; e < TARGETS; e++) reg_read(entry_address(e, 1), slope_before[e]);
+    dropped = 0;
+    @(negedge clk);
+    for (int t = 0; t < chirp_cycles + 170; t++) begin
+      seq_chirp = (t == 0) || (t == chirp_cycles);
+      for (int r = 0; r < 4; r++) begin
+        int bin;
+        bin = t - spectrum_offset;
+        if (r == 3) bin = (t < chirp_cycles) ? t - (chirp_cycles - 100) : t - (chirp_cycles - 100) - 1;
+        sp_valid[r] = (bin >= 0 && bin < 256 && !(r == 3 && t == chirp_cycles));
+        sp_sop[r] = (bin == 0);
+        sp_data[r] = spectra[r * case_chirps * 256 + (bin & 255)];
+        if (r == 3 && sp_valid[r] && t > chirp_cycles) dropped++;
+      end
+      @(negedge clk);
+    end
+    clear_inputs();
+    for (int waited = 0; waited < 5000 && chirp_seen[chirp_a] == 0; waited++) @(posedge clk);
+    while (in_block) @(posedge clk);
+    repeat (600) @(posedge clk);
+
+    if (chirp_seen[chirp_a - 1] != 1 || header_seen[chirp_a - 1][55:52] !== 4'hF)
+      fail($sformatf("round for never-written chirp %0d: %0d blocks, header %016h", chirp_a - 1,
+                     chirp_seen[chirp_a - 1], header_seen[chirp_a - 1]));
+    if (chirp_seen[chirp_a] != 1 || header_seen[chirp_a][55:52] !== 4'b1000
+        || header_seen[chirp_a][47:40] !== 8'(members))
+      fail($sformatf("round for chirp %0d cut on rx3: %0d blocks, header %016h", chirp_a,
+                     chirp_seen[chirp_a], header_seen[chirp_a]));
+    reg_check(ADDR_CNT_DROPPED_BINS, bins_before + 32'(dropped), '1, "CNT_DROPPED_BINS after the cut spectrum");
+    reg_check(ADDR_CNT_SKIPPED, skipped_before + 32'(2 * members), '1, "CNT_SKIPPED after two flagged rounds");
+    for (int e = 0; e < TARGETS; e++)
+      reg_check(entry_address(e, 1), slope_before[e], 32'hFFFF, $sformatf("ENTRY_SLOPE(%0d) after flagged rounds", e));
+  endtask
+
+  // BACK-PRESSURE
+  task automatic test_backpressure();
+    int dropped;
+    int stalled_from;
+    logic [31:0] level;
+    logic [31:0] previous_level;
+
+    load_case("workload");
+    loop_traffic = case_ctrl[1];
+    program_case();
+    ready_mode = 1;
+    ready_percent = 50;
+    play_case(case_strobes, 0, 0);
+
+    // stall long enough for one round to find the FIFO full
+    while (strobes_sent < 3) @(negedge clk);
+    ready_mode = 2;
+    stalled_from = core_time();
+    previous_level = 0;
+    while (core_time() < strobe_time(3) + 1400) begin
+      repeat (300) @(negedge clk);
+      reg_read(ADDR_FIFO_LEVEL, level);
+      if (level > 1024 || level < previous_level)
+        fail($sformatf("FIFO_LEVEL reads %0d after %0d during a stall", level, previous_level));
+      previous_level = level;
+    end
+    $display("stall from slot time %0d to %0d, FIFO_LEVEL %0d", stalled_from, core_time(), level);
+    ready_mode = 1;
+    ready_percent = 70;
+    while (strobes_sent < 5) @(negedge clk);
+    ready_mode = 0;
+
+    // blocks 0 to 4 are each whole or dropped, and counted
+    while (core_time() < strobe_time(6) + 800) @(negedge clk);
+    dropped = 0;
+    for (int c = 0; c < 5; c++)
+      if (block_received[c] == 0) dropped++;
+    $display("back-pressure dropped %0d of blocks 0 to 4", dropped);
+    if (dropped == 0) fail("back-pressure dropped no chirp");
+    reg_check(ADDR_CNT_DROPPED_CHIRPS, 32'(dropped), '1, "CNT_DROPPED_CHIRPS");
+    reg_write(ADDR_IRQ_EN, 32'h1 << STATUS_CHIRP_DROPPED);
+    check_irq(1'b1, "with chirp_dropped enabled");
+    clear_status_bit(STATUS_CHIRP_DROPPED, "chirp_dropped");
+    check_irq(1'b0, "after chirp_dropped was cleared");
+    reg_check(ADDR_CNT_MISALIGNED, 32'h0, '1, "CNT_MISALIGNED before the core reset");
+
+    // core reset while the stream is stalled with a word waiting
+    ready_mode = 2;
+    for (int waited = 0; waited < 2000 && os_valid !== 1'b1; waited++) @(negedge clk);
+    repeat (50) @(negedge clk);
+    if (os_valid !== 1'b1) fail("no stalled stream word before the core reset");
+    traffic_stop = 1'b1;
+    #(real'(random_below(700)) / 100.0);
+    reset_pulse(1'b1, 1'b0, RESET_NS);
+    wait (traffic_done);
+    ready_mode = 0;
+    wait_fabric_release();
+    repeat (4) @(posedge hclk);
+    reg_check(ADDR_FIFO_LEVEL, 32'h0, '1, "FIFO_LEVEL after the core reset");
+    clear_status_bit(STATUS_CORE_RESET, "core_reset");
+
+    // the stream starts again on a header
+    clear_stream_record();
+    load_case("workload");
+    program_case();
+    play_case(2, 0, 1);
+  endtask
+
+  // REGISTERS
+  task automatic idle_transfer(input logic [1:0] kind);
+    @(posedge hclk);
+    #1;
+    hsel = 1'b1;
+    htrans = kind;
+    haddr = ADDR_CODE;
+    hwrite = 1'b1;
+    @(posedge hclk);
+    #1;
+    ahb_idle();
+    @(negedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail($sformatf("htrans %0d not answered OKAY without wait states", kind));
+  endtask
+
+  task automatic check_read_write(input logic [15:0] address, input logic [31:0] mask, input string what);
+    logic [31:0] patterns [5];
+    patterns[0] = '1;
+    patterns[1] = '0;
+    patterns[2] = 32'hA5A5_5A5A;
+    patterns[3] = 32'h5A5A_A5A5;
+    patterns[4] = random32();
+    foreach (patterns[i]) begin
+      reg_write(address, patterns[i]);
+      reg_check(address, patterns[i], mask, what);
+    end
+  endtask
+
+  task automatic check_read_only(input logic [15:0] address, input string what);
+    logic [31:0] previous;
+    reg_read(address, previous);
+    reg_write(address, ~previous);
+    reg_check(address, previous, '1, {what, " after a write"});
+  endtask
+
+  // A commit raced against seq_frame. A frame taken at the pin before the COMMIT address
+  // phase must leave it pending, a frame after the write has completed must take it, and
+  // in between either is right, but always whole.
+  task automatic commit_race(input int offset, inout bit active_set, inout int early, inout int late);
+    logic [31:0] codes [4];
+    logic [31:0] loop_value;
+    logic [31:0] status;
+    real frame_time;
+    real commit_address_time;
+    real commit_done_time;
+    bit taken;
+
+    for (int k = 0; k < 4; k++) begin
+      codes[k] = random32();
+      reg_write(ADDR_CODE + 16'(4 * k), codes[k]);
+    end
+    loop_value = {20'h0, 4'(random32()), 4'h0, 4'(random32())};
+    reg_write(ADDR_LOOP, loop_value);
+
+    fork
+      begin
+        repeat (30) @(negedge clk);
+        reg_write(ADDR_COMMIT, 32'h1);
+      end
+      begin
+        repeat (30 + offset) @(negedge clk);
+        seq_frame = 1'b1;
+        @(posedge clk);
+        frame_time = $realtime;
+        @(negedge clk);
+        seq_frame = 1'b0;
+      end
+    join
+    commit_address_time = address_time - 1.0;
+    commit_done_time = done_time;
+    repeat (4) @(posedge hclk);
+    reg_read(ADDR_STATUS, status);
+    taken = !status[STATUS_COMMIT_PENDING];
+    if (frame_time < commit_address_time && taken)
+      fail($sformatf("commit taken at a seq_frame %0.1f ns before its address phase", commit_address_time - frame_time));
+    if (frame_time > commit_done_time + 2.0 * clk_half_ns && !taken)
+      fail($sformatf("commit not taken at a seq_frame %0.1f ns after the write completed", frame_time - commit_done_time));
+    if (taken) early++;
+    else late++;
+
+    // a pending commit goes at the next frame
+    if (!taken) begin
+      if (status[STATUS_ACTIVE_SET] !== active_set) fail("active set changed without a commit");
+      @(negedge clk);
+      seq_frame = 1'b1;
+      @(negedge clk);
+      seq_frame = 1'b0;
+      repeat (4) @(posedge hclk);
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_COMMIT_PENDING] !== 1'b0) fail("commit still pending after a second seq_frame");
+    end
+    if (status[STATUS_ACTIVE_SET] !== !active_set) fail("active set did not change at the commit");
+    active_set = !active_set;
+    reg_check(ADDR_LOOP_ACTIVE, loop_value, LOOP_MASK, "LOOP_ACTIVE after a commit");
+    for (int k = 0; k < 4; k++)
+      reg_check(ADDR_CODE_ACTIVE + 16'(4 * k), codes[k], '1, $sformatf("CODE_ACTIVE%0d after a commit", k));
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] value;
+    bit active_set;
+    int early;
+    int late;
+    int entry;
+
+    // reset values, with core_reset set by the power-up
+    check_defaults(1'b1, 0, 0);
+    check_irq(1'b0, "with IRQ_EN clear");
+
+    // read-write registers
+    check_read_write(ADDR_CTRL, 32'h3, "CTRL");
+    check_read_write(ADDR_IRQ_EN, 32'h7F, "IRQ_EN");
+    check_read_write(ADDR_LOOP, LOOP_MASK, "LOOP");
+    for (int k = 0; k < 4; k++) check_read_write(ADDR_CODE + 16'(4 * k), '1, $sformatf("CODE%0d", k));
+    for (int e = 0; e < TARGETS; e++) begin
+      reg_write(entry_address(e, 0), {e[0], 23'h0, 8'(37 * e + 3)});
+      reg_write(entry_address(e, 1), 32'(16'h1357 * (e + 1)));
+    end
+    for (int e = 0; e < TARGETS; e++) begin
+      reg_check(entry_address(e, 0), {e[0], 23'h0, 8'(37 * e + 3)}, ENTRY_CTRL_MASK, $sformatf("ENTRY_CTRL(%0d)", e));
+      reg_check(entry_address(e, 1), 32'(16'h1357 * (e + 1)), 32'hFFFF, $sformatf("ENTRY_SLOPE(%0d)", e));
+    end
+    entry = random_below(TARGETS);
+    check_read_write(entry_address(entry, 0), ENTRY_CTRL_MASK, "ENTRY_CTRL");
+    check_read_write(entry_address(entry, 1), 32'hFFFF, "ENTRY_SLOPE");
+
+    // read-only registers keep their value
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_IRQ_EN, 32'h0);
+    check_read_only(ADDR_ID, "ID");
+    check_read_only(ADDR_LOOP_ACTIVE, "LOOP_ACTIVE");
+    for (int k = 0; k < 4; k++) check_read_only(ADDR_CODE_ACTIVE + 16'(4 * k), $sformatf("CODE_ACTIVE%0d", k));
+    for (logic [15:0] address = ADDR_CNT_CHIRPS; address <= ADDR_FIFO_LEVEL; address += 4)
+      check_read_only(address, $sformatf("counter at 0x%03h", address));
+    check_read_only(entry_address(entry, 2), "ENTRY_STATE");
+    reg_write(ADDR_COMMIT, 32'h0);
+    reg_check(ADDR_COMMIT, 32'h0, '1, "COMMIT");
+    check_status_bit(STATUS_COMMIT_PENDING, 1'b0, "commit_pending after writing COMMIT with 0");
+
+    // ERROR: unmapped, sizes, misaligned; nothing is written
+    reg_write(ADDR_CODE, 32'h1234_5678);
+    foreach (unmapped[i]) begin
+      expect_error(1'b0, unmapped[i], 3'd2, "unmapped");
+      expect_error(1'b1, unmapped[i], 3'd2, "unmapped");
+    end
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        expect_error(1'b1, ADDR_CODE, 3'(size), "size");
+        expect_error(1'b0, ADDR_CODE, 3'(size), "size");
+      end
+    for (int low = 1; low < 4; low++) begin
+      expect_error(1'b1, ADDR_CODE + 16'(low), 3'd2, "misaligned");
+      expect_error(1'b0, ADDR_CODE + 16'(low), 3'd2, "misaligned");
+    end
+    expect_error(1'b1, ADDR_CODE + 16'd2, 3'd1, "misaligned halfword");
+    reg_check(ADDR_CODE, 32'h1234_5678, '1, "CODE0 after refused writes");
+    idle_transfer(2'b00);
+    reg_check(ADDR_CODE, 32'h1234_5678, '1, "CODE0 after an IDLE transfer");
+
+    // W1C and the interrupt
+    check_status_bit(STATUS_CORE_RESET, 1'b1, "core_reset after power-up");
+    reg_write(ADDR_IRQ_EN, 32'h1);
+    check_irq(1'b1, "with core_reset enabled");
+    clear_status_bit(STATUS_CORE_RESET, "core_reset");
+    check_irq(1'b0, "after core_reset was cleared");
+
+    // bins before any strobe are dropped and counted
+    @(negedge clk);
+    for (int r = 0; r < 4; r++) begin
+      sp_valid[r] = 1'b1;
+      sp_sop[r] = 1'b0;
+    end
+    @(negedge clk);
+    clear_inputs();
+    reg_check(ADDR_CNT_DROPPED_BINS, 32'd4, '1, "CNT_DROPPED_BINS after four early bins");
+    reg_write(ADDR_IRQ_EN, 32'h1 << STATUS_BINS_DROPPED);
+    check_irq(1'b1, "with bins_dropped enabled");
+    clear_status_bit(STATUS_BINS_DROPPED, "bins_dropped");
+    check_irq(1'b0, "after bins_dropped was cleared");
+    reg_check(ADDR_CNT_DROPPED_BINS, 32'd4, '1, "CNT_DROPPED_BINS after the W1C");
+    reg_write(ADDR_IRQ_EN, 32'h0);
+
+    // commit against seq_frame, from well before the write to well after it
+    reg_read(ADDR_STATUS, value);
+    active_set = value[STATUS_ACTIVE_SET];
+    early = 0;
+    late = 0;
+    for (int offset = -20; offset <= 40; offset += 2)
+      commit_race(offset + (random_below(2)), active_set, early, late);
+    $display("commit races: %0d taken at their frame, %0d at the next", early, late);
+    if (early == 0 || late == 0) fail("commit races never saw one of the outcomes");
+
+    // overrun: a waiting round replaced by a newer one
+    for (int e = 0; e < TARGETS; e++) reg_write(entry_address(e, 0), 32'h8000_0000 | 32'(16 * e));
+    reg_write(ADDR_CTRL, 32'h1);
+    for (int m = 0; m < 4; m++) begin
+      @(negedge clk);
+      seq_chirp = 1'b1;
+      @(negedge clk);
+      seq_chirp = 1'b0;
+      repeat (300) @(negedge clk);
+    end
+    reg_check(ADDR_CNT_CHIRPS, 32'd4, '1, "CNT_CHIRPS after four strobes");
+    reg_check(ADDR_CNT_OVERRUNS, 32'd1, '1, "CNT_OVERRUNS after a replaced round");
+    clear_status_bit(STATUS_OVERRUN, "overrun");
+    reg_write(ADDR_CTRL, 32'h0);
+    for (int waited = 0; waited < 3 * 2304 && chirp_seen[2] == 0; waited++) @(posedge clk);
+    while (in_block) @(posedge clk);
+    if (chirp_seen[0] != 1 || chirp_seen[1] != 0 || chirp_seen[2] != 1)
+      fail($sformatf("rounds after the overrun: blocks %0d %0d %0d for chirps 0 1 2",
+                     chirp_seen[0], chirp_seen[1], chirp_seen[2]));
+    if (header_seen[0][55:40] !== 16'hF010 || header_seen[2][55:40] !== 16'hF010)
+      fail($sformatf("headers of never-written chirps %016h %016h", header_seen[0], header_seen[2]));
+    reg_check(ADDR_CNT_SKIPPED, 32'h0, '1, "CNT_SKIPPED with the loop disabled");
+  endtask
+
+  // CORE RESET
+  task automatic test_reset_core();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    real assert_time;
+
+    load_case("workload");
+    loop_traffic = case_ctrl[1];
+    program_case();
+    play_case(case_strobes, 0, 0);
+    while (strobes_sent < 3) @(negedge clk);
+    for (int waited = 0; waited < 2000 && os_valid !== 1'b1; waited++) @(negedge clk);
+    reg_check(ADDR_CNT_MISALIGNED, 32'h0, '1, "CNT_MISALIGNED before the core reset");
+
+    // reset in the middle of a read, with the stream and the spectra running
+    fork
+      begin
+        ahb_transfer(1'b0, ADDR_CNT_CHIRPS, 32'h0, 3'd2, value, error, aborted);
+      end
+      begin
+        repeat (2) @(posedge hclk);
+        #(real'(random_below(1500)) / 100.0);
+        assert_time = $realtime;
+        rst_n = 1'b0;
+        traffic_stop = 1'b1;
+      end
+    join
+    if (!error && done_time > assert_time + hclk_period_ns)
+      fail("read completed OKAY after the core reset was asserted");
+
+    // no access and no port input is taken in reset
+    expect_error(1'b0, ADDR_ID, 3'd2, "access during the core reset");
+    wait (traffic_done);
+    @(negedge clk);
+    seq_chirp = 1'b1;
+    for (int r = 0; r < 4; r++) begin
+      sp_valid[r] = 1'b1;
+      sp_sop[r] = 1'b1;
+    end
+    @(negedge clk);
+    clear_inputs();
+    if ($realtime < assert_time + RESET_NS) #(assert_time + RESET_NS - $realtime);
+    rst_n = 1'b1;
+
+    // a strobe, a bin on every port and a register read in the first accepted cycle
+    fork
+      begin
+        @(core_released);
+        @(negedge clk);
+        @(negedge clk);
+        seq_chirp = 1'b1;
+        for (int r = 0; r < 4; r++) begin
+          sp_valid[r] = 1'b1;
+          sp_sop[r] = 1'b0;
+          sp_data[r] = random32();
+        end
+        @(negedge clk);
+        clear_inputs();
+      end
+      begin
+        @(posedge hclk);
+        ahb_transfer(1'b0, ADDR_ID, 32'h0, 3'd2, value, error, aborted);
+        if (error || aborted || value !== ID_VALUE)
+          fail($sformatf("first access after the core reset: error %0d, ID %08h", error, value));
+      end
+    join
+
+    // defaults, then a checked chirp
+    check_defaults(1'b1, 1, 4);
+    clear_status_bit(STATUS_CORE_RESET, "core_reset");
+    clear_status_bit(STATUS_BINS_DROPPED, "bins_dropped");
+    clear_stream_record();
+    program_case();
+    play_case(3, 1, 1);
+    reg_check(ADDR_CNT_CHIRPS, 32'd4, '1, "CNT_CHIRPS after the checked chirps");
+    reg_check(ADDR_CNT_DROPPED_CHIRPS, 32'h0, '1, "CNT_DROPPED_CHIRPS");
+  endtask
+
+  // FABRIC RESET
+  // Writes to the shadow codes are cut by fabric resets while the core streams on. A cut
+  // write lands whole or not at all, and no other register changes.
+  task automatic test_reset_fabric();
+    logic [31:0] code_model [4];
+    int landed;
+    int lost;
+
+    load_case("workload");
+    loop_traffic = case_ctrl[1];
+    program_case();
+    play_case(case_strobes, 0, 0);
+    for (int k = 0; k < 4; k++) code_model[k] = case_code[k];
+    landed = 0;
+    lost = 0;
+
+    for (int i = 0; i < 16; i++) begin
+      int k;
+      bit write;
+      bit error;
+      bit aborted;
+      bit cut_error;
+      bit cut_aborted;
+      logic [31:0] value;
+      logic [31:0] data;
+      real delay;
+      repeat (60 + random_below(200)) @(negedge clk);
+      k = random_below(4);
+      value = random32();
+      write = (i % 5 != 4);
+      delay = real'(i) * 10.0 + real'(random_below(1000)) / 100.0;
+      fork
+        ahb_transfer(write, ADDR_CODE + 16'(4 * k), value, 3'd2, data, cut_error, cut_aborted);
+        begin
+          #(delay);
+          reset_pulse(1'b0, 1'b1, RESET_NS);
+        end
+      join
+      if (!cut_aborted && cut_error) fail("transfer answered ERROR before a fabric reset");
+      if (!cut_aborted && !write && data !== code_model[k]) fail("read before a fabric reset returned wrong data");
+
+      // first accepted cycle
+      wait_fabric_release();
+      ahb_transfer(1'b0, ADDR_CODE + 16'(4 * k), 32'h0, 3'd2, data, error, aborted);
+      if (error || aborted) fail("first access after a fabric reset not taken");
+      if (write && !cut_aborted && data !== value) fail("write completed before a fabric reset was lost");
+      if (data !== code_model[k] && !(write && data === value))
+        fail($sformatf("CODE%0d reads %08h after a fabric reset, expected %08h or %08h", k, data, code_model[k], value));
+      if (write) begin
+        if (data === value && data !== code_model[k]) landed++;
+        else lost++;
+      end
+      code_model[k] = data;
+      for (int j = 0; j < 4; j++)
+        reg_check(ADDR_CODE + 16'(4 * j), code_model[j], '1, $sformatf("CODE%0d after a fabric reset", j));
+      reg_check(ADDR_LOOP, case_loop, LOOP_MASK, "LOOP after a fabric reset");
+      reg_check(ADDR_CTRL, case_ctrl, 32'h3, "CTRL after a fabric reset");
+      reg_check(ADDR_IRQ_EN, 32'h0, 32'h7F, "IRQ_EN after a fabric reset");
+    end
+    $display("writes cut by a fabric reset: %0d landed, %0d not", landed, lost);
+    if (landed == 0 || lost == 0) fail("fabric resets never saw one of the outcomes");
+
+    wait (traffic_done);
+    wait_blocks(case_strobes, 2 * chirp_cycles);
+    check_blocks(case_strobes);
+    check_counters(0, 0);
+    check_skipped();
+    check_final_table();
+  endtask
+
+  // BOTH RESETS
+  // From a random state, each reset alone and both together at the minimum length, at every
+  // clk cycle of a register write crossing between the clocks.
+  task automatic test_reset_both();
+    logic [31:0] code_model [4];
+    logic [31:0] loop_model;
+    int stop_at;
+
+    load_case("workload");
+    loop_traffic = case_ctrl[1];
+    program_case();
+    ready_mode = 1;
+    ready_percent = 20 + random_below(80);
+    play_case(case_strobes, 0, 0);
+    stop_at = strobe_time(1) + random_below(2 * chirp_cycles);
+    while (core_time() < stop_at) @(negedge clk);
+    stream_compare = 1'b0;
+    traffic_stop = 1'b1;
+    for (int k = 0; k < 4; k++) code_model[k] = case_code[k];
+    loop_model = case_loop;
+
+    for (int offset = 0; offset < 24; offset++)
+      for (int kind = 0; kind < 3; kind++) begin
+        bit core;
+        bit fabric;
+        bit error;
+        bit aborted;
+        bit cut_error;
+        bit cut_aborted;
+        int k;
+        logic [31:0] value;
+        logic [31:0] data;
+        real assert_time;
+        core = (kind != 1);
+        fabric = (kind != 0);
+        k = random_below(4);
+        value = random32();
+        fork
+          ahb_transfer(1'b1, ADDR_CODE + 16'(4 * k), value, 3'd2, data, cut_error, cut_aborted);
+          begin
+            repeat (offset) @(posedge clk);
+            #(real'(random_below(int'(200.0 * clk_half_ns))) / 100.0);
+            assert_time = $realtime;
+            if (kind == 2 && random_below(2) == 1) begin
+              real skew;
+              skew = real'(random_below(3000)) / 100.0;
+              fork
+                reset_pulse(1'b1, 1'b0, RESET_NS);
+                begin
+                  #(skew);
+                  reset_pulse(1'b0, 1'b1, RESET_NS);
+                end
+              join
+            end else begin
+              reset_pulse(core, fabric, RESET_NS);
+            end
+          end
+        join
+        if (kind == 0 && !cut_aborted && !cut_error && done_time > assert_time + hclk_period_ns)
+          fail($sformatf("write completed OKAY %0.1f ns into a core reset", done_time - assert_time));
+
+        wait_fabric_release();
+        ahb_transfer(1'b0, ADDR_CODE + 16'(4 * k), 32'h0, 3'd2, data, error, aborted);
+        if (error || aborted) fail($sformatf("first access after reset kind %0d at offset %0d not taken", kind, offset));
+        if (core) begin
+          for (int j = 0; j < 4; j++) code_model[j] = 32'h0;
+          loop_model = LOOP_RESET;
+          if (data !== 32'h0) fail($sformatf("CODE%0d reads %08h after a core reset", k, data));
+          clear_status_bit(STATUS_CORE_RESET, "core_reset");
+          reg_check(ADDR_CTRL, 32'h0, 32'h3, "CTRL after a core reset");
+        end else begin
+          if (data !== code_model[k] && data !== value)
+            fail($sformatf("CODE%0d reads %08h after a fabric reset, expected %08h or %08h", k, data,
+                           code_model[k], value));
+          if (!cut_aborted && data !== value) fail("write completed before a fabric reset was lost");
+          code_model[k] = data;
+        end
+        for (int j = 0; j < 4; j++)
+          reg_check(ADDR_CODE + 16'(4 * j), code_model[j], '1, $sformatf("CODE%0d after reset kind %0d", j, kind));
+        reg_check(ADDR_LOOP, loop_model, LOOP_MASK, "LOOP after a reset");
+        if (random_below(4) == 0) begin
+          loop_model = {20'h0, 4'(random32()), 4'h0, 4'(random32())};
+          reg_write(ADDR_LOOP, loop_model);
+        end
+      end
+
+    // both at the minimum length, then a checked chirp
+    #(real'(random_below(2000)) / 100.0);
+    reset_pulse(1'b1, 1'b1, RESET_NS);
+    wait_fabric_release();
+    repeat (2) @(posedge hclk);
+    clear_status_bit(STATUS_CORE_RESET, "core_reset");
+    clear_stream_record();
+    ready_mode = 1;
+    program_case();
+    play_case(2, 0, 1);
+    reg_check(ADDR_CNT_CHIRPS, 32'd2, '1, "CNT_CHIRPS after the checked chirp");
+  endtask
