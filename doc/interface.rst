@@ -519,8 +519,10 @@ One word per cycle while ``rsp_valid`` is high.
      - the bin, in the sample format
 
 A peak that the bin selector presents in cycle s is in the partition's output
-register in cycle s+2, never later. Results wait in a queue of at least 16 words
-per lane.
+register in cycle s+2, never later. Results wait in a queue of two words per
+lane (four at LANES = 3). A lane presents its kept bins in bursts of four every 32
+cycles, and at LANES = 2 the two lanes' bursts are 16 cycles apart, so a queue
+never holds more than one word. An overflow would pulse ``st_error[3]``.
 
 .. list-table:: st_error, one-cycle pulses
    :header-rows: 1

@@ -82,7 +82,7 @@ Receiver partition
 - ``rx_rotator`` multiplies sample n by exp(-j 2π slope n / 2^16).
 - ``rx_despread`` negates a sample whose code chip is 1.
 - ``rx_port`` registers the command bus and drives the response bus. First-pass
-  peaks go out at once. Results wait in a queue of at least 16 words per lane.
+  peaks go out at once. Results wait in a queue of two words per lane.
 - ``rx_config`` keeps two configuration sets of four code words. Each descriptor
   names the set, so both passes of a target use one set.
 

@@ -68,6 +68,7 @@ module rx_fft (
   logic [31:0] data_a;
   logic        start_b;
   logic [4:0]  position_b;
+  logic [4:0]  position_b_next;
   logic        inverse_b;
   logic [31:0] data_b;
   logic        start_t;
@@ -75,21 +76,24 @@ module rx_fft (
   logic        inverse_t;
   logic [31:0] data_t;
 
-  rx_fft_butterfly #(.DELAY(16), .ROTATE(1'b0), .LINE_RESET(1'b0)) u_stage_a (
+  rx_fft_butterfly #(.DELAY(16), .ROTATE(1'b0)) u_stage_a (
     .clk, .rst_n,
     .in_start(start_1), .in_position(position_1), .in_inverse(inverse_1), .in_data(data_1),
-    .out_start(start_a), .out_position(position_a), .out_inverse(inverse_a), .out_data(data_a)
+    .out_start(start_a), .out_position(position_a), .out_position_next(),
+    .out_inverse(inverse_a), .out_data(data_a)
   );
 
-  rx_fft_butterfly #(.DELAY(8), .ROTATE(1'b1), .LINE_RESET(1'b0)) u_stage_b (
+  rx_fft_butterfly #(.DELAY(8), .ROTATE(1'b1)) u_stage_b (
     .clk, .rst_n,
     .in_start(start_a), .in_position(position_a), .in_inverse(inverse_a), .in_data(data_a),
-    .out_start(start_b), .out_position(position_b), .out_inverse(inverse_b), .out_data(data_b)
+    .out_start(start_b), .out_position(position_b), .out_position_next(position_b_next),
+    .out_inverse(inverse_b), .out_data(data_b)
   );
 
   rx_fft_twiddle32 u_twiddle32 (
     .clk, .rst_n,
-    .in_start(start_b), .in_position(position_b), .in_inverse(inverse_b), .in_data(data_b),
+    .in_start(start_b), .in_position(position_b), .in_position_next(position_b_next),
+    .in_inverse(inverse_b), .in_data(data_b),
     .out_start(start_t), .out_position(position_t), .out_inverse(inverse_t), .out_data(data_t)
   );
 
@@ -107,16 +111,18 @@ module rx_fft (
   logic        inverse_u;
   logic [31:0] data_u;
 
-  rx_fft_butterfly #(.DELAY(4), .ROTATE(1'b0), .LINE_RESET(1'b1)) u_stage_c (
+  rx_fft_butterfly #(.DELAY(4), .ROTATE(1'b0)) u_stage_c (
     .clk, .rst_n,
     .in_start(start_t), .in_position(position_t), .in_inverse(inverse_t), .in_data(data_t),
-    .out_start(start_c), .out_position(position_c), .out_inverse(inverse_c), .out_data(data_c)
+    .out_start(start_c), .out_position(position_c), .out_position_next(),
+    .out_inverse(inverse_c), .out_data(data_c)
   );
 
-  rx_fft_butterfly #(.DELAY(2), .ROTATE(1'b1), .LINE_RESET(1'b1)) u_stage_d (
+  rx_fft_butterfly #(.DELAY(2), .ROTATE(1'b1)) u_stage_d (
     .clk, .rst_n,
     .in_start(start_c), .in_position(position_c), .in_inverse(inverse_c), .in_data(data_c),
-    .out_start(start_d), .out_position(position_d), .out_inverse(inverse_d), .out_data(data_d)
+    .out_start(start_d), .out_position(position_d), .out_position_next(),
+    .out_inverse(inverse_d), .out_data(data_d)
   );
 
   rx_fft_twiddle8 u_twiddle8 (
@@ -131,10 +137,11 @@ module rx_fft (
   logic        inverse_e;
   logic [31:0] data_e;
 
-  rx_fft_butterfly #(.DELAY(1), .ROTATE(1'b0), .LINE_RESET(1'b1)) u_stage_e (
+  rx_fft_butterfly #(.DELAY(1), .ROTATE(1'b0)) u_stage_e (
     .clk, .rst_n,
     .in_start(start_u), .in_position(position_u), .in_inverse(inverse_u), .in_data(data_u),
-    .out_start(start_e), .out_position(position_e), .out_inverse(inverse_e), .out_data(data_e)
+    .out_start(start_e), .out_position(position_e), .out_position_next(),
+    .out_inverse(inverse_e), .out_data(data_e)
   );
 
   // OUTPUT CONJUGATE

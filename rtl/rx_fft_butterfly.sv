@@ -1,8 +1,7 @@
 // Radix-2 butterfly with a single-delay feedback line and an optional minus-j rotation.
 module rx_fft_butterfly #(
   parameter int DELAY = 16,               // feedback line length, a power of two up to 16
-  parameter bit ROTATE = 1'b0,            // second butterfly of a radix-2^2 pair
-  parameter bit LINE_RESET = 1'b1         // reset the feedback line registers
+  parameter bit ROTATE = 1'b0             // second butterfly of a radix-2^2 pair
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,6 +11,7 @@ module rx_fft_butterfly #(
   input  logic [31:0] in_data,
   output logic        out_start,
   output logic [4:0]  out_position,
+  output logic [4:0]  out_position_next,  // out_position of the next cycle
   output logic        out_inverse,
   output logic [31:0] out_data
 );
@@ -68,29 +68,18 @@ module rx_fft_butterfly #(
   assign feed = combine ? difference : in_data;
 
   // FEEDBACK LINE
-  generate
-    if (LINE_RESET) begin : g_line_reset
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          for (int k = 0; k < DELAY; k++) begin
-            line[k] <= '0;
-          end
-        end else begin
-          line[0] <= feed;
-          for (int k = 1; k < DELAY; k++) begin
-            line[k] <= line[k-1];
-          end
-        end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < DELAY; k++) begin
+        line[k] <= '0;
       end
-    end else begin : g_line_plain
-      always_ff @(posedge clk) begin
-        line[0] <= feed;
-        for (int k = 1; k < DELAY; k++) begin
-          line[k] <= line[k-1];
-        end
+    end else begin
+      line[0] <= feed;
+      for (int k = 1; k < DELAY; k++) begin
+        line[k] <= line[k-1];
       end
     end
-  endgenerate
+  end
 
   // OUTPUT AND CONTROL
   // The output position counts on from the output start. It must not follow the input
@@ -98,6 +87,7 @@ module rx_fft_butterfly #(
   logic first;
 
   assign first = active && (in_position == OFFSET);
+  assign out_position_next = first ? 5'd0 : out_position + 5'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,7 +110,7 @@ module rx_fft_butterfly #(
         out_inverse <= inverse_hold;
       end
 
-      out_position <= first ? 5'd0 : out_position + 5'd1;
+      out_position <= out_position_next;
       out_data <= combine ? sum : head;
     end
   end

@@ -1,9 +1,12 @@
-// Pipelined complex multiplier with Q14 scaling and saturation.
+// Pipelined complex multiplier with Q14 scaling and saturation, three real products.
 module rx_fft_multiplier (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [31:0] in_data,
-  input  logic [31:0] in_coefficient,   // Q14 {re, im}
+  input  logic [16:0] in_data_sum,                 // re + im of in_data
+  input  logic [15:0] in_coefficient_re,           // Q14
+  input  logic [15:0] in_coefficient_sum,          // re + im of the coefficient
+  input  logic [15:0] in_coefficient_difference,   // im - re of the coefficient
   output logic [31:0] out_data
 );
 
@@ -17,38 +20,36 @@ module rx_fft_multiplier (
     end
   endfunction
 
-  // PARTIAL PRODUCTS
-  // Each coefficient is split into a signed upper byte and an unsigned lower byte, so the
-  // 16x16 products are summed over two register stages.
+  // PRODUCTS
+  // The shared product w.re*(a.re + a.im) gives both parts with one more product each:
+  // re = shared - a.im*(w.re + w.im), im = shared + a.re*(w.im - w.re). The integer sums
+  // equal those of four products, so scaling and saturation see the same values.
   logic signed [15:0] data_re;
   logic signed [15:0] data_im;
-  logic signed [7:0]  w_re_high;
-  logic signed [7:0]  w_im_high;
-  logic signed [8:0]  w_re_low;
-  logic signed [8:0]  w_im_low;
-  logic signed [24:0] re_high;
-  logic signed [24:0] re_low;
-  logic signed [24:0] im_high;
-  logic signed [24:0] im_low;
+  logic signed [16:0] data_sum;
+  logic signed [15:0] coefficient_re;
+  logic signed [15:0] coefficient_sum;
+  logic signed [15:0] coefficient_difference;
+  logic signed [31:0] shared_product;
+  logic signed [30:0] sum_product;
+  logic signed [30:0] difference_product;
 
   assign data_re = in_data[31:16];
   assign data_im = in_data[15:0];
-  assign w_re_high = in_coefficient[31:24];
-  assign w_im_high = in_coefficient[15:8];
-  assign w_re_low = {1'b0, in_coefficient[23:16]};
-  assign w_im_low = {1'b0, in_coefficient[7:0]};
+  assign data_sum = in_data_sum;
+  assign coefficient_re = in_coefficient_re;
+  assign coefficient_sum = in_coefficient_sum;
+  assign coefficient_difference = in_coefficient_difference;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      re_high <= '0;
-      re_low <= '0;
-      im_high <= '0;
-      im_low <= '0;
+      shared_product <= '0;
+      sum_product <= '0;
+      difference_product <= '0;
     end else begin
-      re_high <= data_re * w_re_high - data_im * w_im_high;
-      re_low <= data_re * w_re_low - data_im * w_im_low;
-      im_high <= data_re * w_im_high + data_im * w_re_high;
-      im_low <= data_re * w_im_low + data_im * w_re_low;
+      shared_product <= data_sum * coefficient_re;
+      sum_product <= data_im * coefficient_sum;
+      difference_product <= data_re * coefficient_difference;
     end
   end
 
@@ -56,8 +57,8 @@ module rx_fft_multiplier (
   logic signed [32:0] re_full;
   logic signed [32:0] im_full;
 
-  assign re_full = (33'(re_high) <<< 8) + 33'(re_low);
-  assign im_full = (33'(im_high) <<< 8) + 33'(im_low);
+  assign re_full = 33'(shared_product) - 33'(sum_product);
+  assign im_full = 33'(shared_product) + 33'(difference_product);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -97,6 +97,12 @@ module rx_port
   end
 
   // RESULT QUEUES
+  // Every lane presents its kept bins in bursts of four, 32 cycles apart. At two lanes the
+  // bursts of the lanes are 16 cycles apart, so a result leaves in the cycle after it is
+  // queued and two entries suffice. At three lanes the bursts coincide, and a lane can hold
+  // all four words of a burst while the other two lanes take the bus.
+  localparam int QUEUE_DEPTH = (LANES > 2) ? 4 : 2;
+
   logic [LANES-1:0]        queue_empty;
   logic [LANES-1:0]        queue_full;
   logic [LANES-1:0]        queue_pop;
@@ -105,7 +111,7 @@ module rx_port
   for (genvar lane = 0; lane < LANES; lane++) begin : g_queue
     rx_queue #(
       .WIDTH (43),
-      .DEPTH (16),
+      .DEPTH (QUEUE_DEPTH),
       .GATED (1'b1)
     ) u_queue (
       .clk       (clk),

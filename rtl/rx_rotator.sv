@@ -147,23 +147,37 @@ module rx_rotator (
 
   // TABLE
   // The multiplier takes {cos, -sin}, which turns its product into a rotation by minus the phase.
+  // Its coefficient sums and the data sum are formed here, ahead of the products.
   logic        valid_2;
   logic        start_2;
   logic [31:0] data_2;
-  logic [31:0] coefficient;
+  logic [16:0] data_sum_2;
+  logic [15:0] cosine;
+  logic [15:0] minus_sine;
+  logic [15:0] coefficient_re;
+  logic [15:0] coefficient_sum;
+  logic [15:0] coefficient_difference;
+
+  assign cosine = signed_value(sine(cosine_index), cosine_negative);
+  assign minus_sine = signed_value(sine(sine_index), !sine_negative);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_2 <= 1'b0;
       start_2 <= 1'b0;
       data_2 <= '0;
-      coefficient <= '0;
+      data_sum_2 <= '0;
+      coefficient_re <= '0;
+      coefficient_sum <= '0;
+      coefficient_difference <= '0;
     end else begin
       valid_2 <= valid_1;
       start_2 <= start_1;
       data_2 <= data_1;
-      coefficient <= {signed_value(sine(cosine_index), cosine_negative),
-                      signed_value(sine(sine_index), !sine_negative)};
+      data_sum_2 <= 17'(signed'(data_1[31:16])) + 17'(signed'(data_1[15:0]));
+      coefficient_re <= cosine;
+      coefficient_sum <= cosine + minus_sine;
+      coefficient_difference <= minus_sine - cosine;
     end
   end
 
@@ -173,7 +187,12 @@ module rx_rotator (
 
   rx_fft_multiplier u_multiplier (
     .clk, .rst_n,
-    .in_data(data_2), .in_coefficient(coefficient), .out_data
+    .in_data                   (data_2),
+    .in_data_sum               (data_sum_2),
+    .in_coefficient_re         (coefficient_re),
+    .in_coefficient_sum        (coefficient_sum),
+    .in_coefficient_difference (coefficient_difference),
+    .out_data
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
