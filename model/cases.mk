@@ -11,3 +11,10 @@ $(CASE_FILES) &: $(CASE_SOURCES)
 
 check-numerics:
 	python3 -B model/check_numerics.py
+
+# The committed cases must be what the model writes now.
+.PHONY: cases-check
+cases-check:
+	rm -rf build/cases-check
+	python3 -B model/cdm_cases.py --out build/cases-check $(CASE_NAMES)
+	diff -r -x README.rst build/cases-check tests/cases

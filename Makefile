@@ -1,0 +1,133 @@
+# Surdo-CDM build: synthesis, layout and hand-off views of each level.
+# Every stage is keyed on the content of its inputs and restarts only when
+# those, or an earlier stage's key, change.
+
+include $(wildcard tools/*.mk)
+-include model/cases.mk
+
+.DEFAULT_GOAL := all
+.PHONY: all
+.SECONDARY:
+SHELL := /bin/bash
+.SECONDEXPANSION:
+
+LEVELS := cdm_rx cdm_top
+STAGES := synth floorplan place cts route gds views
+
+# SOURCES
+WRAPPERS := rtl/cdm_clkgate.sv rtl/cdm_rst_sync.sv rtl/cdm_sram_256x32.sv rtl/cdm_sram_512x64.sv rtl/cdm_sync2.sv
+RTL_cdm_rx ?= rtl/cdm_pkg.sv $(WRAPPERS) rtl/cdm_rx.sv $(sort $(wildcard rtl/rx_*.sv))
+RTL_cdm_top ?= rtl/cdm_pkg.sv $(WRAPPERS) rtl/cdm_rx.sv rtl/cdm_top.sv $(sort $(wildcard rtl/rx_*.sv rtl/top_*.sv))
+SDC_cdm_rx := constraints/cdm_rx/func.sdc
+SDC_cdm_top := constraints/cdm_top/func.sdc
+BLACKBOXES_cdm_top := cdm_rx
+EXTRA_LIBS_cdm_top = build/flow/cdm_rx/views/cdm_rx_slow.lib
+SYNTH_AFTER_cdm_top := build/flow/cdm_rx/stamps/views.done
+
+FLOW_FILES_cdm_rx = $(sort $(wildcard flow/cdm_rx/*))
+FLOW_FILES_cdm_top = $(sort $(wildcard flow/cdm_top/*))
+
+all: $(foreach level,$(LEVELS),$(level)-views)
+
+# CONTENT KEYS
+# Each stage has a key file that holds the hash of its own inputs. The keys are
+# brought up to date while this file is read, and a key file is rewritten only
+# when its hash changes, so a stage restarts only after a change of content.
+# A stage also restarts when an earlier stage has run again.
+results = build/flow/$(1)/results/ihp-sg13g2/$(1)/base
+stamp = build/flow/$(1)/stamps/$(2).done
+key = build/flow/$(1)/keys/$(2).key
+
+INPUTS_synth = $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl tools/flow.mk
+INPUTS_floorplan = $(SDC_$(1)) $(wildcard $(addprefix flow/$(1)/,config.mk tracks.tcl route_layers.tcl macros.tcl pdn.tcl scan_swap.tcl))
+INPUTS_place = $(wildcard $(addprefix flow/$(1)/,pins.tcl scan_stitch.tcl place_repair.tcl))
+INPUTS_cts = $(wildcard flow/$(1)/post_cts.tcl)
+INPUTS_route = $(wildcard flow/$(1)/route_layers.tcl)
+INPUTS_gds = scripts/write_def.tcl
+INPUTS_views = $(wildcard flow/$(1)/views.tcl) constraints/$(1)/shift.sdc
+
+update_key = $(shell mkdir -p $(dir $(1)) && cat $(2) /dev/null | sha256sum > $(1).new && \
+  if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi)
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(call update_key,$(call key,$(level),$(stage)),$(call INPUTS_$(stage),$(level)))))
+
+# STAGES
+build/flow/%/stamps/synth.done: build/flow/%/keys/synth.key $$(SYNTH_AFTER_$$*)
+	@mkdir -p $(call results,$*) $(@D)
+	$(call synthesize,$*,$(call results,$*)/1_2_yosys.v,build/flow/$*/synth)
+	cp $(SDC_$*) $(call results,$*)/1_2_yosys.sdc
+	$(call layout,$*,do-1_synth)
+	-python3 scripts/cell_report.py $* build/flow/$*/synth/cell_usage.txt > build/flow/$*/synth/size.txt
+	touch $@
+
+build/flow/%/stamps/floorplan.done: build/flow/%/keys/floorplan.key build/flow/%/stamps/synth.done
+	$(call layout,$*,do-floorplan)
+	touch $@
+
+build/flow/%/stamps/place.done: build/flow/%/keys/place.key build/flow/%/stamps/floorplan.done
+	$(call layout,$*,do-place)
+	$(call layout_script,scripts/write_def.tcl,ODB=$(call results,$*)/3_place.odb DEF=build/flow/$*/placed.def) > build/flow/$*/write_def.log
+	touch $@
+
+build/flow/%/stamps/cts.done: build/flow/%/keys/cts.key build/flow/%/stamps/place.done
+	$(call layout,$*,do-cts)
+	touch $@
+
+build/flow/%/stamps/route.done: build/flow/%/keys/route.key build/flow/%/stamps/cts.done
+	$(call layout,$*,do-route)
+	touch $@
+
+build/flow/%/stamps/gds.done: build/flow/%/keys/gds.key build/flow/%/stamps/route.done
+	$(call layout,$*,do-finish do-gds)
+	$(call layout_script,scripts/write_def.tcl,ODB=$(call results,$*)/6_final.odb DEF=build/flow/$*/final.def) > build/flow/$*/write_def.log
+	touch $@
+
+# Hand-off views: timing models per corner, abstract, netlist, layout and constraints
+build/flow/%/stamps/views.done: build/flow/%/keys/views.key build/flow/%/stamps/gds.done
+	@mkdir -p build/flow/$*/views
+	$(foreach corner,slow typ fast,$(call layout_script,flow/$*/views.tcl,VIEW_CORNER=$(corner) \
+	  VIEW_LIBS="$(VIEW_LIBS_$(corner))" VIEW_DIR=build/flow/$*/views RESULTS_DIR=$(call results,$*) \
+	  CDM_SDC=$(SDC_$*) SCAN_EN_FREE=1 NO_PORT_DRIVERS=1 PLATFORM_DIR=$(PLATFORM_DIR)) \
+	  > build/flow/$*/views/$(corner).log 2>&1 &&) true
+	cp $(call results,$*)/6_final.v build/flow/$*/views/$*.v
+	cp $(call results,$*)/6_final.gds build/flow/$*/views/$*.gds
+	cp build/flow/$*/final.def build/flow/$*/views/$*.def
+	cp $(SDC_$*) build/flow/$*/views/$*.sdc
+	cp $(call results,$*)/6_final.spef build/flow/$*/views/$*.spef
+	touch $@
+
+# Stage targets that stop cleanly: cdm_rx-synth, cdm_rx-place, ...
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(level)-$(stage): $(call stamp,$(level),$(stage)))))
+.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
+
+# CHECKS
+# check-LEVEL-STAGE holds the stage's database to the floorplan, scan and
+# timing rules, and fails on slack that signoff/pending does not list.
+stage_database = $(call results,$(1))/$(patsubst place,3_place,$(patsubst cts,4_cts,$(patsubst route,5_route,$(2)))).odb
+
+define stage_check
+check-%-$(1): build/flow/%/stamps/$(1).done
+	$$(call layout_script,scripts/check_layout.tcl,$$(CHECK_ENV) LEVEL=$$* STAGE=$(1) \
+	  ODB=$$(call stage_database,$$*,$(1)) SDC=$$(abspath $$(SDC_$$*))) > build/flow/$$*/check_$(1).txt 2>&1
+	python3 scripts/check_slack.py $$* build/flow/$$*/check_$(1).txt \
+	  $(if $(filter route,$(1)),build/flow/$$*/reports/ihp-sg13g2/$$*/base/5_route_drc.rpt)
+endef
+$(foreach stage,place cts route,$(eval $(call stage_check,$(stage))))
+
+# Cells against the planned size
+size-%: build/flow/%/stamps/synth.done
+	python3 scripts/cell_report.py $* build/flow/$*/synth/cell_usage.txt
+
+# Constraints and taps before routing, each run in its own folder. A level
+# that is not placed yet is judged on its synthesized netlist.
+EARLY_cdm_rx := place build/flow/cdm_rx/placed.def
+EARLY_cdm_top := synth $(call results,cdm_top)/1_2_yosys.v
+
+early-%: build/flow/%/stamps/$$(word 1,$$(EARLY_$$*)).done
+	signoff run signoff/$*.toml --early $(word 2,$(EARLY_$*)) --out build/signoff/$*.early
+
+signoff: $(foreach level,$(LEVELS),$(level)-views)
+	signoff run signoff/cdm_rx.toml
+	signoff run signoff/cdm_top.toml
+
+clean-flow-%:
+	rm -rf build/flow/$*

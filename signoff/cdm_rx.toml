@@ -1,0 +1,49 @@
+include = "signoff/cdm_rx.limits.toml"
+design = "designs/cdm_rx.json"
+
+[files]
+synth = "build/flow/cdm_rx/results/ihp-sg13g2/cdm_rx/base/1_2_yosys.v"
+def = "build/flow/cdm_rx/final.def"
+gds = "build/flow/cdm_rx/results/ihp-sg13g2/cdm_rx/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# TIMING MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cdm_rx/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cdm_rx/shift.sdc"]
+
+# PORT BUDGETS
+# One set for all four placed instances: maximum delays from the far ones,
+# minimum delays from the near ones.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.1, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.1, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

@@ -1,0 +1,58 @@
+include = "signoff/cdm_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/cdm_top/results/ihp-sg13g2/cdm_top/base/1_2_yosys.v"
+def = "build/flow/cdm_top/final.def"
+gds = "build/flow/cdm_top/results/ihp-sg13g2/cdm_top/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "cdm_rx"
+lef = "build/flow/cdm_rx/views/cdm_rx.lef"
+gds = "build/flow/cdm_rx/views/cdm_rx.gds"
+lib = { slow = "build/flow/cdm_rx/views/cdm_rx_slow.lib", typical = "build/flow/cdm_rx/views/cdm_rx_typ.lib", fast = "build/flow/cdm_rx/views/cdm_rx_fast.lib" }
+
+# TIMING MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cdm_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cdm_top/shift.sdc"]
+
+[timing]
+max_delay_ns = 7.0
+
+# Scan ports in functional mode keep the spectra's and the stream's budgets
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 2.7]
+output_ns = [0.0, 4.2]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and pass one synchronizer each"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester owns the resets"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
