@@ -120,7 +120,7 @@ size-%: build/flow/%/stamps/synth.done
 # Constraints and taps before routing, each run in its own folder. A level
 # that is not placed yet is judged on its synthesized netlist.
 EARLY_cdm_rx := place build/flow/cdm_rx/placed.def
-EARLY_cdm_top := synth $(call results,cdm_top)/1_2_yosys.v
+EARLY_cdm_top := place build/flow/cdm_top/placed.def
 
 early-%: build/flow/%/stamps/$$(word 1,$$(EARLY_$$*)).done
 	signoff run signoff/$*.toml --early $(word 2,$(EARLY_$*)) --out build/signoff/$*.early
@@ -131,3 +131,15 @@ signoff: $(foreach level,$(LEVELS),$(level)-views)
 
 clean-flow-%:
 	rm -rf build/flow/$*
+
+# The top's outline, instances, channels, margins, pins, notch and chains
+floorplan-check-cdm_top: build/flow/cdm_top/stamps/place.done
+	$(call layout_script,scripts/top_floorplan_check.tcl,ODB=$(call results,cdm_top)/3_place.odb \
+	  REPORT=build/flow/cdm_top/floorplan_check.txt) > build/flow/cdm_top/floorplan_check.log 2>&1 \
+	  || { tail -20 build/flow/cdm_top/floorplan_check.log; exit 1; }
+	grep -c PASS build/flow/cdm_top/floorplan_check.txt
+
+# Continuous integration: every step, then a count of passed and failed steps
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -21,8 +21,11 @@ except FileNotFoundError:
 failures = []
 checks = 0
 in_setup = False
+unloaded = set()
 for line in open(report):
-    if line.startswith("CHECK "):
+    if line.startswith("unloaded_input "):
+        unloaded.add(line.split()[1])
+    elif line.startswith("CHECK "):
         in_setup = False
         checks += 1
         _, name, *value, verdict = line.split()
@@ -33,7 +36,9 @@ for line in open(report):
     elif line.startswith("check_setup:"):
         in_setup = True
     elif in_setup and line.strip() and not line.startswith("["):
-        failures.append(("constrained", line.strip()))
+        # The warning's header counts nothing of its own: its items below it do.
+        if line.strip() not in unloaded and not line.startswith("Warning: There are"):
+            failures.append(("constrained", line.strip()))
 
 # Router DRC report, for the routed stage
 if len(sys.argv) > 3:

@@ -196,8 +196,9 @@ proc side_of {bterm} {
       set y [expr {($y0 + $y1) / 2}]
       if {abs($y1 - $die_y1) < 1e-3} { return [list top $x $y] }
       if {abs($x1 - $die_x1) < 1e-3} { return [list right $x $y] }
-      if {abs($y0 - $notch_y) < 1e-3 && $x1 <= $notch_x} { return [list notch_upper $x $y] }
-      if {abs($x0 - $notch_x) < 1e-3 && $y1 <= $notch_y} { return [list notch_right $x $y] }
+      # Spectra pins stand a wire spacing inside the notch's edges.
+      if {$y0 >= $notch_y && $y0 - $notch_y < 0.5 && $x1 <= $notch_x} { return [list notch_upper $x $y] }
+      if {$x0 >= $notch_x && $x0 - $notch_x < 0.5 && $y1 <= $notch_y} { return [list notch_right $x $y] }
       return [list other $x $y]
     }
   }
@@ -227,7 +228,7 @@ foreach bterm [$block getBTerms] {
   }
   if {!$ok} { lappend wrong "$name ($side)" }
 }
-result [expr {[llength $wrong] == 0}] "pin sides" "[expr {$counted - [llength $wrong]}] of $counted [lrange $wrong 0 5]"
+result [expr {[llength $wrong] == 0}] "pin sides" "[expr {$counted - [llength $wrong]}] of $counted [lrange $wrong 0 5] [lrange $wrong end-3 end]"
 
 # NOTCH
 # No row, cell, wire or strap of ours inside it, and every routing layer blocked.

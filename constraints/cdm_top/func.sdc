@@ -78,7 +78,9 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[16]}]
 # Their delay to the synchronizers is bounded to one core period, and their
 # hold check is dropped because assertion is asynchronous.
 set_input_delay {*}$core -max 0.0 [get_ports rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 set_input_delay {*}$fabric -max 0.0 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 

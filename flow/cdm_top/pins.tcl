@@ -13,6 +13,15 @@ proc pin_centre {master pin} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# The router takes the notch for an obstruction and holds metal to its
+# spacing from it, so the spectra pins stand that far inside the notch's
+# edges. The range-FFT block's wires reach them across this gap.
+set tech [[ord::get_db] getTech]
+set notch_gap 0.0
+foreach layer {Metal3 Metal4} {
+  set notch_gap [expr {max($notch_gap, [microns [[$tech findLayer $layer] getSpacing]])}]
+}
+
 set spectra_pins {sp_valid sp_sop}
 for {set bit 0} {$bit < 32} {incr bit} { lappend spectra_pins "sp_data\[$bit\]" }
 
@@ -23,7 +32,7 @@ foreach index {0 1} {
   foreach pin $spectra_pins {
     lassign [pin_centre $rx_master $pin] x y
     place_pin -pin_name [string map [list sp_ sp${index}_] $pin] -layer Metal4 \
-      -location [list [expr {$x0 + $x}] [expr {$notch_y + 0.5}]] -pin_size {0.2 1.0}
+      -location [list [expr {$x0 + $x}] [expr {$notch_y + 0.5 + $notch_gap}]] -pin_size {0.2 1.0}
   }
 }
 
@@ -35,7 +44,7 @@ foreach index {2 3} {
   set y [expr {$y0 + 1.68}]
   foreach pin $spectra_pins {
     place_pin -pin_name [string map [list sp_ sp${index}_] $pin] -layer Metal3 \
-      -location [list [expr {$notch_x + 0.5}] $y] -pin_size {1.0 0.2}
+      -location [list [expr {$notch_x + 0.5 + $notch_gap}] $y] -pin_size {1.0 0.2}
     set y [expr {$y + 0.84}]
   }
 }

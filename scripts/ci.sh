@@ -1,0 +1,54 @@
+#!/bin/bash
+# Runs every CI step in order, keeps going after a failure, and ends with a count.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# MODEL AND CASES
+step numerics python3 model/check_numerics.py
+step cases make cases-check
+
+# LAYOUT AT FULL SIZE
+# Both levels through detailed routing, each stage held to its rules. The
+# partition goes on to its views, which the top's synthesis and layout read.
+step flow-cdm_rx make check-cdm_rx-place check-cdm_rx-cts check-cdm_rx-route
+step flow-cdm_top make check-cdm_top-place check-cdm_top-cts check-cdm_top-route cdm_top-gds
+step floorplan-cdm_top make floorplan-check-cdm_top
+step early-cdm_rx make early-cdm_rx
+step early-cdm_top make early-cdm_top
+
+# FUNCTION: LOCK, DESIGN, BENCH, MUTANTS
+step function-cdm_rx signoff run signoff/cdm_rx.toml --only lock,design,bench,mutants --out build/ci/so-function-cdm_rx
+step function-cdm_top signoff run signoff/cdm_top.toml --only lock,design,bench,mutants --out build/ci/so-function-cdm_top
+step fourstate-rtl make fourstate-cdm_rx-rtl fourstate-cdm_top-rtl
+
+# NETLISTS
+step eq-cdm_rx make eq-cdm_rx
+step eq-cdm_top make eq-cdm_top
+step fourstate-netlist make fourstate-cdm_rx-netlist fourstate-cdm_top-netlist
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
