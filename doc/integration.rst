@@ -178,27 +178,27 @@ In ``func``:
      - From
    * - ``cmd_*``
      - in
-     - 5.4
-     - 0.2
+     - 4.0
+     - 0.1
      - top register
    * - ``seq_frame``, ``seq_chirp``
      - in
-     - 5.4
-     - 0.0
+     - 4.0
+     - 0.1
      - top pin, 3.5 ns at the pin
    * - ``rst_n`` (recovery and removal)
      - in
-     - 5.4
-     - 0.2
+     - 4.0
+     - 0.1
      - top reset synchronizer
    * - ``sp_valid``, ``sp_sop``, ``sp_data``
      - in
-     - 3.5
-     - 0.0
+     - 4.0
+     - 0.1
      - top pin, 2.7 ns at the pin
    * - ``rsp_*``, ``st_error``
      - out
-     - 5.4
+     - 4.0
      - 0.0
      - top register
    * - ``scan_en``, ``test_mode``
@@ -226,35 +226,35 @@ below will hold each group's worst flat slack per instance before and after.
      - ``u_rx3``
      - Budget after
    * - command
-     - 5.4 / 0.2
+     - 4.0 / 0.1
      - not yet measured
      - not yet measured
      - not yet measured
      - not yet measured
      - not yet set
    * - strobes
-     - 5.4 / 0.0
+     - 4.0 / 0.1
      - not yet measured
      - not yet measured
      - not yet measured
      - not yet measured
      - not yet set
    * - reset
-     - 5.4 / 0.2
+     - 4.0 / 0.1
      - not yet measured
      - not yet measured
      - not yet measured
      - not yet measured
      - not yet set
    * - spectra
-     - 3.5 / 0.0
+     - 4.0 / 0.1
      - not yet measured
      - not yet measured
      - not yet measured
      - not yet measured
      - not yet set
    * - response and status
-     - 5.4 / 0.0
+     - 4.0 / 0.0
      - not yet measured
      - not yet measured
      - not yet measured

@@ -707,8 +707,9 @@ near ones (``u_rx1`` and ``u_rx2``, 40 µm from it). Budgets count from the mean
 clock arrival.
 
 We split each cycle of 7.442 ns (7.692 ns less 0.25 ns uncertainty) between the
-levels. The partition keeps 2.0 ns for a pin and the register beside it, which
-needs about 0.6 ns, so the top's budget is 5.4 ns.
+levels. The partition's budget gives the top 4.0 ns before an input pin and
+after an output pin, and keeps 3.44 ns for the path inside the partition, which
+needs about 1.1 ns from a pin to the register beside it.
 
 .. list-table::
    :header-rows: 1
@@ -718,25 +719,30 @@ needs about 0.6 ns, so the top's budget is 5.4 ns.
      - ns
    * - Cycle less uncertainty
      - 7.442
-   * - Partition share, pin and register
-     - 2.0
-   * - Top share, the budget
-     - 5.4
-   * - Top path at a far instance: register 0.5 and about 2 mm of buffered
-       route 1.5
-     - 2.0
-   * - Left in the top's share for skew and repair
-     - 3.4
+   * - Top share before an input pin (maximum input delay)
+     - 4.0
+   * - Top path at a far instance: clock to output 0.45, about 1.5 mm of
+       buffered route 1.0, skew allowance 0.7
+     - 2.15
+   * - Partition share, pin to register
+     - 3.44
+   * - Partition path, pin to register
+     - about 1.1
+   * - Minimum input delay, near instance: fast clock to output and 40 µm
+     - 0.1
+   * - Minimum output delay: the top's capture hold against the short route
+     - 0.0
 
-The skew between an instance and the top, at most 0.7 ns, comes out of that
-margin.
-The minimum delays assume a register beside the pin in the top and a route of
-40 µm at the fast corner. The spectra enter the top with the requirements' 2.7
-ns and cross only a margin, so the partition assumes 3.5 ns for them. The strobes
-enter with 3.5 ns at the elbow and need up to 1.9 ns of route to a far instance,
-so they share the command bus's 5.4 ns, with a minimum of 0 ns. The budget
-set is listed in the Surdo-CDM integration notes, section Port budgets, and is
-rebudgeted once from flat timing.
+Outputs are budgeted the same way, with about 1.1 ns inside the partition and
+about 2.0 ns outside (wire, skew and the top's capture setup). The spectra enter
+the top with the requirements' 2.7 ns and cross only a margin of 20 to 40 µm, so
+they arrive well inside the 4.0 ns. The strobes enter at the elbow with 3.5 ns
+and have up to 1.5 mm of route to a far instance, so they are the tightest
+inputs. The same set applies in shift at 40 ns (10.0 ns in and out). The
+wire and clock-to-output figures above are estimates; the top's placed and routed
+timing through the partition's views closes with them, and they are rebudgeted
+once from flat timing. The set is listed in the Surdo-CDM integration notes,
+section Port budgets.
 
 Sizing
 ======

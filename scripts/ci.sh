@@ -33,6 +33,7 @@ step cases make cases-check
 step flow-cdm_rx make check-cdm_rx-place check-cdm_rx-cts check-cdm_rx-route
 step flow-cdm_top make check-cdm_top-place check-cdm_top-cts check-cdm_top-route cdm_top-gds
 step floorplan-cdm_top make floorplan-check-cdm_top
+step size make size-cdm_rx size-cdm_top
 step early-cdm_rx make early-cdm_rx
 step early-cdm_top make early-cdm_top
 

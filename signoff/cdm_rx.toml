@@ -47,3 +47,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# UNREAD PORTS
+[[allow]]
+what = "unread_input"
+names = ["seq_frame", "test_mode"]
+reason = "the partition has no reset synchronizer for test_mode to bypass and takes commits from the command bus, so both pins are kept only so that every partition port of the plan exists; they drive nothing"

@@ -1,0 +1,66 @@
+Runs
+====
+
+One line per run that decided something. Slacks are the worst at the slow corner
+(setup) and the fast corner (hold). "Stage check" figures come from the flow's own
+check with estimated or extracted parasitics as noted; "sign-off" figures come
+from ``signoff run`` with extracted parasitics and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 12 10 8 9 14 7 25
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - R01
+     - cdm_rx
+     - routed, layout and decks sign-off
+     - +0.227 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - none left
+     - 0
+     - 43,200 cells, core 1.93 mm²
+   * - R02
+     - cdm_rx
+     - routed, timing sign-off
+     - +0.597 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - none left
+     - 0
+     - 37,220 cells, die 1.758 mm², 66.3% routed
+   * - R03
+     - cdm_top
+     - placed, global route
+     - +0.30 (placed)
+     - 0
+     - -0.50 (before tree)
+     - 174 tracks (2,766 with the old abstract)
+     - not routed
+     - 29,489 cells, L 9.47 mm² (R01 partitions)
+   * - R04
+     - cdm_top
+     - routed, GDS
+     - +0.257 (stage check)
+     - 0
+     - +0.101 (stage check)
+     - cleared by the detailed router
+     - 0 (136 before the pin fix)
+     - 26,491 cells, L 8.605 mm², box 14.174 mm²
+   * - R05
+     - both
+     - CI from a clean clone; full cdm_rx sign-off
+     - see record
+     - 
+     - 
+     - 
+     - 
+     - 
