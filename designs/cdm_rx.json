@@ -74,7 +74,8 @@
       "+test=edges",
       "+test=collision",
       "+test=commit +case=commit2",
-      "+test=reset_core +seed=7"
+      "+test=reset_core +seed=7",
+      "+test=ahb +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

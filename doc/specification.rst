@@ -758,43 +758,67 @@ peak path or a different offset before it can be used.
 Results
 =======
 
-No level has been synthesized or laid out yet. These figures will be filled from
-the runs.
+The figures below come from the runs recorded in ``runs/`` and from the top-level
+testbench ("bench"). Figures that rest on the kit's SRAM Liberty are as good as
+that model.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 30 14
 
    * - Figure
      - Target
      - Measured
+     - Run
    * - Cells per partition
      - about 29,000
-     - not yet measured
+     - 37,220 (8,110 flip-flops)
+     - R02
    * - Cells in the top
      - about 20,000
-     - not yet measured
+     - 26,491 (3,444 flip-flops)
+     - R04
    * - Partition area
      - about 1.3 mm²
-     - not yet measured
+     - 1.758 mm² (1,748.64 x 1,005.48 µm)
+     - R02
    * - L outline
      - 6.3 mm², 7 mm² reserved
-     - not yet measured
-   * - Worst setup slack, slow corner, flat
+     - 8.605 mm² (box 4,501.44 x 3,148.74 µm)
+     - R04
+   * - Worst setup slack, slow corner
      - 0 ns or more
-     - not yet measured
+     - partition +0.597 ns (sign-off), top +0.257 ns (stage check); flat
+       not yet measured
+     - R02, R04
+   * - Worst hold slack, fast corner
+     - 0 ns or more
+     - partition +0.064 ns (sign-off), top +0.101 ns (stage check)
+     - R02, R04
    * - 512x64 read path slack, slow corner
      - 0 ns or more
-     - not yet measured
+     - within the partition's passing sign-off slack; its own report is not
+       yet written
+     - R02
    * - Clock insertion delay and skew
      - 5.1 ns and 0.7 ns
-     - not yet measured
+     - partition alone 2.39 ns and 0.21 ns; over all four instances and the
+       top not yet measured
+     - R02
    * - Correction loop
      - 16 cycles
-     - not yet measured
+     - 13 cycles in every run
+     - bench
    * - Cycles per target per lane
      - 288
-     - not yet measured
+     - 288
+     - bench
    * - Static IR drop, partition and top
      - 1.0% and 1.5%
-     - not yet measured
+     - 0.25% in the partition; top not yet measured
+     - R01
+
+We build LANES = 2. The first synthesis gave 43,200 cells per partition, cut to
+37,220 in run R02. LANES = 1 would come nearer the planned 29,000 cells but
+finishes only 8 targets per chirp per partition, against the 16 that the
+specification requires, so we keep 2 lanes and list the size as a miss.

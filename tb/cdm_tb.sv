@@ -575,6 +575,7 @@ module cdm_tb;
           end
       end
 
+      // Words before the first strobe open with a sop, and are dropped all the same.
       for (int r = 0; r < 4; r++) begin
         logic valid;
         logic sop;
@@ -582,7 +583,7 @@ module cdm_tb;
         bit last;
         if (now >= strobe_time(0) - 200 && pre_words < pre_strobe_words) begin
           sp_valid[r] = 1'b1;
-          sp_sop[r] = 1'b0;
+          sp_sop[r] = (pre_words == 0);
           sp_data[r] = 32'h0;
           if (r == 3) pre_words++;
         end else if (word[r] >= 0 && !(spectrum_gaps && (now + 7 * r) % 41 == 0)) begin
@@ -657,6 +658,16 @@ module cdm_tb;
   int lane_of_position [16];
   int good_targets [MAX_CHIRPS][4][3];
   int longest_interval = 0;
+
+  // Blocks of the first chirps are kept whole for runs that work on the results
+  // themselves, and with one spectrum on every receiver all four results must agree.
+  localparam int CAPTURE_CHIRPS = 4;
+  localparam int BLOCK_WORDS = 1 + 32 * TARGETS;
+  bit capture_blocks = 1'b0;
+  bit lockstep_check = 1'b0;
+  logic [63:0] captured [CAPTURE_CHIRPS][BLOCK_WORDS];
+  logic [63:0] previous_word;
+  int lockstep_words = 0;
 
   task automatic clear_stream_record();
     foreach (block_received[c]) begin
@@ -741,6 +752,15 @@ module cdm_tb;
       return;
     end else begin
       block_position++;
+      if (capture_blocks && block_chirp >= 0 && block_chirp < CAPTURE_CHIRPS && block_position < BLOCK_WORDS)
+        captured[block_chirp][block_position] = data;
+      if (lockstep_check) begin
+        lockstep_words++;
+        if (data[63:32] !== data[31:0] || (block_position % 2 == 0 && data !== previous_word))
+          fail($sformatf("chirp %0d word %0d: receivers differ on one spectrum (%016h after %016h)",
+                         block_chirp, block_position, data, previous_word));
+        previous_word = data;
+      end
       if (block_known) begin
         logic [63:0] want;
         logic [63:0] mask;

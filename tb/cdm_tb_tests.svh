@@ -383,20 +383,23 @@
     clear_status_bit(STATUS_CORE_RESET, "core_reset");
     check_irq(1'b0, "after core_reset was cleared");
 
-    // bins before any strobe are dropped and counted
+    // bins before any strobe are dropped and counted, a sop among them too
     @(negedge clk);
     for (int r = 0; r < 4; r++) begin
       sp_valid[r] = 1'b1;
-      sp_sop[r] = 1'b0;
+      sp_sop[r] = 1'b1;
+      sp_data[r] = random32();
     end
     @(negedge clk);
+    for (int r = 0; r < 4; r++) sp_sop[r] = 1'b0;
+    @(negedge clk);
     clear_inputs();
-    reg_check(ADDR_CNT_DROPPED_BINS, 32'd4, '1, "CNT_DROPPED_BINS after four early bins");
+    reg_check(ADDR_CNT_DROPPED_BINS, 32'd8, '1, "CNT_DROPPED_BINS after eight early bins");
     reg_write(ADDR_IRQ_EN, 32'h1 << STATUS_BINS_DROPPED);
     check_irq(1'b1, "with bins_dropped enabled");
     clear_status_bit(STATUS_BINS_DROPPED, "bins_dropped");
     check_irq(1'b0, "after bins_dropped was cleared");
-    reg_check(ADDR_CNT_DROPPED_BINS, 32'd4, '1, "CNT_DROPPED_BINS after the W1C");
+    reg_check(ADDR_CNT_DROPPED_BINS, 32'd8, '1, "CNT_DROPPED_BINS after the W1C");
     reg_write(ADDR_IRQ_EN, 32'h0);
 
     // commit against seq_frame, from well before the write to well after it
@@ -431,6 +434,8 @@
     if (header_seen[0][55:40] !== 16'hF010 || header_seen[2][55:40] !== 16'hF010)
       fail($sformatf("headers of never-written chirps %016h %016h", header_seen[0], header_seen[2]));
     reg_check(ADDR_CNT_SKIPPED, 32'h0, '1, "CNT_SKIPPED with the loop disabled");
+
+    check_loop_filter();
   endtask
 
   // CORE RESET
@@ -439,6 +444,15 @@
     bit error;
     bit aborted;
     real assert_time;
+
+    // an address phase at the second hclk edge after the release still gets ERROR
+    rst_n = 1'b0;
+    #(RESET_NS);
+    @(posedge hclk);
+    #(2.0 + real'(random_below(1400)) / 100.0);
+    rst_n = 1'b1;
+    expect_error(1'b0, ADDR_ID, 3'd2, "address phase one hclk edge after the core reset was seen released");
+    reg_check(ADDR_ID, ID_VALUE, '1, "ID after that ERROR");
 
     load_case("workload");
     loop_traffic = case_ctrl[1];
@@ -679,4 +693,359 @@
     program_case();
     play_case(2, 0, 1);
     reg_check(ADDR_CNT_CHIRPS, 32'd2, '1, "CNT_CHIRPS after the checked chirp");
+  endtask
+
+  // LANE ARITHMETIC
+  // The lane's numerics, bit exact, for the synthetic spectrum below. The transform works
+  // in place on module arrays, because some simulators mishandle array arguments.
+  // Loop bounds are variables so that the arithmetic is not unrolled at build time.
+  int points = 32;
+  int ways = 4;
+  int entries = TARGETS;
+  int rotator_size = 256;
+  int stage_re [32];
+  int stage_im [32];
+  int work_re [32];
+  int work_im [32];
+  int sample_re [32];
+  int sample_im [32];
+  int twiddle_re [32];
+  int twiddle_im [32];
+  int rotator_c [256];
+  int rotator_s [256];
+
+  function automatic int q14(input real value);
+    real scaled;
+    scaled = 16384.0 * value;
+    return (scaled >= 0.0) ? int'($floor(scaled + 0.5)) : -int'($floor(-scaled + 0.5));
+  endfunction
+
+  function automatic int sat16(input int value);
+    return (value > 32767) ? 32767 : (value < -32768) ? -32768 : value;
+  endfunction
+
+  task automatic make_tables();
+    for (int k = 0; k < points; k++) begin
+      twiddle_re[k] = q14($cos(2.0 * 3.14159265358979 * real'(k) / 32.0));
+      twiddle_im[k] = q14(-$sin(2.0 * 3.14159265358979 * real'(k) / 32.0));
+    end
+    for (int i = 0; i < rotator_size; i++) begin
+      rotator_c[i] = q14($cos(2.0 * 3.14159265358979 * real'(i) / 256.0));
+      rotator_s[i] = q14($sin(2.0 * 3.14159265358979 * real'(i) / 256.0));
+    end
+  endtask
+
+  function automatic int bitrev5(input int i);
+    return {i[0], i[1], i[2], i[3], i[4]};
+  endfunction
+
+  function automatic void radix4(input int i0, input int i1, input int i2, input int i3, input int step);
+    int order [4] = '{0, 2, 1, 3};
+    int index [4];
+    int a_re [4];
+    int a_im [4];
+    int out_re [4];
+    int out_im [4];
+    index = '{i0, i1, i2, i3};
+    a_re[0] = (stage_re[i0] + stage_re[i2]) >>> 1;
+    a_im[0] = (stage_im[i0] + stage_im[i2]) >>> 1;
+    a_re[1] = (stage_re[i0] - stage_re[i2]) >>> 1;
+    a_im[1] = (stage_im[i0] - stage_im[i2]) >>> 1;
+    a_re[2] = (stage_re[i1] + stage_re[i3]) >>> 1;
+    a_im[2] = (stage_im[i1] + stage_im[i3]) >>> 1;
+    a_re[3] = (stage_re[i1] - stage_re[i3]) >>> 1;
+    a_im[3] = (stage_im[i1] - stage_im[i3]) >>> 1;
+    out_re[0] = (a_re[0] + a_re[2]) >>> 1;
+    out_im[0] = (a_im[0] + a_im[2]) >>> 1;
+    out_re[1] = (a_re[0] - a_re[2]) >>> 1;
+    out_im[1] = (a_im[0] - a_im[2]) >>> 1;
+
+    // minus j: (im, -re)
+    out_re[2] = (a_re[1] + a_im[3]) >>> 1;
+    out_im[2] = (a_im[1] - a_re[3]) >>> 1;
+    out_re[3] = (a_re[1] - a_im[3]) >>> 1;
+    out_im[3] = (a_im[1] + a_re[3]) >>> 1;
+
+    for (int m = 0; m < ways; m++) begin
+      int w_re;
+      int w_im;
+      w_re = twiddle_re[step * order[m]];
+      w_im = twiddle_im[step * order[m]];
+      stage_re[index[m]] = sat16((out_re[m] * w_re - out_im[m] * w_im) >>> 14);
+      stage_im[index[m]] = sat16((out_re[m] * w_im + out_im[m] * w_re) >>> 14);
+    end
+  endfunction
+
+  // Forward transform of work_re/work_im, in place, output in natural order.
+  function automatic void fft32();
+    stage_re = work_re;
+    stage_im = work_im;
+    for (int n = 0; n < points / 4; n++) radix4(n, n + 8, n + 16, n + 24, n);
+    for (int base = 0; base < points; base += 8)
+      for (int n = 0; n < points / 16; n++) radix4(base + n, base + n + 2, base + n + 4, base + n + 6, 4 * n);
+    for (int i = 0; i < points / 2; i++) begin
+      work_re[bitrev5(2 * i)] = (stage_re[2 * i] + stage_re[2 * i + 1]) >>> 1;
+      work_im[bitrev5(2 * i)] = (stage_im[2 * i] + stage_im[2 * i + 1]) >>> 1;
+      work_re[bitrev5(2 * i + 1)] = (stage_re[2 * i] - stage_re[2 * i + 1]) >>> 1;
+      work_im[bitrev5(2 * i + 1)] = (stage_im[2 * i] - stage_im[2 * i + 1]) >>> 1;
+    end
+  endfunction
+
+  // Inverse transform of the window around range_bin into sample_re/sample_im.
+  function automatic void time_samples(input logic [7:0] range_bin);
+    for (int j = 0; j < points; j++) begin
+      logic [31:0] word;
+      word = synthetic[8'(range_bin - 8'd16 + 8'(j))];
+      work_re[j] = int'(signed'(word[31:16]));
+      work_im[j] = sat16(-int'(signed'(word[15:0])));
+    end
+    fft32();
+    for (int n = 0; n < points; n++) begin
+      sample_re[n] = work_re[n];
+      sample_im[n] = sat16(-work_im[n]);
+    end
+  endfunction
+
+  // Kept bin k of one transmitter in one pass, as a stream word half.
+  function automatic logic [31:0] kept_word(input logic [15:0] slope, input logic [31:0] code, input int k);
+    for (int n = 0; n < points; n++) begin
+      logic [15:0] phase;
+      int c;
+      int s;
+      phase = 16'(slope * 16'(n));
+      c = rotator_c[phase[15:8]];
+      s = rotator_s[phase[15:8]];
+      work_re[n] = sat16((sample_re[n] * c + sample_im[n] * s) >>> 14);
+      work_im[n] = sat16((sample_im[n] * c - sample_re[n] * s) >>> 14);
+      if (code[n]) begin
+        work_re[n] = sat16(-work_re[n]);
+        work_im[n] = sat16(-work_im[n]);
+      end
+    end
+    fft32();
+    return {16'(work_re[15 + k]), 16'(work_im[15 + k])};
+  endfunction
+
+  // Compares one captured block with the arithmetic, at the given second-pass slopes.
+  task automatic check_block_words(input int chirp, input logic [7:0] range_bin [TARGETS],
+                                   input logic [15:0] slope [TARGETS], input logic [31:0] code [4]);
+    int wrong;
+    wrong = 0;
+    make_tables();
+    for (int p = 0; p < entries; p++) begin
+      int entry;
+      entry = (p % LANES) * 8 + p / LANES;
+      time_samples(range_bin[entry]);
+      for (int tx = 0; tx < ways; tx++)
+        for (int k = 0; k < ways; k++) begin
+          logic [31:0] want;
+          want = kept_word(slope[entry], code[tx], k);
+          for (int r = 0; r < ways; r++) begin
+            logic [31:0] seen;
+            seen = captured[chirp][1 + 32 * p + 8 * tx + 2 * k + r / 2][32 * (r % 2) +: 32];
+            if (seen !== want) begin
+              wrong++;
+              if (wrong <= 4)
+                fail($sformatf("chirp %0d entry %0d tx %0d bin %0d rx%0d: %08h, expected %08h",
+                               chirp, entry, tx, k, r, seen, want));
+            end
+          end
+        end
+    end
+    if (wrong > 4) fail($sformatf("chirp %0d: %0d result words wrong in all", chirp, wrong));
+  endtask
+
+  // LOOP FILTER FROM THE STREAM
+  // One spectrum goes to all four receivers. Round A runs with the loop disabled, so its
+  // results are exactly the first-pass peaks of round B, which reads the same spectrum
+  // with the same slopes. The table after round B is worked out from round A's block, and
+  // every result word of both rounds is compared with the lane arithmetic above.
+  logic [31:0] synthetic [256];
+
+  function automatic logic [15:0] clip16(input real value);
+    if (value >= 32767.0) return 16'h7FFF;
+    if (value <= -32768.0) return 16'h8000;
+    return 16'(int'(value));
+  endfunction
+
+  function automatic longint power_of(input logic [31:0] word);
+    longint re;
+    longint im;
+    re = longint'(signed'(word[31:16]));
+    im = longint'(signed'(word[15:0]));
+    return re * re + im * im;
+  endfunction
+
+  // Lane 0 windows hold one peak each, 6 dB apart, so that Psum sweeps its leading
+  // one from about bit 24 down. Lane 1 windows lie on a tone clipped at full scale, whose
+  // inverse transform reaches -32768 in the imaginary part before the output conjugate.
+  task automatic make_synthetic(output logic [7:0] range_bin [TARGETS]);
+    for (int b = 0; b < 128; b++)
+      synthetic[b] = {16'(random_below(129) - 64), 16'(random_below(129) - 64)};
+    for (int b = 128; b < 256; b++) begin
+      real angle;
+      angle = 2.0 * 3.14159265358979 * real'(b) / 8.0 + 3.14159265358979 / 2.0;
+      synthetic[b] = {clip16(40000.0 * $cos(angle)), clip16(40000.0 * $sin(angle))};
+    end
+    for (int k = 0; k < 8; k++) begin
+      int bin;
+      logic [15:0] level;
+      bin = 16 + 14 * k;
+      level = 16'(32767 >> k);
+      synthetic[bin] = {level, level};
+      synthetic[bin + 1] = {level >> 1, 16'(-(level >> 2))};
+      synthetic[bin - 1] = {level >> 2, level >> 3};
+      range_bin[k] = 8'(bin);
+    end
+    for (int e = 8; e < TARGETS; e++) range_bin[e] = 8'(144 + 8 * (e - 8));
+  endtask
+
+  // A strobe, with the frame when asked, then the spectrum on all four ports with
+  // gaps of their own.
+  task automatic send_synthetic_chirp(input bit frame, input bit spectrum);
+    int word [4];
+    @(negedge clk);
+    seq_frame = frame;
+    seq_chirp = 1'b1;
+    @(negedge clk);
+    clear_inputs();
+    if (!spectrum) return;
+    repeat (12) @(negedge clk);
+    for (int r = 0; r < 4; r++) word[r] = 0;
+    for (int t = 0; word[0] < 256 || word[1] < 256 || word[2] < 256 || word[3] < 256; t++) begin
+      for (int r = 0; r < 4; r++) begin
+        if (word[r] < 256 && (t + 5 * r) % 37 != 0) begin
+          sp_valid[r] = 1'b1;
+          sp_sop[r] = (word[r] == 0);
+          sp_data[r] = synthetic[word[r]];
+          word[r]++;
+        end else begin
+          sp_valid[r] = 1'b0;
+          sp_sop[r] = 1'b0;
+          sp_data[r] = random32();
+        end
+      end
+      @(negedge clk);
+    end
+    clear_inputs();
+  endtask
+
+  task automatic wait_block(input int chirp, input string what);
+    for (int waited = 0; waited < 8000 && (chirp_seen[chirp] == 0 || in_block); waited++) @(posedge clk);
+    if (chirp_seen[chirp] != 1 || in_block || header_seen[chirp][55:40] !== 16'(TARGETS))
+      fail($sformatf("%s: %0d blocks for chirp %0d, header %016h", what, chirp_seen[chirp], chirp, header_seen[chirp]));
+  endtask
+
+  task automatic check_loop_filter();
+    logic [7:0] range_bin [TARGETS];
+    logic [15:0] slope [TARGETS];
+    logic [15:0] corrected [TARGETS];
+    logic [31:0] state [TARGETS];
+    logic [31:0] code [4];
+    logic [31:0] value;
+    int kp_shift;
+    int ki_shift;
+    int lowest;
+    int highest;
+    int start;
+
+    reset_pulse(1'b1, 1'b0, RESET_NS);
+    wait_fabric_release();
+    repeat (2) @(posedge hclk);
+    clear_status_bit(STATUS_CORE_RESET, "core_reset");
+    clear_stream_record();
+    stream_compare = 1'b0;
+    capture_blocks = 1'b1;
+    lockstep_check = 1'b1;
+    loop_traffic = 1'b1;
+
+    // set-up with the loop disabled
+    make_synthetic(range_bin);
+    kp_shift = random_below(7);
+    ki_shift = random_below(7);
+    code[0] = 32'h0000_0000;
+    code[1] = 32'hFFFF_FFFF;
+    code[2] = 32'h8000_0001;
+    code[3] = random32();
+    reg_write(ADDR_LOOP, {20'h0, 4'(ki_shift), 4'h0, 4'(kp_shift)});
+    for (int k = 0; k < 4; k++) reg_write(ADDR_CODE + 16'(4 * k), code[k]);
+    reg_write(ADDR_COMMIT, 32'h1);
+    for (int e = 0; e < TARGETS; e++) begin
+      slope[e] = 16'(random_below(601) - 300);
+      reg_write(entry_address(e, 0), {1'b1, 23'h0, range_bin[e]});
+      reg_write(entry_address(e, 1), {16'h0, slope[e]});
+    end
+    reg_write(ADDR_CTRL, 32'h1);
+
+    // round A over chirp 0, while chirp 1 brings the same spectrum
+    start = int'(cycle);
+    send_synthetic_chirp(1'b1, 1'b1);
+    while (int'(cycle) < start + 2662) @(negedge clk);
+    send_synthetic_chirp(1'b0, 1'b1);
+    wait_block(0, "round with the loop disabled");
+    for (int e = 0; e < TARGETS; e++) begin
+      reg_read(entry_address(e, 2), state[e]);
+      reg_check(entry_address(e, 1), {16'h0, slope[e]}, 32'hFFFF, $sformatf("ENTRY_SLOPE(%0d) with the loop disabled", e));
+    end
+
+    // round B over chirp 1 with the loop on
+    reg_write(ADDR_CTRL, 32'h3);
+    send_synthetic_chirp(1'b0, 1'b0);
+    wait_block(1, "round with the loop enabled");
+    reg_write(ADDR_CTRL, 32'h0);
+    capture_blocks = 1'b0;
+    lockstep_check = 1'b0;
+
+    // estimator and filter arithmetic on round A's peaks
+    lowest = 64;
+    highest = -1;
+    for (int p = 0; p < TARGETS; p++) begin
+      int entry;
+      int lead;
+      longint difference_sum;
+      longint power_sum;
+      longint reciprocal;
+      longint product;
+      int error;
+      int delta;
+      logic [15:0] new_slope;
+      entry = (p % LANES) * 8 + p / LANES;
+      difference_sum = 0;
+      power_sum = 0;
+      for (int tx = 0; tx < 4; tx++)
+        for (int r = 0; r < 4; r++) begin
+          logic [31:0] kept [3];
+          for (int b = 0; b < 3; b++)
+            kept[b] = captured[0][1 + 32 * p + 8 * tx + 2 * b + r / 2][32 * (r % 2) +: 32];
+          difference_sum += power_of(kept[2]) - power_of(kept[0]);
+          power_sum += power_of(kept[1]);
+        end
+      error = 0;
+      if (power_sum != 0) begin
+        int mantissa;
+        lead = 0;
+        for (int j = 0; j < 40; j++)
+          if ((power_sum >> j) != 0) lead = j;
+        mantissa = (lead >= 5) ? int'((power_sum >> (lead - 5)) & 31) : int'((power_sum << (5 - lead)) & 31);
+        reciprocal = (2 * 2097152 + longint'(32 + mantissa)) / longint'(2 * (32 + mantissa));
+        if (reciprocal > 65535) reciprocal = 65535;
+        product = (difference_sum * reciprocal) >>> (lead + 4);
+        error = (product > 32767) ? 32767 : (product < -32768) ? -32768 : int'(product);
+        if (lead < lowest) lowest = lead;
+        if (lead > highest) highest = lead;
+      end
+      delta = ((error - int'(signed'(state[entry][15:0]))) >>> kp_shift) + (error >>> ki_shift);
+      new_slope = 16'(int'(slope[entry]) + delta);
+      reg_check(entry_address(entry, 2), 32'(16'(error)), 32'hFFFF,
+                $sformatf("ENTRY_STATE(%0d) after one update, Psum leading one %0d", entry, lead));
+      corrected[entry] = new_slope;
+      reg_check(entry_address(entry, 1), {16'h0, new_slope}, 32'hFFFF,
+                $sformatf("ENTRY_SLOPE(%0d) after one update, error %0d", entry, error));
+    end
+    check_block_words(0, range_bin, slope, code);
+    check_block_words(1, range_bin, corrected, code);
+    $display("loop filter: %0d updates checked, Psum leading one %0d to %0d, kp_shift %0d, ki_shift %0d, %0d words in lockstep",
+             TARGETS, lowest, highest, kp_shift, ki_shift, lockstep_words);
+    if (highest < 24) fail("no Psum reached bit 24");
+    reg_check(ADDR_CNT_SKIPPED, 32'h0, '1, "CNT_SKIPPED after the checked updates");
   endtask
