@@ -65,3 +65,31 @@ sim-poppy:
 		fi; \
 	done; \
 	if [ -f $(SIM_DIR)/failed-poppy ]; then rm -f $(SIM_DIR)/failed-poppy; exit 1; fi
+
+# PARTITION TESTBENCH
+# Runs the partition's own bench on cdm_rx alone, once per case.
+
+SIM_RX_DIR ?= build/tb-rx
+SIM_RX_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cdm_rx.json"))["files"]))')
+SIM_RX_TESTS := schedule ingest
+SIM_RX_VERILATOR := $(SIM_RX_DIR)/verilator/Vcdm_rx_tb
+
+$(SIM_RX_VERILATOR): designs/cdm_rx.json $(SIM_RX_RTL) tb/rx/cdm_rx_tb.sv
+	mkdir -p $(SIM_RX_DIR)/verilator
+	verilator --binary --timing -O2 -j $(SIM_THREADS) --threads 1 \
+		-Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
+		--timescale 1ns/1ps --top-module cdm_rx_tb -Mdir $(SIM_RX_DIR)/verilator \
+		$(SIM_MODELS) $(SIM_RX_RTL) tb/rx/cdm_rx_tb.sv > $(SIM_RX_DIR)/verilator/build.log 2>&1 \
+		|| (tail -40 $(SIM_RX_DIR)/verilator/build.log; exit 1)
+
+.PHONY: sim-rx
+sim-rx: $(SIM_RX_VERILATOR)
+	@status=0; for test in $(SIM_RX_TESTS); do \
+		$(SIM_RX_VERILATOR) +verilator+quiet +test=$$test +period_ns=$(SIM_PERIOD) > $(SIM_RX_DIR)/$$test.log 2>&1; \
+		if [ $$? = 0 ] && ! grep -q 'BENCH FAIL\|%Error' $(SIM_RX_DIR)/$$test.log \
+			&& [ "$$(grep -v '^- ' $(SIM_RX_DIR)/$$test.log | tail -n 1)" = "BENCH PASS" ]; then \
+			echo "PASS rx $$test"; \
+		else \
+			echo "FAIL rx $$test ($(SIM_RX_DIR)/$$test.log)"; status=1; \
+		fi; \
+	done; exit $$status
