@@ -6,8 +6,11 @@ CASE_FILES := $(foreach name,$(CASE_NAMES),tests/cases/$(name)/expected.hex)
 
 cases: $(CASE_FILES)
 
+RX_CASE_NAMES := rx_schedule rx_ingest
+
 $(CASE_FILES) &: $(CASE_SOURCES)
 	python3 -B model/cdm_cases.py --out tests/cases $(CASE_NAMES)
+	python3 -B model/cdm_rx_cases.py --out tests/cases
 
 check-numerics:
 	python3 -B model/check_numerics.py
@@ -17,4 +20,5 @@ check-numerics:
 cases-check:
 	rm -rf build/cases-check
 	python3 -B model/cdm_cases.py --out build/cases-check $(CASE_NAMES)
+	python3 -B model/cdm_rx_cases.py --out build/cases-check
 	diff -r -x README.rst build/cases-check tests/cases

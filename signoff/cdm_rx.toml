@@ -53,3 +53,12 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "unread_input"
 names = ["seq_frame", "test_mode"]
 reason = "the partition has no reset synchronizer for test_mode to bypass and takes commits from the command bus, so both pins are kept only so that every partition port of the plan exists; they drive nothing"
+
+# PARTITION TESTBENCH
+# Drives the ports as the top never does: descriptors at any slot cycle,
+# mismatched and swap-cycle slopes, idle slots, dropped words, incomplete
+# chirp slots and a reset in mid-traffic.
+[[extra_bench]]
+top = "cdm_rx_tb"
+files = ["tb/rx/cdm_rx_tb.sv"]
+plusargs = ["+test=schedule", "+test=ingest"]
