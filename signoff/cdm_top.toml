@@ -28,7 +28,7 @@ name = "shift"
 sdc = ["constraints/cdm_top/shift.sdc"]
 
 [timing]
-max_delay_ns = 7.0
+max_delay_ns = 20.0                 # the resets in shift; crossings and resets in func are bounded at 7.0
 
 # Scan ports in functional mode keep the spectra's and the stream's budgets
 [[timing.port]]

@@ -70,6 +70,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/partition_diodes.tcl
 export SKIP_REPORT_METRICS = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export NUM_CORES = 8

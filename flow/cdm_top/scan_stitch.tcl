@@ -108,3 +108,31 @@ if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_
   }
 }
 puts "Scan chain 16: [llength $fabric] fabric flops"
+
+# SCAN INPUT BUFFERS
+# Every scan input port drives one buffer at its pin. Stitching hands some
+# ports straight to a flop, and repair may take a port buffer away, so the
+# buffers are added here and held.
+set dbu [$block getDbUnitsPerMicron]
+for {set chain 0} {$chain <= 16} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    [[lindex $loads 0] getInst] setDoNotTouch 1
+    continue
+  }
+  set buffered [odb::dbNet_create $block scan_in_buffered_$chain]
+  foreach load $loads {
+    $load disconnect
+    $load connect $buffered
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_in_buffer_$chain]
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] - round(10 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $buffer setDoNotTouch 1
+}
+global_connect
