@@ -139,8 +139,9 @@ module rx_lane
     .sample_ready (fetch_ready)
   );
 
-  // The checks compare with !== so that unknown values before reset never fire them.
-  assert property (@(posedge clk) (next_inverse && fetch_valid && !fetch_ready) !== 1'b1)
+  // The checks compare with !== so that unknown values before reset never fire them,
+  // and they hold only while reset is released, since a random start state may hold anything.
+  assert property (@(posedge clk) (rst_n && next_inverse && fetch_valid && !fetch_ready) !== 1'b1)
     else $error("window sample not fetched in time");
 
   // REORDER BUFFER
@@ -307,10 +308,10 @@ module rx_lane
 
   assign tag_now = engine_start ? tag_head : tag_hold;
 
-  assert property (@(posedge clk) (transform_start && tag_full) !== 1'b1)
+  assert property (@(posedge clk) (rst_n && transform_start && tag_full) !== 1'b1)
     else $error("transform tag queue overflow");
 
-  assert property (@(posedge clk) (engine_start && tag_empty) !== 1'b1)
+  assert property (@(posedge clk) (rst_n && engine_start && tag_empty) !== 1'b1)
     else $error("engine output without a tag");
 
   // ENGINE
@@ -363,7 +364,7 @@ module rx_lane
 
   assign reorder_write = engine_valid_out && tag_now.reorder;
 
-  assert property (@(posedge clk) (engine_start && tag_head.reorder && !engine_inverse) !== 1'b1)
+  assert property (@(posedge clk) (rst_n && engine_start && tag_head.reorder && !engine_inverse) !== 1'b1)
     else $error("engine direction does not match its tag");
 
   // BIN SELECTOR

@@ -103,7 +103,7 @@ module rx_lane_fetch (
     .full      (full)
   );
 
-  assert property (@(posedge clk) (read_valid && full) !== 1'b1)
+  assert property (@(posedge clk) (rst_n && read_valid && full) !== 1'b1)
     else $error("window fetch queue overflow");
 
 endmodule

@@ -172,9 +172,10 @@ module rx_lane_schedule
   end
 
   // SECOND-PASS SLOPE CHECK
-  // The slot counter is unknown only before reset, when the check is skipped.
+  // Checked only while reset is released and the slot counter stepped by one, so
+  // that a random start state before reset, or a reset inside a pass, is not judged.
   always_ff @(posedge clk) begin
-    if (slot > 9'd160) begin
+    if (rst_n && $past(rst_n) && slot > 9'd160 && $past(slot) == slot - 9'd1) begin
       assert (second_slope == $past(second_slope))
         else $error("second-pass slope changed during a second pass");
     end
