@@ -144,12 +144,12 @@ high. Chains never mix the two clocks.
      - Path
    * - 0 to 7
      - ``clk``
-     - ``scan_in[j]``, the top's ``clk`` registers, ``u_rx0`` chain j,
-       ``u_rx1`` chain j, ``scan_out[j]``
+     - ``scan_in[j]``, ``u_rx0`` chain j, ``u_rx1`` chain j, the top's
+       ``clk`` registers (208 or 209), ``scan_out[j]``
    * - 8 to 15
      - ``clk``
-     - ``scan_in[j]``, the top's ``clk`` registers, ``u_rx3`` chain j-8,
-       ``u_rx2`` chain j-8, ``scan_out[j]``
+     - ``scan_in[j]``, ``u_rx3`` chain j-8, ``u_rx2`` chain j-8, the top's
+       ``clk`` registers (208 or 209), ``scan_out[j]``
    * - 16
      - ``hclk``
      - the top's ``hclk`` registers

@@ -56,3 +56,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# HANDSHAKE CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.ack_c", "u_cdc.req_h", "u_regs.irq_core", "u_regs.irq_enable[0]"]
+reason = "the register handshake's request and acknowledge and the interrupt level each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.addr_h", "u_cdc.wdata_h", "u_cdc.write_h"]
+reason = "the access's payload is loaded only while the handshake is idle and holds until the core has acknowledged, so the core samples it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.rdata_c"]
+to = ["u_ahb.hrdata"]
+reason = "read data is loaded before the acknowledge rises and holds until the request falls, so the fabric side samples it only after the synchronized acknowledge"
+
+# UNREAD AHB-LITE INPUTS
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hmastlock", "hprot", "htrans[0]"]
+reason = "the slave answers every transfer as a single one and applies no protection or lock, so these AHB-Lite inputs are kept for the bus but not read"

@@ -1,7 +1,9 @@
-# Chains are stitched by location after global placement. Chains 0 to 7 take
-# the upper half of the core flops and run on into u_rx0, chains 8 to 15 take
-# the lower half and run on into u_rx3, and chain 16 holds the fabric flops
-# alone, so that no chain mixes the two clocks.
+# Chains are stitched by location after global placement. Chains 0 to 7 run
+# through u_rx0 and u_rx1 and then the upper half of the core flops, chains 8 to
+# 15 through u_rx3 and u_rx2 and then the lower half, and chain 16 holds the
+# fabric flops alone, so that no chain mixes the two clocks. The top's segment
+# comes last, so that every partition scan pin keeps the net that the RTL gives
+# it and only the scan output ports are rewired.
 set block [ord::get_db_block]
 
 proc clock_flops {clock} {
@@ -62,20 +64,32 @@ set upper [slices [snake [lrange $core 0 [expr {$half - 1}]]] 8]
 set lower [slices [snake [lrange $core $half end]] 8]
 
 # CORE CHAINS
-# The scan input port reaches the first flop of the top's segment, and the
-# segment's last flop feeds the partition's chain input in its place.
+# The second partition's chain output feeds the first flop of the top's segment,
+# and the segment's last flop drives what the partition's output drove before.
 for {set chain 0} {$chain < 16} {incr chain} {
   if {$chain < 8} {
     set members [lindex $upper $chain]
-    set partition_pin [[$block findInst u_rx0] findITerm "scan_in\[$chain\]"]
+    set partition u_rx1
   } else {
     set members [lindex $lower [expr {$chain - 8}]]
-    set partition_pin [[$block findInst u_rx3] findITerm "scan_in\[[expr {$chain - 8}]\]"]
+    set partition u_rx2
   }
-  set net [$partition_pin getNet]
+  set partition_pin [[$block findInst $partition] findITerm "scan_out\[[expr {$chain % 8}]\]"]
+  set out_net [$partition_pin getNet]
+  set segment_net [odb::dbNet_create $block scan_segment_$chain]
   $partition_pin disconnect
-  $partition_pin connect [thread $members $net]
-  puts "Scan chain $chain: [llength $members] top flops, then [[$partition_pin getInst] getName]"
+  $partition_pin connect $segment_net
+  set last [thread $members $segment_net]
+  foreach iterm [$out_net getITerms] {
+    $iterm disconnect
+    $iterm connect $last
+  }
+  foreach bterm [$out_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $last
+  }
+  odb::dbNet_destroy $out_net
+  puts "Scan chain $chain: $partition, then [llength $members] top flops"
 }
 
 # FABRIC CHAIN
