@@ -128,6 +128,7 @@ early-%: build/flow/%/stamps/$$(word 1,$$(EARLY_$$*)).done
 signoff: $(foreach level,$(LEVELS),$(level)-views)
 	signoff run signoff/cdm_rx.toml
 	signoff run signoff/cdm_top.toml
+	$(MAKE) scan-cdm_rx scan-cdm_top fourstate flat-timing
 
 clean-flow-%:
 	rm -rf build/flow/$*

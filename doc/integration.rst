@@ -211,8 +211,12 @@ In ``shift`` every scan port has 10 ns in and out with a minimum of 0 ns.
 Drivers and loads at the top's pins follow the requirements: an sg13g2_buf_4
 driver, 20 fF on the stream ports and 10 fF elsewhere.
 
-The set is rebudgeted once from flat timing with extracted parasitics. The table
-below will hold each group's worst flat slack per instance before and after.
+The set is rebudgeted once from flat timing with extracted parasitics. The
+table gives each group's external delay at each instance in run R06, maximum at
+the slow corner and minimum at the fast one, counted from the mean clock arrival
+at that instance's registers, against the budget. Every flat slack was positive
+in R06, but the figures marked with an asterisk lie outside the budget, so the partition's own
+sign-off does not cover those contexts. The rebudget has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -227,38 +231,38 @@ below will hold each group's worst flat slack per instance before and after.
      - Budget after
    * - command
      - 4.0 / 0.1
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 5.003* / 0.535
+     - 3.893 / 0.407
+     - 2.455 / 0.186
+     - 4.838* / 0.393
      - not yet set
    * - strobes
      - 4.0 / 0.1
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 6.263* / 0.678
+     - 5.960* / 0.582
+     - 4.790* / 0.244
+     - 5.533* / 0.445
      - not yet set
    * - reset
      - 4.0 / 0.1
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 4.288* / 1.323
+     - 2.307 / 0.582
+     - 3.399 / 0.972
+     - 3.895 / 1.170
      - not yet set
    * - spectra
      - 4.0 / 0.1
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 5.109* / 0.662
+     - 5.138* / 0.590
+     - 3.723 / 0.087*
+     - 3.803 / 0.116
      - not yet set
    * - response and status
      - 4.0 / 0.0
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 4.116* / 0.146
+     - 2.155 / 0.128
+     - 1.650 / 0.101
+     - 2.006 / 0.135
      - not yet set
 
 Not yet done

@@ -56,11 +56,20 @@ from ``signoff run`` with extracted parasitics and 5% OCV.
      - 0 (136 before the pin fix)
      - 26,491 cells, L 8.605 mm², box 14.174 mm²
    * - R05
-     - both
-     - CI from a clean clone; full cdm_rx sign-off
-     - see record
+     - cdm_top
+     - routed, timing and layout sign-off
+     - +0.212 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - cleared by the detailed router
+     - 0
+     - 364 partition input diodes added; IR 0.075% (estimate)
+   * - R06
+     - both, flat
+     - flat timing of the routed levels
+     - +0.237
+     - 0
+     - +0.052
      - 
      - 
-     - 
-     - 
-     - 
+     - insertion 4.896 ns, skew 0.581 ns

@@ -46,6 +46,8 @@ step fourstate-rtl make fourstate-cdm_rx-rtl fourstate-cdm_top-rtl
 step eq-cdm_rx make eq-cdm_rx
 step eq-cdm_top make eq-cdm_top
 step fourstate-netlist make fourstate-cdm_rx-netlist fourstate-cdm_top-netlist
+step scan make scan-cdm_rx scan-cdm_top
+step flat-timing make flat-timing
 
 echo
 if [ "$failed" -gt 0 ]; then
