@@ -51,7 +51,8 @@ First review
        first accepted cycle of each port is specified
      - reset_core and reset_both (a transfer at every port in the first
        cycle), CNT_MISALIGNED read as 0 at the end of every run (passes), and
-       recovery and removal per instance in the flat timing (planned)
+       recovery and removal per instance in the flat timing (run R06, tightest
+       +0.495 ns at ``u_rx0``)
    * - R4
      - A core reset alone cleared the partitions' codes while the register
        file kept the host's codes, so results were despread with reset codes
@@ -100,8 +101,8 @@ First review
      - Each data output drives one flip-flop at its pin, the macro and its
        capture flip-flops share one leaf branch, the macro may be clocked early
        by a measured amount, and the A_CLK slew is capped
-     - slow-corner read-path report of every cube and packer read after
-       routing (planned)
+     - slow-corner report of every cube and packer read in the flat timing
+       (run R06: all ten positive, worst +0.507 ns at a packer bank)
    * - R9
      - The locked cell figures, twice the estimates, accept about three times
        the estimate at sign-off
@@ -124,8 +125,8 @@ First review
      - medium
      - The set is an envelope: maximum delays from the far instances,
        minimum delays from the near ones
-     - flat timing per instance and the budget table before and after
-       rebudgeting (planned)
+     - flat timing per instance and the budget table before rebudgeting (run
+       R06); the rebudget itself is planned
    * - R12
      - At LANES = 3 a chirp is 768 words, so ping-pong 512-word banks failed,
        and a core reset with ``os_ready`` low ended a block without
