@@ -73,3 +73,12 @@ from ``signoff run`` with extracted parasitics and 5% OCV.
      - 
      - 
      - insertion 4.896 ns, skew 0.581 ns
+   * - R07
+     - cdm_rx
+     - whole sign-off, SIGNOFF PASS
+     - +0.597
+     - 0
+     - +0.064
+     - none left
+     - 0
+     - 37,220 cells, IR 0.085%
