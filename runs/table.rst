@@ -82,3 +82,12 @@ from ``signoff run`` with extracted parasitics and 5% OCV.
      - none left
      - 0
      - 37,220 cells, IR 0.085%
+   * - R08
+     - cdm_top
+     - decks of the assembled GDS
+     - 
+     - 
+     - 
+     - 
+     - 2 (M3.d), DRC not finished
+     - LVS pass
