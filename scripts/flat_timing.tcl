@@ -99,9 +99,29 @@ if {$unannotated || $partial} {
 
 # CONSTRAINTS
 # The SDC sources the port budget helper, which needs the built tree and the
-# parasitics to find the mean clock arrival.
+# parasitics to find the mean clock arrival. The top's own ports count from the
+# mean over the top's registers, as in the top's sign-off, where the partitions
+# are timing views. Taken over all flat registers, the partitions' later
+# arrivals would shift every top port by about 0.1 ns.
+proc top_mean_arrival {clock} {
+  set off {}
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set own [dict filter $pins script {pin time} { expr {[string first / [get_full_name [$pin instance]]] < 0} }]
+    set mean [::clock_arrival::mean $own]
+    dict for {pin time} $own { dict lappend off $pin [expr {abs($time - $mean)}] }
+  }
+  if {![dict size $off]} { error "no register of the top found for the port budgets" }
+  set ranked [lmap {pin gaps} $off { list [tcl::mathfunc::max {*}$gaps] [get_full_name $pin] $pin }]
+  list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
 set ::clock_tree_built 1
-source constraints/cdm_top/$mode.sdc
+set channel [open constraints/cdm_top/$mode.sdc]
+set constraints [read $channel]
+close $channel
+if {![regsub -all {\[at_mean_arrival } $constraints {[top_mean_arrival } constraints]} {
+  error "constraints/cdm_top/$mode.sdc sets no port budget"
+}
+eval $constraints
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
@@ -194,10 +214,21 @@ set port_groups {
 }
 set timed_groups(func) {command strobes reset spectra response status}
 set timed_groups(shift) {scan_in scan_out}
-set budget(func,input) {4.0 0.1}
-set budget(func,output) {4.0 0.0}
-set budget(shift,input) {10.0 0.1}
-set budget(shift,output) {10.0 0.0}
+
+# Budgets of the partition's constraint file, maximum and minimum
+set budget(func,command) {6.0 0.0}
+set budget(func,strobes) {6.0 0.0}
+set budget(func,reset) {4.9 0.1}
+set budget(func,spectra) {6.0 -0.2}
+set budget(func,response) {5.5 -0.1}
+set budget(func,status) {5.5 -0.1}
+set budget(func,scan_in) {5.5 0.0}
+set budget(func,scan_out) {5.5 -0.1}
+foreach {group direction patterns} $port_groups {
+  set budget(shift,$group) [expr {$direction eq "input" ? {13.0 0.1} : {10.0 -0.1}}]
+}
+set budget(shift,scan_in) {13.0 0.0}
+set budget(shift,spectra) {13.0 -0.2}
 
 # Not every timer keeps timing on a hierarchical pin. Where none of the first
 # instance's pins has any, the partition's cells on each pin's net stand in for
@@ -281,7 +312,7 @@ foreach instance $instances {
     }
     set setup [worst $setup min]
     set hold [worst $hold min]
-    lassign $budget($mode,$direction) budget_max budget_min
+    lassign $budget($mode,$group) budget_max budget_min
 
     # Output delay from the tightest required time at the pin
     if {$direction eq "output"} {
@@ -300,8 +331,10 @@ foreach instance $instances {
       set external_min [worst $early min]
     }
 
-    note [format "%-8s %-9s %8s %8s %9s %7.1f %9s %7.1f" $instance $group [format_ns $setup] [format_ns $hold] \
+    note [format "%-8s %-9s %8s %8s %9s %7.2f %9s %7.2f" $instance $group [format_ns $setup] [format_ns $hold] \
       [format_ns $external_max] $budget_max [format_ns $external_min] $budget_min]
+    if {$external_max ne "" && $external_max > $budget_max} { miss "$instance $group arrives [format_ns $external_max] > $budget_max" }
+    if {$external_min ne "" && $external_min < $budget_min} { miss "$instance $group arrives [format_ns $external_min] < $budget_min" }
     if {$group in $timed_groups($mode) && ($setup eq "" || $hold eq "")} { miss "$instance $group has no timed path" }
     if {$setup ne "" && $setup < 0} { miss "$instance $group setup $setup" }
     if {$hold ne "" && $hold < 0} { miss "$instance $group hold $hold" }

@@ -23,18 +23,48 @@ sdc = ["constraints/cdm_rx/shift.sdc"]
 
 # PORT BUDGETS
 # One set for all four placed instances: maximum delays from the far ones,
-# minimum delays from the near ones.
+# minimum delays from the near ones, rebudgeted once from flat timing.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.1, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.1, 4.5]
+output_ns = [-0.1, 5.5]
+
+[[timing.port]]
+name = ["cmd_*", "seq_*"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.1, 4.9]
+
+[[timing.port]]
+name = ["sp_*"]
+modes = ["func"]
+input_ns = [-0.2, 6.0]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.1, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.1, 13.0]
+output_ns = [-0.1, 10.0]
+
+[[timing.port]]
+name = ["sp_*"]
+modes = ["shift"]
+input_ns = [-0.2, 13.0]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 13.0]
 
 [[timing.port]]
 name = ["*"]

@@ -28,13 +28,35 @@ if {![info exists ::env(NO_PORT_DRIVERS)]} {
 set_load 0.010 [all_outputs]
 
 # PORT BUDGETS
-# One set for all four instances. Maximum delays from u_rx0 and u_rx3 (1.5 mm of
-# repeated route to the elbow), minimum delays from u_rx1 and u_rx2 (40 um).
+# One set for all four instances, counted from the mean clock arrival at the
+# partition's registers. Rebudgeted once from flat timing (doc/integration.rst,
+# Port budgets). Inputs that meet a register at the pin get 6.0 ns, so that a
+# top closed with 1.2 ns of repair margin stays inside them.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 
-set_input_delay {*}$outside -max 4.0 $inputs
+# Every other input (scan_en and test_mode, held or unread here)
+set_input_delay {*}$outside -max 4.5 $inputs
 set_input_delay {*}$outside -min 0.1 $inputs
-set_output_delay {*}$outside -max 4.0 [all_outputs]
-set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# Command bus and strobes
+set_input_delay {*}$outside -max 6.0 [get_ports {cmd_* seq_*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {cmd_* seq_*}]
+
+# Synchronized core reset
+set_input_delay {*}$outside -max 4.9 [get_ports rst_n]
+
+# Spectra. The top's pins beside u_rx2 count from the top's own registers,
+# which are clocked about 0.1 ns before the partitions', so its spectra can
+# arrive ahead of its mean clock.
+set_input_delay {*}$outside -max 6.0 [get_ports {sp_*}]
+set_input_delay {*}$outside -min -0.2 [get_ports {sp_*}]
+
+# Scan inputs
+set_input_delay {*}$outside -max 5.5 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+
+# Response, status and scan outputs
+set_output_delay {*}$outside -max 5.5 [all_outputs]
+set_output_delay {*}$outside -min -0.1 [all_outputs]

@@ -27,7 +27,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 
-set_input_delay {*}$outside -max 10.0 $inputs
+# Strobes, spectra and the chains' first partitions are fed from the top's
+# pins, whose 10 ns reaches the far instances about 2.4 ns later.
+set_input_delay {*}$outside -max 13.0 $inputs
 set_input_delay {*}$outside -min 0.1 $inputs
+set_input_delay {*}$outside -min -0.2 [get_ports {sp_*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 10.0 [all_outputs]
-set_output_delay {*}$outside -min 0.0 [all_outputs]
+set_output_delay {*}$outside -min -0.1 [all_outputs]

@@ -57,6 +57,9 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Repair aims past zero, because the estimates at the tree and at global
+# route read some multiplier paths up to 0.4 ns better than extraction.
+export SETUP_SLACK_MARGIN = 0.3
 
 # ROUTE
 export SKIP_REPORT_METRICS = 1

@@ -67,7 +67,10 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cdm_rx/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+# The partition's views give its real paths, not its budget, so the top's
+# repair keeps 1.2 ns in hand to hold the partitions' inputs inside the
+# budget.
+export SETUP_SLACK_MARGIN = 1.2
 
 # ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/partition_diodes.tcl
