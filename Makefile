@@ -12,7 +12,7 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 
 LEVELS := cdm_rx cdm_top
-STAGES := synth floorplan place cts route gds views
+STAGES := synth floorplan place cts route eco gds views
 
 # SOURCES
 WRAPPERS := rtl/cdm_clkgate.sv rtl/cdm_rst_sync.sv rtl/cdm_sram_256x32.sv rtl/cdm_sram_512x64.sv rtl/cdm_sync2.sv
@@ -43,6 +43,7 @@ INPUTS_floorplan = $(SDC_$(1)) $(wildcard $(addprefix flow/$(1)/,config.mk track
 INPUTS_place = $(wildcard $(addprefix flow/$(1)/,pins.tcl scan_stitch.tcl place_repair.tcl))
 INPUTS_cts = $(wildcard flow/$(1)/post_cts.tcl)
 INPUTS_route = $(wildcard flow/$(1)/route_layers.tcl)
+INPUTS_eco = scripts/eco.tcl tools/flow.mk
 INPUTS_gds = scripts/write_def.tcl
 INPUTS_views = $(wildcard flow/$(1)/views.tcl) constraints/$(1)/shift.sdc
 
@@ -76,7 +77,20 @@ build/flow/%/stamps/route.done: build/flow/%/keys/route.key build/flow/%/stamps/
 	$(call layout,$*,do-route)
 	touch $@
 
-build/flow/%/stamps/gds.done: build/flow/%/keys/gds.key build/flow/%/stamps/route.done
+# The ECO repairs what extraction shows on the routed and filled database and
+# routes the touched nets again. It always starts from the router's result.
+build/flow/%/stamps/eco.done: build/flow/%/keys/eco.key build/flow/%/stamps/route.done
+	@mkdir -p build/flow/$*/eco
+	$(call layout_script,scripts/eco.tcl,$(CHECK_ENV) SDC=$(abspath $(SDC_$*)) \
+	  ECO_IN=$(call results,$*)/5_3_fillcell.odb ECO_OUT=$(call results,$*)/5_route.odb \
+	  ECO_DIR=build/flow/$*/eco RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  ROUTE_LAYERS=flow/$*/route_layers.tcl FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  ROUTE_DRC=build/flow/$*/reports/ihp-sg13g2/$*/base/5_route_drc.rpt) \
+	  > build/flow/$*/eco/eco.log 2>&1 || { tail -20 build/flow/$*/eco/eco.log; exit 1; }
+	grep '^ECO' build/flow/$*/eco/eco.log
+	touch $@
+
+build/flow/%/stamps/gds.done: build/flow/%/keys/gds.key build/flow/%/stamps/eco.done
 	$(call layout,$*,do-finish do-gds)
 	$(call layout_script,scripts/write_def.tcl,ODB=$(call results,$*)/6_final.odb DEF=build/flow/$*/final.def) > build/flow/$*/write_def.log
 	touch $@
@@ -102,16 +116,18 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(level)-$(stage): $(
 # CHECKS
 # check-LEVEL-STAGE holds the stage's database to the floorplan, scan and
 # timing rules, and fails on slack that signoff/pending does not list.
-stage_database = $(call results,$(1))/$(patsubst place,3_place,$(patsubst cts,4_cts,$(patsubst route,5_route,$(2)))).odb
+stage_database = $(call results,$(1))/$(patsubst place,3_place,$(patsubst cts,4_cts,$(patsubst route,5_route,$(patsubst eco,5_route,$(2))))).odb
+stage_parasitics = $(if $(filter eco,$(2)),SPEF_SLOW=build/flow/$(1)/eco/after_slow.spef SPEF_FAST=build/flow/$(1)/eco/after_fast.spef)
+stage_drc = $(if $(filter route,$(1)),build/flow/$$*/reports/ihp-sg13g2/$$*/base/5_route_drc.rpt)$(if $(filter eco,$(1)),build/flow/$$*/eco/eco_drc.rpt)
 
 define stage_check
 check-%-$(1): build/flow/%/stamps/$(1).done
 	$$(call layout_script,scripts/check_layout.tcl,$$(CHECK_ENV) LEVEL=$$* STAGE=$(1) \
-	  ODB=$$(call stage_database,$$*,$(1)) SDC=$$(abspath $$(SDC_$$*))) > build/flow/$$*/check_$(1).txt 2>&1
-	python3 scripts/check_slack.py $$* build/flow/$$*/check_$(1).txt \
-	  $(if $(filter route,$(1)),build/flow/$$*/reports/ihp-sg13g2/$$*/base/5_route_drc.rpt)
+	  ODB=$$(call stage_database,$$*,$(1)) SDC=$$(abspath $$(SDC_$$*)) $$(call stage_parasitics,$$*,$(1))) \
+	  > build/flow/$$*/check_$(1).txt 2>&1
+	python3 scripts/check_slack.py $$* build/flow/$$*/check_$(1).txt $(call stage_drc,$(1))
 endef
-$(foreach stage,place cts route,$(eval $(call stage_check,$(stage))))
+$(foreach stage,place cts route eco,$(eval $(call stage_check,$(stage))))
 
 # Cells against the planned size
 size-%: build/flow/%/stamps/synth.done

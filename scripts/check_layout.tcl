@@ -15,7 +15,12 @@ if {$stage ne "place"} {
   set_propagated_clock [all_clocks]
 }
 source $::env(RC_SCRIPT)
-estimate_parasitics -placement
+if {[info exists ::env(SPEF_SLOW)]} {
+  read_spef -corner slow $::env(SPEF_SLOW)
+  read_spef -corner fast $::env(SPEF_FAST)
+} else {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -46,13 +51,18 @@ foreach port [get_ports -filter "direction == input"] {
 }
 puts "check_setup:"
 check_setup -verbose
+# Between the tree and the ECO the figures rest on estimates and are shown
+# only. Setup is judged at placement, and both at the ECO on extracted
+# parasitics.
+set judged [expr {$stage in {place eco}}]
 foreach corner {slow fast} {
-  result setup_slack_$corner [format %.3f [worst_slack -max -corner $corner]] [expr {[worst_slack -max -corner $corner] >= 0}]
-  # Hold is repaired with the tree, so before it the figure is only shown.
+  set setup [worst_slack -max -corner $corner]
+  result setup_slack_$corner [format %.3f $setup] [expr {$setup >= 0 || !$judged}]
   set hold [worst_slack -min -corner $corner]
-  result hold_slack_$corner [format %.3f $hold] [expr {$hold >= 0 || $stage eq "place"}]
+  result hold_slack_$corner [format %.3f $hold] [expr {$hold >= 0 || $stage ne "eco"}]
 }
-result setup_tns_slow [format %.2f [total_negative_slack -max -corner slow]] [expr {[total_negative_slack -max -corner slow] >= 0}]
+set tns [total_negative_slack -max -corner slow]
+result setup_tns_slow [format %.2f $tns] [expr {$tns >= 0 || !$judged}]
 
 # MACROS
 set macros {}
@@ -266,7 +276,7 @@ if {$::env(LEVEL) eq "cdm_rx" && [$block findBTerm "scan_in\[0\]"] ne "NULL"} {
 
 # ROUTING LAYERS
 # Signal wires stay on Metal1 to Metal5 in the partition and below TopMetal2 at the top.
-if {$stage eq "route"} {
+if {$stage in {route eco}} {
   set allowed {Metal1 Metal2 Metal3 Metal4 Metal5}
   if {$::env(LEVEL) ne "cdm_rx"} { lappend allowed TopMetal1 }
   set end_decode $odb::dbWireDecoder_END_DECODE
