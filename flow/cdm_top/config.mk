@@ -64,8 +64,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # constraints again before timing repair.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# The tree builder spends skew on timing unless bounded, and the flat skew
+# over the partitions' registers, whose own trees add about 0.35 ns, must
+# stay under 0.7 ns.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/cdm_rx/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 # The partition's views give its real paths, not its budget, so the top's
 # repair keeps 1.2 ns in hand to hold the partitions' inputs inside the

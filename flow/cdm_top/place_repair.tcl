@@ -1,3 +1,59 @@
+# RESET TO THE PARTITIONS
+# The partitions' reset pins leave the core reset's buffer tree for a branch
+# of their own from the synchronizer, so that the repair buffers each arm for
+# them alone. Deep in the tree of the top's 3,300 flops the far partitions saw
+# up to 31 buffers. The branch's buffer is kept, or the timing repair folds
+# the branch back into the tree.
+set block [ord::get_db_block]
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+set root [[$block findInst u_rx0] findITerm rst_n]
+set root [$root getNet]
+while {[set driver [net_driver $root]] ne "NULL"
+       && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+  set root [[[$driver getInst] findITerm A] getNet]
+}
+set source [[net_driver $root] getInst]
+set branch [odb::dbNet_create $block reset_partitions]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] reset_partitions_buffer]
+[$buffer findITerm A] connect $root
+[$buffer findITerm X] connect $branch
+$buffer setLocation {*}[$source getLocation]
+$buffer setPlacementStatus PLACED
+$buffer setDoNotTouch 1
+foreach instance {u_rx0 u_rx1 u_rx2 u_rx3} {
+  set pin [[$block findInst $instance] findITerm rst_n]
+  $pin disconnect
+  $pin connect $branch
+}
+
+# Buffers of the old tree that now drive nothing
+set removed 0
+while 1 {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} { lappend idle $inst }
+  }
+  if {![llength $idle]} break
+  foreach inst $idle {
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+  }
+}
+puts "reset branch from [$source getName], $removed idle buffers removed"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
 # Setup repair on the legal placement, so that the placed slack is read with
 # logic sized for the long wires of the arms.
 estimate_parasitics -placement
