@@ -66,8 +66,8 @@ proc round {number} {
 
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.1
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -setup -setup_margin 0.12
+  repair_timing -hold -hold_margin 0.07
   detailed_placement
   check_placement
 
@@ -96,8 +96,8 @@ proc round {number} {
 }
 
 file copy -force $::env(ROUTE_DRC) $out/eco_drc.rpt
-set setup_target 0.05
-set hold_target 0.03
+set setup_target 0.08
+set hold_target 0.05
 for {set number 1} {$number <= 3} {incr number} {
   if {[worst_slack -max -corner slow] >= $setup_target && [worst_slack -min -corner fast] >= $hold_target
       && [worst_slack -min -corner slow] >= $hold_target} break

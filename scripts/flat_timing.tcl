@@ -219,16 +219,15 @@ set timed_groups(shift) {scan_in scan_out}
 set budget(func,command) {6.0 0.0}
 set budget(func,strobes) {6.0 0.0}
 set budget(func,reset) {4.9 0.1}
-set budget(func,spectra) {6.0 -0.2}
+set budget(func,spectra) {4.5 -0.4}
 set budget(func,response) {5.5 -0.1}
 set budget(func,status) {5.5 -0.1}
 set budget(func,scan_in) {5.5 0.0}
 set budget(func,scan_out) {5.5 -0.1}
 foreach {group direction patterns} $port_groups {
-  set budget(shift,$group) [expr {$direction eq "input" ? {13.0 0.1} : {10.0 -0.1}}]
+  set budget(shift,$group) [expr {$direction eq "input" ? {13.0 0.0} : {10.0 -0.1}}]
 }
-set budget(shift,scan_in) {13.0 0.0}
-set budget(shift,spectra) {13.0 -0.2}
+set budget(shift,spectra) {13.0 -0.4}
 
 # Not every timer keeps timing on a hierarchical pin. Where none of the first
 # instance's pins has any, the partition's cells on each pin's net stand in for

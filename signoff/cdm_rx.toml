@@ -43,7 +43,7 @@ input_ns = [0.1, 4.9]
 [[timing.port]]
 name = ["sp_*"]
 modes = ["func"]
-input_ns = [-0.2, 6.0]
+input_ns = [-0.4, 4.5]
 
 [[timing.port]]
 name = ["scan_in"]
@@ -53,18 +53,13 @@ input_ns = [0.0, 5.5]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.1, 13.0]
+input_ns = [0.0, 13.0]
 output_ns = [-0.1, 10.0]
 
 [[timing.port]]
 name = ["sp_*"]
 modes = ["shift"]
-input_ns = [-0.2, 13.0]
-
-[[timing.port]]
-name = ["scan_in"]
-modes = ["shift"]
-input_ns = [0.0, 13.0]
+input_ns = [-0.4, 13.0]
 
 [[timing.port]]
 name = ["*"]

@@ -50,8 +50,8 @@ set_input_delay {*}$outside -max 4.9 [get_ports rst_n]
 # Spectra. The top's pins beside u_rx2 count from the top's own registers,
 # which are clocked about 0.1 ns before the partitions', so its spectra can
 # arrive ahead of its mean clock.
-set_input_delay {*}$outside -max 6.0 [get_ports {sp_*}]
-set_input_delay {*}$outside -min -0.2 [get_ports {sp_*}]
+set_input_delay {*}$outside -max 4.5 [get_ports {sp_*}]
+set_input_delay {*}$outside -min -0.4 [get_ports {sp_*}]
 
 # Scan inputs
 set_input_delay {*}$outside -max 5.5 [get_ports {scan_in[*]}]

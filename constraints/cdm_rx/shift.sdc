@@ -30,8 +30,7 @@ set inputs [all_inputs -no_clocks]
 # Strobes, spectra and the chains' first partitions are fed from the top's
 # pins, whose 10 ns reaches the far instances about 2.4 ns later.
 set_input_delay {*}$outside -max 13.0 $inputs
-set_input_delay {*}$outside -min 0.1 $inputs
-set_input_delay {*}$outside -min -0.2 [get_ports {sp_*}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 $inputs
+set_input_delay {*}$outside -min -0.4 [get_ports {sp_*}]
 set_output_delay {*}$outside -max 10.0 [all_outputs]
 set_output_delay {*}$outside -min -0.1 [all_outputs]
