@@ -149,6 +149,13 @@ signoff: $(foreach level,$(LEVELS),$(level)-views)
 clean-flow-%:
 	rm -rf build/flow/$*
 
+# The top's supply feed points in its sign-off configuration, from its grid
+feed-points: build/flow/cdm_top/stamps/gds.done
+	python3 scripts/feed_points.py build/flow/cdm_top/final.def signoff/cdm_top.toml
+
+feed-points-check: build/flow/cdm_top/stamps/gds.done
+	python3 scripts/feed_points.py build/flow/cdm_top/final.def signoff/cdm_top.toml --check
+
 # The top's outline, instances, channels, margins, pins, notch and chains
 floorplan-check-cdm_top: build/flow/cdm_top/stamps/place.done
 	$(call layout_script,scripts/top_floorplan_check.tcl,ODB=$(call results,cdm_top)/3_place.odb \

@@ -28,10 +28,13 @@ step numerics python3 model/check_numerics.py
 step cases make cases-check
 
 # LAYOUT AT FULL SIZE
-# Both levels through detailed routing, each stage held to its rules. The
-# partition goes on to its views, which the top's synthesis and layout read.
-step flow-cdm_rx make check-cdm_rx-place check-cdm_rx-cts check-cdm_rx-route
-step flow-cdm_top make check-cdm_top-place check-cdm_top-cts check-cdm_top-route cdm_top-gds
+# Both levels through detailed routing and the timing ECO, each stage held to
+# its rules. The partition goes on to its views, which the top's synthesis and
+# layout read. The top's supply feed points in its sign-off configuration must
+# match its grid.
+step flow-cdm_rx make check-cdm_rx-place check-cdm_rx-cts check-cdm_rx-route check-cdm_rx-eco
+step flow-cdm_top make check-cdm_top-place check-cdm_top-cts check-cdm_top-route check-cdm_top-eco cdm_top-gds
+step feed-points make feed-points-check
 step floorplan-cdm_top make floorplan-check-cdm_top
 step size make size-cdm_rx size-cdm_top
 step early-cdm_rx make early-cdm_rx
