@@ -69,6 +69,18 @@ export CTS_BUF_DISTANCE = 100
 # stay under 0.7 ns.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.2
+
+# A designed trunk, one branch along each arm with the near taps delayed, is
+# built ahead of the tree builder when CLOCK_TRUNK is 1, and the builder then
+# takes only the elbow's nets. It is off: without a trim after routing its
+# taps came out up to 0.7 ns apart, against 0.49 ns of skew with the bounded
+# stock tree (run R10).
+CLOCK_TRUNK ?= 0
+ifeq ($(CLOCK_TRUNK),1)
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export CTS_ARGS = -clk_nets {clk_elbow hclk} -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.2
+endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
