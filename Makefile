@@ -96,10 +96,11 @@ build/flow/%/stamps/gds.done: build/flow/%/keys/gds.key build/flow/%/stamps/eco.
 	touch $@
 
 # Hand-off views: timing models per corner, abstract, netlist, layout and constraints
+VIEW_BLOCKS_cdm_top = build/flow/cdm_rx/views/cdm_rx_$(corner).lib
 build/flow/%/stamps/views.done: build/flow/%/keys/views.key build/flow/%/stamps/gds.done
 	@mkdir -p build/flow/$*/views
 	$(foreach corner,slow typ fast,$(call layout_script,flow/$*/views.tcl,VIEW_CORNER=$(corner) \
-	  VIEW_LIBS="$(VIEW_LIBS_$(corner))" VIEW_DIR=build/flow/$*/views RESULTS_DIR=$(call results,$*) \
+	  VIEW_LIBS="$(VIEW_LIBS_$(corner)) $(VIEW_BLOCKS_$*)" VIEW_DIR=build/flow/$*/views RESULTS_DIR=$(call results,$*) \
 	  CDM_SDC=$(SDC_$*) SCAN_EN_FREE=1 NO_PORT_DRIVERS=1 PLATFORM_DIR=$(PLATFORM_DIR)) \
 	  > build/flow/$*/views/$(corner).log 2>&1 &&) true
 	cp $(call results,$*)/6_final.v build/flow/$*/views/$*.v
