@@ -11,8 +11,8 @@ ports and registers are in the Surdo-CDM interface document.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout. None of them is kept in
-the repository.
+``make`` builds every view from a clean checkout into
+``build/flow/LEVEL/views/``. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -26,10 +26,13 @@ the repository.
      - assembled GDS, with the four partitions merged in
    * - Abstract
      - LEF, TopMetal1 left open between supply straps
-     - LEF of the L outline
+     - LEF of the L outline, every layer blocked outside the supply pins
    * - Timing model
-     - Liberty, slow and fast corners
-     - Liberty, slow and fast corners
+     - Liberty, slow, typical and fast corners, each written in a session of
+       its own
+     - Liberty, slow, typical and fast corners, each in a session of its own;
+       the crossings' bounds (path exceptions with -to) are left out of it, so
+       it may be tighter than the block
    * - Netlist
      - Verilog with scan stitched
      - Verilog, partitions as hard blocks
@@ -46,9 +49,10 @@ the repository.
 Placements
 ==========
 
-The four partitions sit in the L as below (µm, lower-left corners, reference
-sizes until the first synthesis fixes them). The top's logic and the packer
-SRAMs fill the elbow.
+The four partitions sit in the L as below (µm, lower-left corners, as placed
+in run R09). The outline's box is 4,501.44 by 3,148.74 µm, and the notch's
+inner corner is at (2,693.28, 2,067.66). The top's logic and the packer SRAMs
+fill the elbow.
 
 .. list-table::
    :header-rows: 1
@@ -60,23 +64,23 @@ SRAMs fill the elbow.
      - Orientation
    * - ``u_rx0``
      - top arm end
-     - (20, 1790)
+     - (19.68, 2,105.46)
      - R0
    * - ``u_rx1``
      - top arm, beside the elbow
-     - (1540, 1790)
+     - (1,808.16, 2,105.46)
      - R0
    * - ``u_rx2``
      - right arm, below the elbow
-     - (2600, 905)
+     - (2,712.96, 1,062.18)
      - R0
    * - ``u_rx3``
      - right arm end
-     - (2600, 20)
+     - (2,712.96, 18.90)
      - R0
 
-- Channels between partitions are 40 µm. Margins are 40 µm on the top edge, the
-  right edge and the notch's upper edge, and 20 µm elsewhere.
+- Each partition is 1,748.64 by 1,005.48 µm. Channels between partitions are
+  37.80 to 39.84 µm, on the row and site grid below 40 µm.
 - The notch carries no shapes of ours on any layer, so the range-FFT block may
   use every layer there.
 - Each partition's spectra pins face the notch: the bottom edge for the top arm,
@@ -109,9 +113,11 @@ Supplies
 Clocks
 ======
 
-- ``clk`` (130 MHz) enters on the top edge at the elbow and feeds a designed
-  trunk with one branch along each arm. Insertion delay is at most 5.1 ns and
-  skew at most 0.7 ns over every register of the four partitions and the top.
+- ``clk`` (130 MHz) enters on the top edge at the elbow and feeds one tree,
+  bounded to 0.2 ns of skew at the top. Insertion delay is at most 5.1 ns and
+  skew at most 0.7 ns over every register of the four partitions and the top;
+  run R09 measured 4.362 ns and 0.491 ns at the slow corner. The packer SRAMs
+  are clocked 0.54 to 0.59 ns ahead of their capture flip-flops on purpose.
 - ``hclk`` (50 MHz) enters on the top edge and is asynchronous to ``clk``. The
   only crossing between them is the register handshake inside the top.
 - In ``shift`` both clocks run at 25 MHz.
@@ -162,112 +168,280 @@ SRAMs' BIST inputs are tied off inside the block.
 Port budgets
 ============
 
-The partition has one budget set for all four placed contexts. Maximum delays
-come from the far instances and minimum delays from the near ones, counted from
-the mean clock arrival. The specification's section Port budgets derives them.
-In ``func``:
+The partition has one budget set for all four placed contexts, in its
+constraint file for each mode. Delays count from the mean clock arrival at the
+partition's registers. The set was rebudgeted once from flat timing, and the
+Surdo-CDM specification, section Port budgets, gives the reasons.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 16 16 16
+   :widths: 46 18 18 18
 
-   * - Port group
-     - Dir
+   * - Ports
      - Maximum (ns)
      - Minimum (ns)
-     - From
-   * - ``cmd_*``
-     - in
-     - 4.0
-     - 0.1
-     - top register
-   * - ``seq_frame``, ``seq_chirp``
-     - in
-     - 4.0
-     - 0.1
-     - top pin, 3.5 ns at the pin
-   * - ``rst_n`` (recovery and removal)
-     - in
-     - 4.0
-     - 0.1
-     - top reset synchronizer
-   * - ``sp_valid``, ``sp_sop``, ``sp_data``
-     - in
-     - 4.0
-     - 0.1
-     - top pin, 2.7 ns at the pin
-   * - ``rsp_*``, ``st_error``
-     - out
-     - 4.0
+     - Mode
+   * - ``cmd_*``, ``seq_frame``, ``seq_chirp``
+     - 6.0
      - 0.0
-     - top register
-   * - ``scan_en``, ``test_mode``
-     - in
-     - held by case analysis
-     -
-     -
+     - ``func``
+   * - ``sp_valid``, ``sp_sop``, ``sp_data``
+     - 4.5
+     - -0.4
+     - ``func``
+   * - ``rst_n`` (recovery and removal)
+     - 4.9
+     - 0.1
+     - ``func``
+   * - ``scan_in``
+     - 5.5
+     - 0.0
+     - ``func``
+   * - ``scan_en``, ``test_mode`` (held by case analysis or unread)
+     - 4.5
+     - 0.1
+     - ``func``
+   * - ``rsp_*``, ``st_error``, ``scan_out``
+     - 5.5
+     - -0.1
+     - ``func``
+   * - every input (``sp_*`` with -0.4 ns)
+     - 13.0
+     - 0.0
+     - ``shift``
+   * - every output
+     - 10.0
+     - -0.1
+     - ``shift``
 
-In ``shift`` every scan port has 10 ns in and out with a minimum of 0 ns.
-Drivers and loads at the top's pins follow the requirements: an sg13g2_buf_4
-driver, 20 fF on the stream ports and 10 fF elsewhere.
+Drivers and loads at the partition's pins are an sg13g2_buf_4 and 10 fF. The
+timing views are written without the driver, since it would be counted into
+every arc.
 
-The set is rebudgeted once from flat timing with extracted parasitics. The
-table gives each group's external delay at each instance in run R06, maximum at
-the slow corner and minimum at the fast one, counted from the mean clock arrival
-at that instance's registers, against the budget. Every flat slack was positive
-in R06, but the figures marked with an asterisk lie outside the budget, so the partition's own
-sign-off does not cover those contexts. The rebudget has not been made yet.
+The tables give each group's external delay at each instance against the
+budget before the rebudget (run R06, the plan's set) and after it (run R09,
+the final layout). A figure in bold lies outside its budget. In R09 every
+figure lies inside, and ``make flat-timing`` fails on any that does not. The
+minimum figures of R06 are those of the fast corner only, because the script
+then judged no other.
+
+Maximum external delay, func, slow corner (ns):
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 16 10 9 9 9 9 10 9 9 9 9
 
-   * - Port group
-     - Budget before
-     - ``u_rx0``
-     - ``u_rx1``
-     - ``u_rx2``
-     - ``u_rx3``
-     - Budget after
-   * - command
-     - 4.0 / 0.1
-     - 5.003* / 0.535
-     - 3.893 / 0.407
-     - 2.455 / 0.186
-     - 4.838* / 0.393
-     - not yet set
-   * - strobes
-     - 4.0 / 0.1
-     - 6.263* / 0.678
-     - 5.960* / 0.582
-     - 4.790* / 0.244
-     - 5.533* / 0.445
-     - not yet set
-   * - reset
-     - 4.0 / 0.1
-     - 4.288* / 1.323
-     - 2.307 / 0.582
-     - 3.399 / 0.972
-     - 3.895 / 1.170
-     - not yet set
-   * - spectra
-     - 4.0 / 0.1
-     - 5.109* / 0.662
-     - 5.138* / 0.590
-     - 3.723 / 0.087*
-     - 3.803 / 0.116
-     - not yet set
-   * - response and status
-     - 4.0 / 0.0
-     - 4.116* / 0.146
-     - 2.155 / 0.128
-     - 1.650 / 0.101
-     - 2.006 / 0.135
-     - not yet set
+   * - Group
+     - Before
+     - R06 u_rx0
+     - u_rx1
+     - u_rx2
+     - u_rx3
+     - After
+     - R09 u_rx0
+     - u_rx1
+     - u_rx2
+     - u_rx3
+   * - command in
+     - 4.0
+     - **5.003**
+     - 3.893
+     - 2.455
+     - **4.838**
+     - 6.0
+     - 4.442
+     - 3.513
+     - 2.305
+     - 3.814
+   * - strobes in
+     - 4.0
+     - **6.263**
+     - **5.960**
+     - **4.790**
+     - **5.533**
+     - 6.0
+     - 4.889
+     - 4.706
+     - 4.735
+     - 5.373
+   * - reset in
+     - 4.0
+     - **4.288**
+     - 2.307
+     - 3.399
+     - 3.895
+     - 4.9
+     - 3.238
+     - 1.615
+     - 2.187
+     - 2.717
+   * - spectra in
+     - 4.0
+     - **5.109**
+     - **5.138**
+     - 3.723
+     - 3.803
+     - 4.5
+     - 2.985
+     - 3.015
+     - 3.129
+     - 3.166
+   * - response out
+     - 4.0
+     - **4.116**
+     - 2.155
+     - 1.650
+     - 2.006
+     - 5.5
+     - 2.920
+     - 2.198
+     - 1.171
+     - 2.217
+   * - status out
+     - 4.0
+     - 2.499
+     - 1.850
+     - 0.563
+     - 0.573
+     - 5.5
+     - 2.123
+     - 0.532
+     - 0.367
+     - 1.586
+   * - scan in
+     - 4.0
+     - **5.012**
+     - 3.600
+     - 2.049
+     - **4.976**
+     - 5.5
+     - 4.500
+     - 3.144
+     - 1.812
+     - 4.450
+   * - scan out
+     - 4.0
+     - 2.672
+     - 2.230
+     - 1.126
+     - 1.195
+     - 5.5
+     - 2.724
+     - 2.110
+     - 0.468
+     - 1.338
 
-Not yet done
-============
+Minimum external delay, func, at the fast corner in R06 and the lower of the slow and fast corners in R09 (ns):
 
-Neither level has been synthesized, placed or routed, so no figure here is
-measured yet. The reference sizes and coordinates will change with the first
-synthesis, and the budget set may change once at the rebudget.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 9 9 9 9 10 9 9 9 9
+
+   * - Group
+     - Before
+     - R06 u_rx0
+     - u_rx1
+     - u_rx2
+     - u_rx3
+     - After
+     - R09 u_rx0
+     - u_rx1
+     - u_rx2
+     - u_rx3
+   * - command in
+     - 0.1
+     - 0.535
+     - 0.407
+     - 0.186
+     - 0.393
+     - 0.0
+     - 0.500
+     - 0.363
+     - 0.089
+     - 0.315
+   * - strobes in
+     - 0.1
+     - 0.678
+     - 0.582
+     - 0.244
+     - 0.445
+     - 0.0
+     - 0.215
+     - 0.143
+     - 0.153
+     - 0.376
+   * - reset in
+     - 0.1
+     - 1.323
+     - 0.582
+     - 0.972
+     - 1.170
+     - 0.1
+     - 0.904
+     - 0.405
+     - 0.579
+     - 0.775
+   * - spectra in
+     - 0.1
+     - 0.662
+     - 0.590
+     - **0.087**
+     - 0.116
+     - -0.4
+     - -0.165
+     - -0.134
+     - -0.108
+     - -0.070
+   * - response out
+     - 0.0
+     - 0.146
+     - 0.128
+     - 0.101
+     - 0.135
+     - -0.1
+     - 0.376
+     - 0.147
+     - 0.103
+     - 0.126
+   * - status out
+     - 0.0
+     - 0.625
+     - 0.393
+     - 0.165
+     - 0.183
+     - -0.1
+     - 0.546
+     - 0.203
+     - 0.193
+     - 0.387
+   * - scan in
+     - 0.1
+     - 0.340
+     - 0.589
+     - 0.232
+     - 0.303
+     - 0.0
+     - 0.115
+     - 0.681
+     - 0.311
+     - 0.095
+   * - scan out
+     - 0.0
+     - 0.518
+     - 0.158
+     - 0.068
+     - 0.140
+     - -0.1
+     - 0.582
+     - 0.153
+     - 0.165
+     - 0.194
+
+
+The largest changes come from three fixes at the top, not from the budget.
+The top's repair now keeps 1.2 ns of setup in hand, which took the command bus
+to ``u_rx0`` from 5.0 to 4.4 ns. The partitions' reset pins got a branch of
+their own from the synchronizer, which took the far reset from 4.3 to 3.2 ns.
+The spectra minimum fell below zero because the top's ports now count from the
+top's own registers, as in the top's sign-off, and those are clocked about
+0.1 ns before the partitions'.

@@ -620,8 +620,7 @@ instead:
    * - Total
      - 112
 
-The 34 spectra nets run only along the notch side, and ``clk`` comes from the
-clock trunk. Metal3 and Metal5 carry horizontal routes at a 0.48 µm pitch, Metal2
+The 34 spectra nets run only along the notch side. Metal3 and Metal5 carry horizontal routes at a 0.48 µm pitch, Metal2
 and Metal4 vertical ones at 0.42 µm, and TopMetal1 vertical ones at 2.28 µm.
 Inside a partition's outline the top has only TopMetal1, between the straps. A
 40 µm margin therefore has 166 horizontal or 190 vertical tracks, and a 20 µm
@@ -680,11 +679,19 @@ Inside the partition
 Clock tree
 ----------
 
-``clk`` enters on the top edge at the elbow. The top's tree is a designed trunk
-with one branch along the top arm to ``u_rx1`` and ``u_rx0`` and one down the
-right arm to ``u_rx2`` and ``u_rx3``, with the near branches delayed to match the
-far ones. Insertion delay is at most 5.1 ns and skew at most 0.7 ns over every
-register of all four partitions and the top, measured from the flat timing.
+``clk`` enters on the top edge at the elbow. Insertion delay is at most 5.1 ns
+and skew at most 0.7 ns over every register of all four partitions and the top,
+measured from the flat timing. The plan was a designed trunk with one branch
+along each arm and the near branches delayed to match the far ones. We built
+one (run R10), but the tree builder's own tree, bounded to 0.2 ns of skew at the
+top, gave less skew, so the top uses that tree and the trunk stays a switch in
+the flow. Each partition's clock pin is balanced by the tree builder against
+the partition's own tree latency from its timing view.
+
+The two packer SRAMs are clocked early on purpose. After the tree is built,
+each bank's clock pin is moved up its branch until it leads the bank's capture
+flip-flops by at least 0.45 ns, because the 512x64 read leaves only about
+0.3 ns.
 
 Power
 -----
@@ -707,42 +714,69 @@ near ones (``u_rx1`` and ``u_rx2``, 40 µm from it). Budgets count from the mean
 clock arrival.
 
 We split each cycle of 7.442 ns (7.692 ns less 0.25 ns uncertainty) between the
-levels. The partition's budget gives the top 4.0 ns before an input pin and
-after an output pin, and keeps 3.44 ns for the path inside the partition, which
-needs about 1.1 ns from a pin to the register beside it.
+levels. The plan's set gave the top 4.0 ns before an input pin and after an
+output pin on every port, with minimum delays of 0.1 ns on inputs and 0.0 ns on
+outputs, and kept 3.44 ns for the path inside the partition, which needs about
+1.1 ns from a pin to the register beside it. The estimates behind it were a
+clock-to-output of 0.45 ns, about 1.0 ns for 1.5 mm of buffered route and a
+skew allowance of 0.7 ns.
+
+Flat timing of the routed levels (run R06) showed that set to be too tight
+for the far instances and for the strobes, which reach every instance from the
+top's pin with its 3.5 ns input delay. It also showed that the top's own
+registers are clocked about 0.1 ns before the partitions', so the spectra,
+which come straight from the top's pins beside the notch, can arrive at a near
+instance before its mean clock. We rebudgeted once, per port group:
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 40 15 15 30
 
-   * - Item
-     - ns
-   * - Cycle less uncertainty
-     - 7.442
-   * - Top share before an input pin (maximum input delay)
-     - 4.0
-   * - Top path at a far instance: clock to output 0.45, about 1.5 mm of
-       buffered route 1.0, skew allowance 0.7
-     - 2.15
-   * - Partition share, pin to register
-     - 3.44
-   * - Partition path, pin to register
-     - about 1.1
-   * - Minimum input delay, near instance: fast clock to output and 40 µm
-     - 0.1
-   * - Minimum output delay: the top's capture hold against the short route
+   * - Group
+     - Maximum (ns)
+     - Minimum (ns)
+     - Reason
+   * - ``cmd_*``, ``seq_*``
+     - 6.0
      - 0.0
+     - registered at the pin, so the partition keeps 1.4 ns
+   * - ``sp_*``
+     - 4.5
+     - -0.4
+     - from the top's pins, up to 0.17 ns ahead of the mean clock
+   * - ``rst_n``
+     - 4.9
+     - 0.1
+     - the partition's reset tree takes about 2.6 ns
+   * - ``scan_in``
+     - 5.5
+     - 0.0
+     - from the previous partition or the top's pins
+   * - ``rsp_*``, ``st_error``, ``scan_out``
+     - 5.5
+     - -0.1
+     - registered at the pin
+   * - other inputs (``scan_en``, ``test_mode``)
+     - 4.5
+     - 0.1
+     - held or unread
+   * - every input in ``shift``
+     - 13.0
+     - 0.0 (``sp_*`` -0.4)
+     - 10 ns at the top's pins plus the route to the far instances
+   * - every output in ``shift``
+     - 10.0
+     - -0.1
+     -
 
-Outputs are budgeted the same way, with about 1.1 ns inside the partition and
-about 2.0 ns outside (wire, skew and the top's capture setup). The spectra enter
-the top with the requirements' 2.7 ns and cross only a margin of 20 to 40 µm, so
-they arrive well inside the 4.0 ns. The strobes enter at the elbow with 3.5 ns
-and have up to 1.5 mm of route to a far instance, so they are the tightest
-inputs. The same set applies in shift at 40 ns (10.0 ns in and out). The
-wire and clock-to-output figures above are estimates; the top's placed and routed
-timing through the partition's views closes with them, and they are rebudgeted
-once from flat timing. The set is listed in the Surdo-CDM integration notes,
-section Port budgets.
+A larger maximum or a smaller minimum asks more of the partition, which
+closes against the whole set. The top sees the partition's real paths through
+its timing view, not the budget, so its repair keeps 1.2 ns of setup in hand:
+with inputs that are registered at the pin the partition has less than that
+left at these maxima, so the top's routes cannot drift past them. Flat timing
+holds every group at every instance to the set. The table of each group's
+figures before and after is in the Surdo-CDM integration notes, section Port
+budgets.
 
 Sizing
 ======

@@ -91,3 +91,30 @@ from ``signoff run`` with extracted parasitics and 5% OCV.
      - 
      - 2 (M3.d), DRC not finished
      - LVS pass
+   * - R09
+     - both, flat
+     - rebudget, ECO stage, flat timing of the final layout
+     - +0.177 (flat)
+     - 0
+     - +0.069 (flat)
+     - none left
+     - 0
+     - insertion 4.362 ns, skew 0.491 ns; every port group inside its budget
+   * - R10
+     - cdm_top
+     - designed clock trunk, trial
+     - +0.110 (flat)
+     - 
+     - +0.103 (flat)
+     - 
+     - 
+     - skew 1.205 ns (miss), not adopted
+   * - R11
+     - cdm_rx
+     - whole sign-off, SIGNOFF PASS
+     - +0.202
+     - 0
+     - +0.116
+     - none left
+     - 0
+     - 37,229 cells, IR 0.117%, rebudgeted ports
