@@ -31,7 +31,7 @@ $(SIM_VERILATOR): design.json $(SIM_RTL) $(SIM_BENCH) $(wildcard tb/*.svh)
 		|| (tail -40 $(SIM_DIR)/verilator/build.log; exit 1)
 
 # Each run passes only when its last line is BENCH PASS.
-.PHONY: sim sim-poppy
+.PHONY: sim sim-4state
 sim: $(SIM_VERILATOR)
 	@$(SIM_RUNS) | while read -r args; do \
 		name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
@@ -49,7 +49,7 @@ sim: $(SIM_VERILATOR)
 	done; \
 	if [ -f $(SIM_DIR)/failed ]; then rm -f $(SIM_DIR)/failed; exit 1; fi
 
-sim-poppy:
+sim-4state:
 	mkdir -p $(SIM_DIR)/poppy
 	@$(SIM_RUNS) | while read -r args; do \
 		name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
