@@ -33,5 +33,5 @@ The setup slack is smaller than in R07 because the budget is harder: the
 worst path is now ``sp_data[15]`` into its register at the pin, against a
 maximum input delay of 4.5 ns with a minimum of -0.4 ns, where R07 had 4.0 and
 0.1 ns. The timing ECO of R09 gave hold its margin. The figures went into
-``runs/signoff.csv``. The run took 31 minutes with the whole machine shared
-with layout runs.
+``runs/signoff.csv``. The run took 31 minutes, with layout runs beside it on
+the same machine.
