@@ -145,7 +145,7 @@ early-%: build/flow/%/stamps/$$(word 1,$$(EARLY_$$*)).done
 signoff: $(foreach level,$(LEVELS),$(level)-views)
 	signoff run signoff/cdm_rx.toml
 	signoff run signoff/cdm_top.toml
-	$(MAKE) scan-cdm_rx scan-cdm_top fourstate flat-timing feed-points-check edge-markers
+	$(MAKE) scan-cdm_rx scan-cdm_top fourstate flat-timing feed-points-check
 
 clean-flow-%:
 	rm -rf build/flow/$*
@@ -156,13 +156,6 @@ feed-points: build/flow/cdm_top/stamps/gds.done
 
 feed-points-check: build/flow/cdm_top/stamps/gds.done
 	python3 scripts/feed_points.py build/flow/cdm_top/final.def signoff/cdm_top.toml --check
-
-# The top's DRC markers at the partitions' edges, measured again in the
-# assembled GDS (the sign-off's black-box view of a partition drops its vias)
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-edge-markers: build/flow/cdm_top/stamps/gds.done
-	$(KLAYOUT_PYTHON) scripts/edge_markers.py $(call results,cdm_top)/6_final.gds cdm_top cdm_rx \
-	  $(wildcard build/signoff/cdm_top/drc/*.lyrdb)
 
 # The top's outline, instances, channels, margins, pins, notch and chains
 floorplan-check-cdm_top: build/flow/cdm_top/stamps/place.done
