@@ -51,8 +51,8 @@ First review
        first accepted cycle of each port is specified
      - reset_core and reset_both (a transfer at every port in the first
        cycle), CNT_MISALIGNED read as 0 at the end of every run (passes), and
-       recovery and removal per instance in the flat timing (run R06, tightest
-       +0.495 ns at ``u_rx0``)
+       recovery and removal per instance in the flat timing (run R09, tightest
+       recovery +1.930 ns at ``u_rx0``)
    * - R4
      - A core reset alone cleared the partitions' codes while the register
        file kept the host's codes, so results were despread with reset codes
@@ -102,7 +102,8 @@ First review
        capture flip-flops share one leaf branch, the macro may be clocked early
        by a measured amount, and the A_CLK slew is capped
      - slow-corner report of every cube and packer read in the flat timing
-       (run R06: all ten positive, worst +0.507 ns at a packer bank)
+       (run R09: all ten positive, worst +0.483 ns at a packer bank, whose
+       clock leads its capture flip-flops by 0.59 ns)
    * - R9
      - The locked cell figures, twice the estimates, accept about three times
        the estimate at sign-off
@@ -110,7 +111,7 @@ First review
      - None to the limits: synthesis settings alone move the count by half,
        so the locked values stay a ceiling against gross error. The sizing
        parameter and a size report against 29,000 and 20,000 hold the plan
-     - size report in CI (37,220 and 26,491 cells, listed as misses)
+     - size report in CI (37,229 and 26,491 cells, listed as misses)
    * - R10
      - A collision or reset run with a 17-cycle loop passed, because the
        goals bounded only the workload run
@@ -125,8 +126,9 @@ First review
      - medium
      - The set is an envelope: maximum delays from the far instances,
        minimum delays from the near ones
-     - flat timing per instance and the budget table before rebudgeting (run
-       R06); the rebudget itself is planned
+     - flat timing per instance against each port group's budget, before
+       (run R06) and after the one rebudget (run R09: every group inside its
+       budget at all four instances, minima at the fast and slow corners)
    * - R12
      - At LANES = 3 a chirp is 768 words, so ping-pong 512-word banks failed,
        and a core reset with ``os_ready`` low ended a block without

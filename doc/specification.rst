@@ -806,12 +806,12 @@ that model.
      - Run
    * - Cells per partition
      - about 29,000
-     - 37,220 (8,110 flip-flops)
-     - R02
+     - 37,229 (8,110 flip-flops)
+     - R11
    * - Cells in the top
      - about 20,000
-     - 26,491 (3,444 flip-flops)
-     - R04
+     - 26,415 (3,444 flip-flops)
+     - R09
    * - Partition area
      - about 1.3 mm²
      - 1.758 mm² (1,748.64 x 1,005.48 µm)
@@ -822,23 +822,21 @@ that model.
      - R04
    * - Worst setup slack, slow corner
      - 0 ns or more
-     - partition +0.597 ns (sign-off), top +0.257 ns (stage check); flat
-       not yet measured
-     - R02, R04
+     - partition +0.202 ns, top +0.580 ns (sign-off); flat +0.177 ns
+     - R11, R12, R09
    * - Worst hold slack, fast corner
      - 0 ns or more
-     - partition +0.064 ns (sign-off), top +0.101 ns (stage check)
-     - R02, R04
+     - partition +0.116 ns, top +0.093 ns (sign-off); flat +0.069 ns
+     - R11, R12, R09
    * - 512x64 read path slack, slow corner
      - 0 ns or more
-     - within the partition's passing sign-off slack; its own report is not
-       yet written
-     - R02
+     - +0.483 ns at a packer bank, +0.861 ns at a cube bank (flat)
+     - R09
    * - Clock insertion delay and skew
      - 5.1 ns and 0.7 ns
-     - partition alone 2.39 ns and 0.21 ns; over all four instances and the
-       top not yet measured
-     - R02
+     - 4.362 ns and 0.491 ns over all four instances and the top (flat,
+       slow corner); the partition alone 1.99 ns and 0.33 ns
+     - R09, R11
    * - Correction loop
      - 16 cycles
      - 13 cycles in every run
@@ -849,10 +847,11 @@ that model.
      - bench
    * - Static IR drop, partition and top
      - 1.0% and 1.5%
-     - 0.25% in the partition; top not yet measured
-     - R01
+     - 0.117% in the partition, 0.41% in the top fed at the chip grid's
+       strap ends
+     - R11, R12
 
 We build LANES = 2. The first synthesis gave 43,200 cells per partition, cut to
-37,220 in run R02. LANES = 1 would come nearer the planned 29,000 cells but
+37,220 in run R02 (37,229 in the final build). LANES = 1 would come nearer the planned 29,000 cells but
 finishes only 8 targets per chirp per partition, against the 16 that the
 specification requires, so we keep 2 lanes and list the size as a miss.
