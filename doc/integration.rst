@@ -106,9 +106,11 @@ Supplies
   chip's feed points are where integration connects.
 - Static IR drop is limited to 2.5% per rail in total. We allow 1.0% inside a
   partition and 1.5% in the top, because the drops of the two levels add. The
-  top's analysis places its supply sources at the chip grid's feed points.
-  Integration must keep the drop from the chip's pads to those points out of the
-  2.5%.
+  top's analysis feeds each TopMetal2 strap at its ends on the outline's left
+  and right edges, where the chip grid continues; the notch edges feed nothing.
+  With that, the drop was 0.41% in the top and 0.117% in a partition (runs R12
+  and R11). Integration must keep the drop from the chip's pads to those strap
+  ends out of the 2.5%.
 
 Clocks
 ======
