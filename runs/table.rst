@@ -118,3 +118,12 @@ from ``signoff run`` with extracted parasitics and 5% OCV.
      - none left
      - 0
      - 37,229 cells, IR 0.117%, rebudgeted ports
+   * - R12
+     - cdm_top
+     - whole sign-off, SIGNOFF PASS
+     - +0.580
+     - 0
+     - +0.093
+     - none left
+     - 0
+     - 26,415 cells, IR 0.41% at the feed points
