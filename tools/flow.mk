@@ -36,8 +36,15 @@ layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 layout_script = env $(2) $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -exit $(1)
 
 # Libraries and wire values for the project's own layout checks
-CHECK_ENV = SLOW_LIBS="$(SYNTH_LIBS) $(CHECK_SLOW_LIBS_$*)" \
-  FAST_LIBS="$(CHECK_FAST_LIBS_$*) $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" \
+CELL_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+CHECK_ENV = SLOW_LIBS="$(SYNTH_LIBS) $(CHECK_SLOW_LIBS_$*)" FAST_LIBS="$(CHECK_FAST_LIBS_$*) $(CELL_FAST_LIBS)" \
+  RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl MACRO_HALO=8 SCAN_CHAINS=8
+
+# The timing ECO repairs against the same libraries as the flow: the top's
+# against the partition's budget models
+REPAIR_ENV = SLOW_LIBS="$(SYNTH_LIBS) $(REPAIR_SLOW_LIBS_$*)" FAST_LIBS="$(REPAIR_FAST_LIBS_$*) $(CELL_FAST_LIBS)" \
   RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl MACRO_HALO=8 SCAN_CHAINS=8
 
 # Libraries of each corner for the hand-off views
@@ -52,3 +59,5 @@ VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # The top's checks time through the partition's views
 CHECK_SLOW_LIBS_cdm_top = build/flow/cdm_rx/views/cdm_rx_slow.lib
 CHECK_FAST_LIBS_cdm_top = build/flow/cdm_rx/views/cdm_rx_fast.lib
+REPAIR_SLOW_LIBS_cdm_top = build/flow/cdm_rx/views/cdm_rx_budget_slow.lib
+REPAIR_FAST_LIBS_cdm_top = build/flow/cdm_rx/views/cdm_rx_budget_fast.lib
