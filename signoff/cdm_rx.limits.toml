@@ -26,3 +26,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: 37,200 cells with scan flip-flops at 62% utilization
+# beside the four SRAMs and their keep-outs
+[[goal]]
+figure = "die_area_um2"
+max = 1770000

@@ -91,3 +91,9 @@ min = 8
 [[goal]]
 figure = "bench_max_loop_cycles"        # last first-pass bin out to new slope in all four rotators
 max = 16
+
+# Outline at RTL freeze: bounding box of the L, a box of about 1.6:1 around
+# four partitions of 1.758 mm2 and the elbow
+[[goal]]
+figure = "die_area_um2"
+max = 14100000

@@ -26,9 +26,10 @@ export CORNERS = slow fast
 # FLOORPLAN
 # Outline from synthesis: 798,000 um2 of standard cells with scan flops at
 # 62% of the area beside the SRAMs (399,000 um2) and their 8 um keep-outs
-# (49,000 um2) gives 1.74 mm2 of core, drawn at about 1.75:1.
-export DIE_AREA = 0 0 1748.64 1005.48
-export CORE_AREA = 4.80 3.78 1743.84 1001.70
+# (49,000 um2) gives 1.74 mm2 of core. It is drawn at 2:1, so that the top's
+# box around four of them and the elbow comes to about 1.6:1.
+export DIE_AREA = 0 0 1875.36 937.44
+export CORE_AREA = 4.80 3.78 1870.56 933.66
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
