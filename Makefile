@@ -40,12 +40,12 @@ key = build/flow/$(1)/keys/$(2).key
 
 INPUTS_synth = $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl tools/flow.mk
 INPUTS_floorplan = $(SDC_$(1)) $(wildcard $(addprefix flow/$(1)/,config.mk tracks.tcl route_layers.tcl macros.tcl pdn.tcl scan_swap.tcl))
-INPUTS_place = $(wildcard $(addprefix flow/$(1)/,pins.tcl scan_stitch.tcl place_repair.tcl))
+INPUTS_place = $(wildcard $(addprefix flow/$(1)/,pins.tcl elbow.tcl scan_stitch.tcl place_repair.tcl))
 INPUTS_cts = $(wildcard flow/$(1)/post_cts.tcl flow/$(1)/clock_trunk.tcl)
 INPUTS_route = $(wildcard flow/$(1)/route_layers.tcl)
 INPUTS_eco = scripts/eco.tcl tools/flow.mk
 INPUTS_gds = scripts/write_def.tcl
-INPUTS_views = $(wildcard flow/$(1)/views.tcl) constraints/$(1)/shift.sdc
+INPUTS_views = $(wildcard flow/$(1)/views.tcl) constraints/$(1)/shift.sdc $(BUDGET_INPUTS_$(1))
 
 update_key = $(shell mkdir -p $(dir $(1)) && cat $(2) /dev/null | sha256sum > $(1).new && \
   if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi)
@@ -81,7 +81,7 @@ build/flow/%/stamps/route.done: build/flow/%/keys/route.key build/flow/%/stamps/
 # routes the touched nets again. It always starts from the router's result.
 build/flow/%/stamps/eco.done: build/flow/%/keys/eco.key build/flow/%/stamps/route.done
 	@mkdir -p build/flow/$*/eco
-	$(call layout_script,scripts/eco.tcl,$(CHECK_ENV) SDC=$(abspath $(SDC_$*)) \
+	$(call layout_script,scripts/eco.tcl,$(REPAIR_ENV) SDC=$(abspath $(SDC_$*)) \
 	  ECO_IN=$(call results,$*)/5_3_fillcell.odb ECO_OUT=$(call results,$*)/5_route.odb \
 	  ECO_DIR=build/flow/$*/eco RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  ROUTE_LAYERS=flow/$*/route_layers.tcl FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
@@ -96,6 +96,12 @@ build/flow/%/stamps/gds.done: build/flow/%/keys/gds.key build/flow/%/stamps/eco.
 	touch $@
 
 # Hand-off views: timing models per corner, abstract, netlist, layout and constraints
+# The partition's budget models, whose port checks are the func budgets of its
+# sign-off configuration, serve the top's timing repair. BUDGET_CLOCK is the
+# period and the setup and hold uncertainty of clk in the partition's SDC.
+BUDGET_CORNERS_cdm_rx := slow fast
+BUDGET_INPUTS_cdm_rx := scripts/budget_model.py signoff/cdm_rx.toml
+BUDGET_CLOCK := 7.692 0.25 0.05
 VIEW_BLOCKS_cdm_top = build/flow/cdm_rx/views/cdm_rx_$(corner).lib
 build/flow/%/stamps/views.done: build/flow/%/keys/views.key build/flow/%/stamps/gds.done
 	@mkdir -p build/flow/$*/views
@@ -108,6 +114,8 @@ build/flow/%/stamps/views.done: build/flow/%/keys/views.key build/flow/%/stamps/
 	cp build/flow/$*/final.def build/flow/$*/views/$*.def
 	cp $(SDC_$*) build/flow/$*/views/$*.sdc
 	cp $(call results,$*)/6_final.spef build/flow/$*/views/$*.spef
+	$(foreach corner,$(BUDGET_CORNERS_$*),python3 scripts/budget_model.py build/flow/$*/views/$*_$(corner).lib \
+	  signoff/$*.toml build/flow/$*/views/$*_$(corner).arrival $(BUDGET_CLOCK) build/flow/$*/views/$*_budget_$(corner).lib &&) true
 	touch $@
 
 # Stage targets that stop cleanly: cdm_rx-synth, cdm_rx-place, ...
@@ -133,6 +141,23 @@ $(foreach stage,place cts route eco,$(eval $(call stage_check,$(stage))))
 # Cells against the planned size
 size-%: build/flow/%/stamps/synth.done
 	python3 scripts/cell_report.py $* build/flow/$*/synth/cell_usage.txt
+
+# Cells, flip-flops and area of each unit, from synthesis runs that keep the hierarchy
+.PHONY: size-units size-check-negative
+size-units: $(foreach level,$(LEVELS),build/sizing/$(level)/units.txt)
+build/sizing/%/units.txt: build/flow/%/stamps/synth.done tools/size_units.tcl scripts/cell_report.py
+	$(call size_units,$*,grouped,build/sizing/$*)
+	$(call size_units,$*,bounded,build/sizing/$*)
+	python3 scripts/cell_report.py $* build/flow/$*/synth/cell_usage.txt --units build/sizing/$* > $@.new; \
+	  status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+# The size report must fail on every bad input in tests/cases/size
+size-check-negative:
+	@for usage in tests/cases/size/*.txt; do \
+	  name=$$(basename $$usage .txt); \
+	  if report=$$(python3 scripts/cell_report.py $${name%_*} $$usage); then echo "size report passed on $$usage"; exit 1; fi; \
+	  echo "$$report" | grep '^FAIL' || { echo "no FAIL line on $$usage"; exit 1; }; \
+	done
 
 # Constraints and taps before routing, each run in its own folder. A level
 # that is not placed yet is judged on its synthesized netlist.

@@ -529,70 +529,86 @@ the top's routes, rotation never.
 Partition size
 --------------
 
-We count utilization as cell and macro area over the partition's core area, as
-the floorplanning step does.
+The partition is sized from its synthesis, with every flip-flop counted as its
+scan twin. Utilization is the standard-cell area over the core less the SRAMs
+and their 8 µm keep-outs, as the layout checks count it, and it starts at 62%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 65 35
+   :widths: 70 30
 
    * - Item
-     - Area (mm²)
-   * - Two 512x64 and two 256x32 SRAMs
-     - 0.399
-   * - About 4,000 scan flip-flops in reorder buffers and FFT delay lines, at
-       63.5 µm²
-     - 0.254
-   * - About 25,000 other cells, at 8 to 10 µm² on average
-     - 0.20 to 0.25
-   * - Total cell and macro area
-     - 0.85 to 0.90
-   * - Partition at 62% utilization
-     - 1.38 to 1.46
+     - Area (µm²)
+   * - 8,110 flip-flops as scan cells (8,059 sg13g2_sdfrbpq_1 at 63.50 µm² and
+       51 sg13g2_sdfrbpq_2 at 72.58 µm²)
+     - 515,480
+   * - 29,119 other standard cells, 9.67 µm² on average
+     - 281,555
+   * - Standard cells
+     - 797,035
+   * - Standard cells at 62%
+     - 1,285,540
+   * - Two 512x64 and two 256x32 SRAMs (399,182 µm²) with their keep-outs
+     - 448,565
+   * - Core needed
+     - 1,734,106
+   * - Core as built, 1,865.76 × 929.88 µm
+     - 1,734,933
+   * - Partition as built, 1,875.36 × 937.44 µm (1.758 mm²)
+     - 1,758,037
 
-Macro halos of 10 µm add 0.06 mm² that cannot hold cells. They come out of the
-38% of free area, so the standard-cell density outside the macros stays near 50%.
-The partition is sized from the first synthesis, with scan flip-flops and halos
-counted.
+The standard cells fill 61.96% of the free core, and cells and SRAMs together
+take 68.9% of the whole core. The die adds 4.80 µm at each side and 3.78 µm at
+the top and bottom. The partition is drawn at 2.0:1, 3,907 sites by 248 rows.
+The first full pass drew it at 1,748.64 × 1,005.48 µm (1.74:1) with about the
+same area, which made the L's box only 1.43:1, so it was redrawn wider.
 
-The L's area follows from the partition area Ap. Keeping the partition at 1.75:1
-and the elbow at 0.86 mm², the channels and margins take about 0.65 mm²:
+The requirements estimate a partition of about 1.3 mm². The difference is mostly
+in the flip-flops. The reorder buffers and the FFT delay lines hold 4,442 of them,
+and the other 3,668 (pipeline, control, configuration and queues) are scan cells
+too. At 63.5 µm² a flip-flop is more than six times an average cell, so all
+8,110 take 0.515 mm², against 0.282 mm² for the 29,119 other cells. The
+section Sizing gives the cells of each unit.
+
+The L follows from the partition's abstract. Channels and margins snap down to
+the site and row grid. The elbow holds the top's standard cells with scan
+flip-flops (about 0.43 mm²) at 70% beside the two packer SRAMs and their 10 µm
+halos.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 40 40 20
 
-   * - Ap (mm²)
-     - Partition (µm)
-     - Bounding box (µm)
-     - L (mm²)
-   * - 1.20
-     - 1449 × 828
-     - 4079 × 2624
-     - 6.29
-   * - 1.25
-     - 1479 × 845
-     - 4118 × 2675
-     - 6.50
-   * - 1.37
-     - 1548 × 885
-     - 4210 × 2795
-     - 7.00
-   * - 1.42
-     - 1576 × 901
-     - 4249 × 2843
-     - 7.21
-   * - 1.46
-     - 1598 × 913
-     - 4280 × 2879
-     - 7.38
+   * - Item
+     - Size (µm)
+     - Area (mm²)
+   * - Partition
+     - 1,875.36 × 937.44
+     - 1.758
+   * - Channels between partitions
+     - 39.84 (x), 37.80 (y)
+     -
+   * - Margins, wide and narrow
+     - 39.84 and 19.68 (x), 37.80 and 18.90 (y)
+     -
+   * - Elbow
+     - 945.60 × 1,013.04
+     - 0.958
+   * - Bounding box
+     - 4,755.84 × 2,944.62 (1.62:1)
+     - 14.004
+   * - Notch
+     - 2,820.96 × 1,931.58
+     - 5.449
+   * - L
+     -
+     - 8.555
 
-The requirements' outline of 6.3 mm² needs partitions of 1.20 mm² or less, and
-the 7 mm² reservation needs 1.37 mm² or less. The estimate at 62% gives 7.05 to
-7.38 mm², so the outline is expected to exceed the reservation unless the
-partition's utilization can rise to about 66% (0.90 mm² in 1.37 mm²). The
-storage-heavy units are reported on their own so that area is recovered where it
-is spent. A miss stays listed with its figure.
+The L is about 8.56 mm², against the 7 mm² reserved and the 6.3 mm² that the
+requirements estimate, so the block needs about 1.56 mm² more than the
+reservation. The box, notch and L figures come from the outline's derivation for
+the redrawn partition and are to be confirmed by the layout run of the redrawn
+top.
 
 Channels and margins
 --------------------
@@ -780,6 +796,242 @@ budgets.
 
 Sizing
 ======
+
+The requirements estimate 29,000 cells per partition and 20,000 at the top. At
+LANES = 2, the only setting that gives 16 targets per chirp per partition, the
+design synthesizes to 37,229 cells per partition and 26,461 at the top after the
+two area recoveries of run R02 (three real products per complex multiply, and
+result queues of two words per lane). The estimates are therefore corrected to
+the design, and the design is neither padded nor cut to meet them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cells
+     - ``cdm_rx``
+     - ``cdm_top``
+   * - Requirements' estimate
+     - 29,000
+     - 20,000
+   * - Corrected plan
+     - 37,200
+     - 26,400
+   * - Band held by the size report (±10%)
+     - 33,480 to 40,920
+     - 23,760 to 29,040
+   * - Flat synthesis, as built
+     - 37,229 (100.1%)
+     - 26,461 (100.2%)
+   * - Flip-flops
+     - 8,110
+     - 3,444
+   * - Units kept, optimized across their borders
+     - 37,751
+     - 26,536
+   * - Units built alone
+     - 39,474
+     - 26,681
+
+Cells are standard cells, without the SRAMs and partitions. The flat synthesis
+is the flow's netlist, and the plan holds its count. The size report in CI
+fails a level whose flat count is more than 10% above or below its corrected
+plan. The locked cell limits of 58,000 and 40,000 stay as a ceiling.
+
+The per-unit figures come from two synthesis runs that keep every RTL instance
+as a unit (``make size-units``). In the first the logic is still optimized
+across the unit borders and then grouped into the units, so it holds exactly
+the flat netlist's cells plus cells at the borders (522 buffers in the
+partition, and 74 buffers and an inverter at the top). In the second each unit
+is built alone, and the optimization lost at the borders costs 6.0% in the
+partition and 0.8% at the top. The top's count also depends on the
+partition's timing view. It was 26,415 against the view of the first partition
+outline and is 26,461 against the redrawn one.
+
+Partition units
+---------------
+
+Both lanes are counted together. Cells and area are those of the run optimized
+across the borders, the area with every flip-flop as its scan twin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 12 12 12 14
+
+   * - Unit
+     - Instances
+     - Cells
+     - Built alone
+     - Flip-flops
+     - Area (µm²)
+   * - Complex multipliers (W32 twiddle and rotator)
+     - 4
+     - 14,741
+     - 14,444
+     - 504
+     - 167,472
+   * - FFT butterflies with their delay lines
+     - 10
+     - 6,259
+     - 6,550
+     - 2,394
+     - 190,172
+   * - FFT twiddle8, twiddle32 and engine control
+     - 2
+     - 3,124
+     - 3,624
+     - 430
+     - 53,273
+   * - Reorder buffers
+     - 2
+     - 2,480
+     - 4,325
+     - 2,048
+     - 134,752
+   * - Rotator phase, tables and slopes
+     - 2
+     - 1,782
+     - 2,159
+     - 370
+     - 37,091
+   * - Fetch, scheduler, bin selector, despreader and tag queue
+     - 10
+     - 3,766
+     - 4,563
+     - 1,320
+     - 107,140
+   * - Rest of each lane (window SRAM access, descriptors)
+     - 2
+     - 3,708
+     - 1,486
+     - 170
+     - 45,471
+   * - Ingest, cube, port and configuration
+     - 4
+     - 1,666
+     - 2,270
+     - 874
+     - 63,677
+   * - Partition top level
+     - 1
+     - 225
+     - 53
+     - 0
+     - 1,776
+   * - Total
+     -
+     - 37,751
+     - 39,474
+     - 8,110
+     - 800,824
+
+The partition is 8,229 cells over the estimate. The units that make it large
+are its arithmetic and its storage in flip-flops:
+
+- The four complex multipliers are 14,741 cells, 39% of the partition. Each
+  takes three real 16 × 16 products (17 × 16 for the shared one) with Q14
+  scaling, saturation and pipeline registers to fit the period, about 3,700
+  cells. Run R02 had already cut them from four products each.
+- The reorder buffers (32 samples of 32 bits) and the FFT's single-delay
+  feedback lines (16, 8, 4, 2 and 1 samples) are held in flip-flops, 2,221 per
+  lane. As scan cells they take 0.325 mm² with their logic, a quarter of the
+  partition's cell and SRAM area. The butterflies and reorder buffers are 8,739
+  cells.
+
+The other units together are 14,271 cells.
+
+Top units
+---------
+
+The top's cells and area are counted as the partition's, and the four partitions
+and two packer SRAMs are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 12 12 12 14
+
+   * - Unit
+     - Instances
+     - Cells
+     - Built alone
+     - Flip-flops
+     - Area (µm²)
+   * - Estimator bin powers (eight squarers)
+     - 1
+     - 6,972
+     - 7,074
+     - 541
+     - 96,031
+   * - Estimator normalization
+     - 1
+     - 5,394
+     - 4,978
+     - 278
+     - 65,613
+   * - Estimator sums and loop filter
+     - 1
+     - 2,601
+     - 2,608
+     - 272
+     - 38,831
+   * - Packer with its stream stage
+     - 1
+     - 3,638
+     - 3,687
+     - 674
+     - 70,063
+   * - Target table
+     - 1
+     - 2,750
+     - 4,256
+     - 672
+     - 60,263
+   * - Registers
+     - 1
+     - 1,489
+     - 2,053
+     - 457
+     - 38,467
+   * - AHB-Lite slave and clock crossings
+     - 2
+     - 1,595
+     - 476
+     - 138
+     - 22,704
+   * - Sequencer, command, response and resets
+     - 4
+     - 1,349
+     - 1,429
+     - 412
+     - 35,205
+   * - Top level
+     - 1
+     - 748
+     - 120
+     - 0
+     - 6,062
+   * - Total
+     -
+     - 26,536
+     - 26,681
+     - 3,444
+     - 433,239
+
+The top is 6,461 cells over the estimate, and the estimator alone is 14,967
+cells, 57% of the top. Its bin powers square the I and Q parts of the four
+receivers' bins, eight 16-bit squares per peak word, each built from three
+8 × 8 products and summed in three register stages. Its normalization finds the
+leading one of the 37-bit power sum, shifts the 38-bit discriminator sum and
+multiplies it by a 16-bit reciprocal in two 8-bit halves.
+
+Where the two cell columns differ much (the reorder buffers against the rest of
+each lane, the target table, the registers and the clock crossings), logic that
+the optimization merges across a border is counted on one side of it in the
+first run and in both units when they are built alone. Only the totals of the
+two runs compare directly.
+
+Lanes
+-----
 
 ``LANES`` sets the partition's size, planned 2 and accepted 1 to 3. At LANES = 1
 the partition finishes 8 targets per chirp. At LANES = 3 the lane offset is 96

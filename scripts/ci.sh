@@ -37,6 +37,7 @@ step flow-cdm_top make check-cdm_top-place check-cdm_top-cts check-cdm_top-route
 step feed-points make feed-points-check
 step floorplan-cdm_top make floorplan-check-cdm_top
 step size make size-cdm_rx size-cdm_top
+step size-negative make size-check-negative
 step early-cdm_rx make early-cdm_rx
 step early-cdm_top make early-cdm_top
 
