@@ -83,8 +83,10 @@ set lower_left [expr {[lsearch -exact [lmap point $points {lmap value $point {um
 result $lower_left "notch at the lower left corner" [format "%.2f x %.2f um" $notch_x $notch_y]
 set box_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
 set notch_area [expr {$notch_x * $notch_y}]
-result 1 "bounding box" [format "%.2f x %.2f um, %.3f mm2, %.2f:1" \
-  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [expr {$box_area / 1e6}] [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]]
+# The chip reserves a slot of about 1.6:1 for the block.
+set ratio [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+result [expr {$ratio >= 1.55 && $ratio <= 1.65}] "bounding box 1.55:1 to 1.65:1" [format "%.2f x %.2f um, %.3f mm2, %.3f:1" \
+  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [expr {$box_area / 1e6}] $ratio]
 result 1 "L area" [format "%.3f mm2" [expr {($box_area - $notch_area) / 1e6}]]
 
 # PARTITIONS

@@ -9,12 +9,22 @@ set ::clock_tree_built 1
 read_sdc $::env(CDM_SDC)
 set_propagated_clock [all_clocks]
 if {[file exists $::env(RESULTS_DIR)/6_final.spef]} {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  source $::env(SCALED_SPEF_TCL)
+  # The views carry the corner's capacitance as the sign-off extracts it.
+  set scaled [scaled_spef $::env(RESULTS_DIR)/6_final.spef $::env(VIEW_CAP_SCALE) $::env(VIEW_DIR)/${corner}_scaled.spef]
+  read_spef $scaled
+  file delete $scaled
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }
 write_timing_model -library_name cdm_rx_$corner $::env(VIEW_DIR)/cdm_rx_$corner.lib
+
+# The budget model of the top's repair counts from the mean clock arrival at
+# the registers, as the port budgets do.
+set arrival_file [open $::env(VIEW_DIR)/cdm_rx_$corner.arrival w]
+puts $arrival_file [format %.4f [mean_clock_arrival clk]]
+close $arrival_file
 # ABSTRACT
 # Metal1 to Metal5 are blocked whole, since the partition owns them. TopMetal1
 # keeps its exact shapes (the supply straps), so that the top can route over

@@ -15,8 +15,12 @@ export SCAN_EN_FREE = 1
 # MEMORIES AND PARTITIONS
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_VIEWS)/cdm_rx.lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(PARTITION_VIEWS)/cdm_rx.gds
-export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/cdm_rx_slow.lib
-export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/cdm_rx_fast.lib
+# The layout times the partitions by their budget models, whose port checks
+# are the partition's port budgets, so every partition pin is held to its
+# budget and not to the partition's real paths. The real timing views and
+# flat timing judge the result.
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/cdm_rx_budget_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/cdm_rx_budget_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/cdm_rx_typ.lib
 export CORNERS = slow fast
 
@@ -56,7 +60,7 @@ export REMOVE_ABC_BUFFERS = 1
 # global routing overflowed ten times more.
 export PLACE_DENSITY = 0.80
 export GPL_TIMING_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/elbow.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # CTS
@@ -84,10 +88,12 @@ endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
-# The partition's views give its real paths, not its budget, so the top's
-# repair keeps 1.2 ns in hand to hold the partitions' inputs inside the
-# budget.
-export SETUP_SLACK_MARGIN = 1.2
+# Repair aims past zero because the estimates after the tree and at global
+# route read the top's near-critical endpoints 0.06 to 0.15 ns better than
+# extraction in the median and up to 0.6 ns at the 90th percentile (run R13).
+# The timing ECO mends the few beyond that, mostly long crossings and far scan
+# inputs.
+export SETUP_SLACK_MARGIN = 0.6
 
 # ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/partition_diodes.tcl

@@ -48,3 +48,17 @@ foreach bank [list $bank0 $bank1] {
     [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
 }
+
+# ARMS
+# The top's logic belongs in the elbow. With the arms open, global placement
+# pushed about 1,000 of its cells out along the margins, up to 3.7 mm away,
+# and the nets back to them took the partitions' bus tracks. Soft blockages
+# keep global placement out of both arms, while repeaters and legalization may
+# still use their rows.
+foreach box [list \
+  [list 0 $notch_y $elbow_x $height] \
+  [list $notch_x 0 $width $notch_y]] {
+  lassign $box x0 y0 x1 y1
+  set arm [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  $arm setSoft
+}

@@ -6,7 +6,10 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(CDM_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+source $::env(SCALED_SPEF_TCL)
+set scaled [scaled_spef $::env(RESULTS_DIR)/6_final.spef $::env(VIEW_CAP_SCALE) $::env(VIEW_DIR)/${corner}_scaled.spef]
+read_spef $scaled
+file delete $scaled
 write_timing_model -library_name cdm_top_$corner $::env(VIEW_DIR)/cdm_top_$corner.lib
 
 # ABSTRACT
