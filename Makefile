@@ -45,7 +45,7 @@ INPUTS_cts = $(wildcard flow/$(1)/post_cts.tcl flow/$(1)/clock_trunk.tcl)
 INPUTS_route = $(wildcard flow/$(1)/route_layers.tcl)
 INPUTS_eco = scripts/eco.tcl tools/flow.mk
 INPUTS_gds = scripts/write_def.tcl
-INPUTS_views = $(wildcard flow/$(1)/views.tcl) constraints/$(1)/shift.sdc $(BUDGET_INPUTS_$(1))
+INPUTS_views = $(wildcard flow/$(1)/views.tcl) scripts/scaled_spef.tcl scripts/handoff_sdc.tcl constraints/$(1)/shift.sdc $(BUDGET_INPUTS_$(1))
 
 update_key = $(shell mkdir -p $(dir $(1)) && cat $(2) /dev/null | sha256sum > $(1).new && \
   if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi)
@@ -103,20 +103,87 @@ BUDGET_CORNERS_cdm_rx := slow fast
 BUDGET_INPUTS_cdm_rx := scripts/budget_model.py signoff/cdm_rx.toml
 BUDGET_CLOCK := 7.692 0.25 0.05
 VIEW_BLOCKS_cdm_top = build/flow/cdm_rx/views/cdm_rx_$(corner).lib
+VIEW_BLOCK_LIB_cdm_top = build/flow/cdm_rx/views/cdm_rx_$(1).lib
+# Capacitance of each corner's extraction in the sign-off
+VIEW_CAP_slow := 1.12
+VIEW_CAP_typ := 1.0
+VIEW_CAP_fast := 0.88
 build/flow/%/stamps/views.done: build/flow/%/keys/views.key build/flow/%/stamps/gds.done
 	@mkdir -p build/flow/$*/views
 	$(foreach corner,slow typ fast,$(call layout_script,flow/$*/views.tcl,VIEW_CORNER=$(corner) \
 	  VIEW_LIBS="$(VIEW_LIBS_$(corner)) $(VIEW_BLOCKS_$*)" VIEW_DIR=build/flow/$*/views RESULTS_DIR=$(call results,$*) \
-	  CDM_SDC=$(SDC_$*) SCAN_EN_FREE=1 NO_PORT_DRIVERS=1 PLATFORM_DIR=$(PLATFORM_DIR)) \
+	  CDM_SDC=$(SDC_$*) SCAN_EN_FREE=1 NO_PORT_DRIVERS=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SCALED_SPEF_TCL=scripts/scaled_spef.tcl VIEW_CAP_SCALE=$(VIEW_CAP_$(corner))) \
 	  > build/flow/$*/views/$(corner).log 2>&1 &&) true
 	cp $(call results,$*)/6_final.v build/flow/$*/views/$*.v
 	cp $(call results,$*)/6_final.gds build/flow/$*/views/$*.gds
 	cp build/flow/$*/final.def build/flow/$*/views/$*.def
-	cp $(SDC_$*) build/flow/$*/views/$*.sdc
+	$(foreach mode,func shift,$(call layout_script,scripts/handoff_sdc.tcl,HANDOFF_LEVEL=$* HANDOFF_MODE=$(mode) \
+	  HANDOFF_SLOW_LIBS="$(VIEW_LIBS_slow) $(call VIEW_BLOCK_LIB_$*,slow)" \
+	  HANDOFF_FAST_LIBS="$(VIEW_LIBS_fast) $(call VIEW_BLOCK_LIB_$*,fast)" \
+	  HANDOFF_ODB=$(call results,$*)/6_final.odb HANDOFF_SPEF=$(call results,$*)/6_final.spef \
+	  HANDOFF_OUT=build/flow/$*/views/$*_$(mode).sdc) > build/flow/$*/views/sdc_$(mode).log 2>&1 \
+	  || { tail -20 build/flow/$*/views/sdc_$(mode).log; exit 1; };)
 	cp $(call results,$*)/6_final.spef build/flow/$*/views/$*.spef
 	$(foreach corner,$(BUDGET_CORNERS_$*),python3 scripts/budget_model.py build/flow/$*/views/$*_$(corner).lib \
 	  signoff/$*.toml build/flow/$*/views/$*_$(corner).arrival $(BUDGET_CLOCK) build/flow/$*/views/$*_budget_$(corner).lib &&) true
 	touch $@
+
+# HAND-OFF CHECKS
+# Each level's hand-off constraints against its own constraint files, per port
+# group at both corners, and the partition's timing model against the routed
+# partition at every corner. The top's model is compared as a report only,
+# because a timing model cannot carry its reset and crossing bounds, which
+# ignore the clock latency (doc/integration.rst, Hand-off views).
+MODEL_CHECK_cdm_rx := 1
+MODEL_CHECK_cdm_top := 0
+.PHONY: handoff-check
+handoff-check: handoff-check-cdm_rx handoff-check-cdm_top
+handoff-check-%: build/flow/%/stamps/views.done
+	@mkdir -p build/flow/$*/views/check
+	@status=0; \
+	$(foreach mode,func shift,$(foreach side,own handoff,$(call layout_script,scripts/handoff_compare.tcl,COMPARE_LEVEL=$* \
+	  COMPARE_MODE=$(mode) COMPARE_SIDE=$(side) COMPARE_CORNERS="slow fast" \
+	  COMPARE_SLOW_LIBS="$(VIEW_LIBS_slow) $(call VIEW_BLOCK_LIB_$*,slow)" COMPARE_FAST_LIBS="$(VIEW_LIBS_fast) $(call VIEW_BLOCK_LIB_$*,fast)" \
+	  COMPARE_ODB=$(call results,$*)/6_final.odb COMPARE_SPEF=$(call results,$*)/6_final.spef \
+	  COMPARE_HANDOFF=build/flow/$*/views/$*_$(mode).sdc COMPARE_DIR=build/flow/$*/views/check) \
+	  > build/flow/$*/views/check/compare_$(mode)_$(side).log 2>&1 || status=1;) \
+	  sed -n '/^COMPARE.*worst/,$$p' build/flow/$*/views/check/compare_$(mode)_handoff.log;) \
+	$(foreach corner,slow typ fast,$(foreach side,block model,$(call layout_script,scripts/model_compare.tcl,MODEL_LEVEL=$* \
+	  MODEL_SIDE=$(side) MODEL_CORNER=$(corner) MODEL_SLEW=0.1 MODEL_DERATE=ocv MODEL_CAP_SCALE=$(VIEW_CAP_$(corner)) \
+	  MODEL_LIBS="$(VIEW_LIBS_$(corner)) $(call VIEW_BLOCK_LIB_$*,$(corner))" MODEL_LIB=build/flow/$*/views/$*_$(corner).lib \
+	  MODEL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef build/flow/$*/views/$*.lef" MODEL_NETLIST=build/flow/$*/views/$*.v \
+	  MODEL_ODB=$(call results,$*)/6_final.odb MODEL_SPEF=$(call results,$*)/6_final.spef MODEL_DIR=build/flow/$*/views/check) \
+	  > build/flow/$*/views/check/model_$(corner)_$(side).log 2>&1 || status=$$(( status | $(MODEL_CHECK_$*) ));) \
+	  sed -n '/^MODEL.*against/,$$p' build/flow/$*/views/check/model_$(corner)_model.log;) \
+	exit $$status
+
+# Each hand-off check must fail on its bad input in tests/cases/handoff
+NEGATIVE_DIR := build/flow/cdm_rx/views/negative
+COMPARE_RX = $(call layout_script,scripts/handoff_compare.tcl,COMPARE_LEVEL=cdm_rx COMPARE_MODE=func \
+  COMPARE_SIDE=$(1) COMPARE_CORNERS="slow fast" COMPARE_SLOW_LIBS="$(VIEW_LIBS_slow)" COMPARE_FAST_LIBS="$(VIEW_LIBS_fast)" \
+  COMPARE_ODB=$(call results,cdm_rx)/6_final.odb COMPARE_SPEF=$(call results,cdm_rx)/6_final.spef \
+  COMPARE_HANDOFF=tests/cases/handoff/unreferenced_func.sdc COMPARE_DIR=$(NEGATIVE_DIR))
+MODEL_RX = $(call layout_script,scripts/model_compare.tcl,MODEL_LEVEL=cdm_rx MODEL_SIDE=$(1) MODEL_CORNER=slow \
+  MODEL_SLEW=0.1 MODEL_DERATE=ocv MODEL_CAP_SCALE=1.0 MODEL_SDC=tests/cases/handoff/bounded_spectra.sdc \
+  MODEL_LIBS="$(VIEW_LIBS_slow)" MODEL_LIB=build/flow/cdm_rx/views/cdm_rx_slow.lib \
+  MODEL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef build/flow/cdm_rx/views/cdm_rx.lef" MODEL_NETLIST=build/flow/cdm_rx/views/cdm_rx.v \
+  MODEL_ODB=$(call results,cdm_rx)/6_final.odb MODEL_SPEF=$(call results,cdm_rx)/6_final.spef MODEL_DIR=$(NEGATIVE_DIR))
+.PHONY: handoff-check-negative
+handoff-check-negative: build/flow/cdm_rx/stamps/views.done
+	@mkdir -p $(NEGATIVE_DIR)
+	@if $(call layout_script,scripts/handoff_sdc.tcl,HANDOFF_LEVEL=cdm_rx HANDOFF_MODE=func \
+	  HANDOFF_CHECK=tests/cases/handoff/copied_func.sdc) > $(NEGATIVE_DIR)/portable.log 2>&1; \
+	  then echo "portability check passed on copied_func.sdc"; exit 1; fi
+	@grep -c 'HANDOFF FAULT' $(NEGATIVE_DIR)/portable.log
+	@$(call COMPARE_RX,own) > $(NEGATIVE_DIR)/compare_own.log 2>&1
+	@if $(call COMPARE_RX,handoff) > $(NEGATIVE_DIR)/compare_handoff.log 2>&1; \
+	  then echo "constraint comparison passed on unreferenced_func.sdc"; exit 1; fi
+	@grep '^COMPARE.*differ' $(NEGATIVE_DIR)/compare_handoff.log
+	@$(call MODEL_RX,block) > $(NEGATIVE_DIR)/model_block.log 2>&1
+	@if $(call MODEL_RX,model) > $(NEGATIVE_DIR)/model_model.log 2>&1; \
+	  then echo "model comparison passed on bounded_spectra.sdc"; exit 1; fi
+	@grep '^MODEL.*optimistic by' $(NEGATIVE_DIR)/model_model.log
 
 # Stage targets that stop cleanly: cdm_rx-synth, cdm_rx-place, ...
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(level)-$(stage): $(call stamp,$(level),$(stage)))))

@@ -52,6 +52,8 @@ step eq-cdm_top make eq-cdm_top
 step fourstate-netlist make fourstate-cdm_rx-netlist fourstate-cdm_top-netlist
 step scan make scan-cdm_rx scan-cdm_top
 step flat-timing make flat-timing
+step handoff make handoff-check
+step handoff-negative make handoff-check-negative
 
 echo
 if [ "$failed" -gt 0 ]; then
