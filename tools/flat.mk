@@ -26,4 +26,5 @@ flat-timing: build/flow/cdm_rx/stamps/views.done build/flow/cdm_top/stamps/gds.d
 	  echo "flat timing $(mode) $(corner)"; rm -f $(FLAT_DIR)/$(mode)_$(corner).rpt; \
 	  $(call flat_session,$(mode),$(corner)) || status=1; \
 	  grep -h '^MISS\|^flat timing $(mode)' $(FLAT_DIR)/$(mode)_$(corner).rpt || tail -n 5 $(FLAT_DIR)/$(mode)_$(corner).log;)) \
+	mkdir -p build/flow/cdm_top/views/flat; cp $(FLAT_DIR)/*.rpt build/flow/cdm_top/views/flat/; \
 	exit $$status
