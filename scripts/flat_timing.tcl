@@ -63,27 +63,12 @@ if {[llength $instances] != 4} { error "expected four partition instances, found
 # line is scaled.
 set cap_scale $::env(FLAT_CAP_SCALE)
 
-proc scaled_spef {source scale directory} {
-  if {![file readable $source]} { error "missing parasitics $source" }
-  set channel [open $source]
-  fconfigure $channel -translation binary
-  set text [read $channel]
-  close $channel
-  if {![regexp -indices {\n\*C_UNIT\s+(\S+)\s+(\S+)} $text whole value unit]} { error "no C_UNIT in $source" }
-  set scaled [expr {[string range $text {*}$value] * $scale}]
-  set text [string replace $text {*}$whole "\n*C_UNIT $scaled [string range $text {*}$unit]"]
-  file mkdir $directory
-  set copy $directory/[file tail $source]
-  set channel [open $copy w]
-  fconfigure $channel -translation binary
-  puts -nonewline $channel $text
-  close $channel
-  return $copy
-}
+source [file join [file dirname [info script]] scaled_spef.tcl]
 
 set spef_directory $out/spef_$corner
-read_spef [scaled_spef $::env(TOP_SPEF) $cap_scale $spef_directory/top]
-set rx_spef [scaled_spef $::env(RX_SPEF) $cap_scale $spef_directory/rx]
+file mkdir $spef_directory
+read_spef [scaled_spef $::env(TOP_SPEF) $cap_scale $spef_directory/top.spef]
+set rx_spef [scaled_spef $::env(RX_SPEF) $cap_scale $spef_directory/rx.spef]
 foreach instance $instances { read_spef -path $instance $rx_spef }
 
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }

@@ -1,5 +1,6 @@
 # A copy of a SPEF with its capacitance unit scaled, as the sign-off extracts its corners
 proc scaled_spef {source scale copy} {
+  if {![file readable $source]} { error "missing parasitics $source" }
   set channel [open $source]
   fconfigure $channel -translation binary
   set text [read $channel]
