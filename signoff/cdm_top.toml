@@ -88,158 +88,144 @@ reason = "the slave answers every transfer as a single one and applies no protec
 # FEED POINTS (written by scripts/feed_points.py from the top's DEF)
 [power]
 sources.VDD = [
-  ["TopMetal2", 4500.440, 12.340],
-  ["TopMetal2", 4500.440, 33.780],
-  ["TopMetal2", 4500.440, 93.780],
-  ["TopMetal2", 4500.440, 153.780],
-  ["TopMetal2", 4500.440, 213.780],
-  ["TopMetal2", 4500.440, 273.780],
-  ["TopMetal2", 4500.440, 333.780],
-  ["TopMetal2", 4500.440, 393.780],
-  ["TopMetal2", 4500.440, 453.780],
-  ["TopMetal2", 4500.440, 513.780],
-  ["TopMetal2", 4500.440, 573.780],
-  ["TopMetal2", 4500.440, 633.780],
-  ["TopMetal2", 4500.440, 693.780],
-  ["TopMetal2", 4500.440, 753.780],
-  ["TopMetal2", 4500.440, 813.780],
-  ["TopMetal2", 4500.440, 873.780],
-  ["TopMetal2", 4500.440, 933.780],
-  ["TopMetal2", 4500.440, 993.780],
-  ["TopMetal2", 4500.440, 1053.780],
-  ["TopMetal2", 4500.440, 1113.780],
-  ["TopMetal2", 4500.440, 1173.780],
-  ["TopMetal2", 4500.440, 1233.780],
-  ["TopMetal2", 4500.440, 1293.780],
-  ["TopMetal2", 4500.440, 1353.780],
-  ["TopMetal2", 4500.440, 1413.780],
-  ["TopMetal2", 4500.440, 1473.780],
-  ["TopMetal2", 4500.440, 1533.780],
-  ["TopMetal2", 4500.440, 1593.780],
-  ["TopMetal2", 4500.440, 1653.780],
-  ["TopMetal2", 4500.440, 1713.780],
-  ["TopMetal2", 4500.440, 1773.780],
-  ["TopMetal2", 4500.440, 1833.780],
-  ["TopMetal2", 4500.440, 1893.780],
-  ["TopMetal2", 4500.440, 1953.780],
-  ["TopMetal2", 4500.440, 2013.780],
+  ["TopMetal2", 4754.840, 12.340],
+  ["TopMetal2", 4754.840, 33.780],
+  ["TopMetal2", 4754.840, 93.780],
+  ["TopMetal2", 4754.840, 153.780],
+  ["TopMetal2", 4754.840, 213.780],
+  ["TopMetal2", 4754.840, 273.780],
+  ["TopMetal2", 4754.840, 333.780],
+  ["TopMetal2", 4754.840, 393.780],
+  ["TopMetal2", 4754.840, 453.780],
+  ["TopMetal2", 4754.840, 513.780],
+  ["TopMetal2", 4754.840, 573.780],
+  ["TopMetal2", 4754.840, 633.780],
+  ["TopMetal2", 4754.840, 693.780],
+  ["TopMetal2", 4754.840, 753.780],
+  ["TopMetal2", 4754.840, 813.780],
+  ["TopMetal2", 4754.840, 873.780],
+  ["TopMetal2", 4754.840, 933.780],
+  ["TopMetal2", 4754.840, 993.780],
+  ["TopMetal2", 4754.840, 1053.780],
+  ["TopMetal2", 4754.840, 1113.780],
+  ["TopMetal2", 4754.840, 1173.780],
+  ["TopMetal2", 4754.840, 1233.780],
+  ["TopMetal2", 4754.840, 1293.780],
+  ["TopMetal2", 4754.840, 1353.780],
+  ["TopMetal2", 4754.840, 1413.780],
+  ["TopMetal2", 4754.840, 1473.780],
+  ["TopMetal2", 4754.840, 1533.780],
+  ["TopMetal2", 4754.840, 1593.780],
+  ["TopMetal2", 4754.840, 1653.780],
+  ["TopMetal2", 4754.840, 1713.780],
+  ["TopMetal2", 4754.840, 1773.780],
+  ["TopMetal2", 4754.840, 1833.780],
+  ["TopMetal2", 4754.840, 1893.780],
+  ["TopMetal2", 1.000, 1953.780],
+  ["TopMetal2", 4754.840, 1953.780],
+  ["TopMetal2", 1.000, 2013.780],
+  ["TopMetal2", 4754.840, 2013.780],
   ["TopMetal2", 1.000, 2073.780],
-  ["TopMetal2", 4500.440, 2073.780],
-  ["TopMetal2", 1.000, 2087.560],
-  ["TopMetal2", 4500.440, 2087.560],
+  ["TopMetal2", 4754.840, 2073.780],
   ["TopMetal2", 1.000, 2133.780],
-  ["TopMetal2", 4500.440, 2133.780],
+  ["TopMetal2", 4754.840, 2133.780],
   ["TopMetal2", 1.000, 2193.780],
-  ["TopMetal2", 4500.440, 2193.780],
+  ["TopMetal2", 4754.840, 2193.780],
   ["TopMetal2", 1.000, 2253.780],
-  ["TopMetal2", 4500.440, 2253.780],
+  ["TopMetal2", 4754.840, 2253.780],
   ["TopMetal2", 1.000, 2313.780],
-  ["TopMetal2", 4500.440, 2313.780],
+  ["TopMetal2", 4754.840, 2313.780],
   ["TopMetal2", 1.000, 2373.780],
-  ["TopMetal2", 4500.440, 2373.780],
+  ["TopMetal2", 4754.840, 2373.780],
   ["TopMetal2", 1.000, 2433.780],
-  ["TopMetal2", 4500.440, 2433.780],
+  ["TopMetal2", 4754.840, 2433.780],
   ["TopMetal2", 1.000, 2493.780],
-  ["TopMetal2", 4500.440, 2493.780],
+  ["TopMetal2", 4754.840, 2493.780],
   ["TopMetal2", 1.000, 2553.780],
-  ["TopMetal2", 4500.440, 2553.780],
+  ["TopMetal2", 4754.840, 2553.780],
   ["TopMetal2", 1.000, 2613.780],
-  ["TopMetal2", 4500.440, 2613.780],
+  ["TopMetal2", 4754.840, 2613.780],
   ["TopMetal2", 1.000, 2673.780],
-  ["TopMetal2", 4500.440, 2673.780],
+  ["TopMetal2", 4754.840, 2673.780],
   ["TopMetal2", 1.000, 2733.780],
-  ["TopMetal2", 4500.440, 2733.780],
+  ["TopMetal2", 4754.840, 2733.780],
   ["TopMetal2", 1.000, 2793.780],
-  ["TopMetal2", 4500.440, 2793.780],
+  ["TopMetal2", 4754.840, 2793.780],
   ["TopMetal2", 1.000, 2853.780],
-  ["TopMetal2", 4500.440, 2853.780],
+  ["TopMetal2", 4754.840, 2853.780],
   ["TopMetal2", 1.000, 2913.780],
-  ["TopMetal2", 4500.440, 2913.780],
-  ["TopMetal2", 1.000, 2973.780],
-  ["TopMetal2", 4500.440, 2973.780],
-  ["TopMetal2", 1.000, 3033.780],
-  ["TopMetal2", 4500.440, 3033.780],
-  ["TopMetal2", 1.000, 3093.780],
-  ["TopMetal2", 4500.440, 3093.780],
-  ["TopMetal2", 1.000, 3128.950],
-  ["TopMetal2", 4500.440, 3128.950],
+  ["TopMetal2", 4754.840, 2913.780],
+  ["TopMetal2", 1.000, 2924.830],
+  ["TopMetal2", 4754.840, 2924.830],
 ]
 sources.VSS = [
-  ["TopMetal2", 4500.440, 8.140],
-  ["TopMetal2", 4500.440, 23.780],
-  ["TopMetal2", 4500.440, 83.780],
-  ["TopMetal2", 4500.440, 143.780],
-  ["TopMetal2", 4500.440, 203.780],
-  ["TopMetal2", 4500.440, 263.780],
-  ["TopMetal2", 4500.440, 323.780],
-  ["TopMetal2", 4500.440, 383.780],
-  ["TopMetal2", 4500.440, 443.780],
-  ["TopMetal2", 4500.440, 503.780],
-  ["TopMetal2", 4500.440, 563.780],
-  ["TopMetal2", 4500.440, 623.780],
-  ["TopMetal2", 4500.440, 683.780],
-  ["TopMetal2", 4500.440, 743.780],
-  ["TopMetal2", 4500.440, 803.780],
-  ["TopMetal2", 4500.440, 863.780],
-  ["TopMetal2", 4500.440, 923.780],
-  ["TopMetal2", 4500.440, 983.780],
-  ["TopMetal2", 4500.440, 1043.780],
-  ["TopMetal2", 4500.440, 1103.780],
-  ["TopMetal2", 4500.440, 1163.780],
-  ["TopMetal2", 4500.440, 1223.780],
-  ["TopMetal2", 4500.440, 1283.780],
-  ["TopMetal2", 4500.440, 1343.780],
-  ["TopMetal2", 4500.440, 1403.780],
-  ["TopMetal2", 4500.440, 1463.780],
-  ["TopMetal2", 4500.440, 1523.780],
-  ["TopMetal2", 4500.440, 1583.780],
-  ["TopMetal2", 4500.440, 1643.780],
-  ["TopMetal2", 4500.440, 1703.780],
-  ["TopMetal2", 4500.440, 1763.780],
-  ["TopMetal2", 4500.440, 1823.780],
-  ["TopMetal2", 4500.440, 1883.780],
-  ["TopMetal2", 4500.440, 1943.780],
-  ["TopMetal2", 4500.440, 2003.780],
-  ["TopMetal2", 4500.440, 2063.780],
-  ["TopMetal2", 1.000, 2083.360],
-  ["TopMetal2", 4500.440, 2083.360],
+  ["TopMetal2", 4754.840, 8.140],
+  ["TopMetal2", 4754.840, 23.780],
+  ["TopMetal2", 4754.840, 83.780],
+  ["TopMetal2", 4754.840, 143.780],
+  ["TopMetal2", 4754.840, 203.780],
+  ["TopMetal2", 4754.840, 263.780],
+  ["TopMetal2", 4754.840, 323.780],
+  ["TopMetal2", 4754.840, 383.780],
+  ["TopMetal2", 4754.840, 443.780],
+  ["TopMetal2", 4754.840, 503.780],
+  ["TopMetal2", 4754.840, 563.780],
+  ["TopMetal2", 4754.840, 623.780],
+  ["TopMetal2", 4754.840, 683.780],
+  ["TopMetal2", 4754.840, 743.780],
+  ["TopMetal2", 4754.840, 803.780],
+  ["TopMetal2", 4754.840, 863.780],
+  ["TopMetal2", 4754.840, 923.780],
+  ["TopMetal2", 4754.840, 972.040],
+  ["TopMetal2", 4754.840, 983.780],
+  ["TopMetal2", 4754.840, 1043.780],
+  ["TopMetal2", 4754.840, 1103.780],
+  ["TopMetal2", 4754.840, 1163.780],
+  ["TopMetal2", 4754.840, 1223.780],
+  ["TopMetal2", 4754.840, 1283.780],
+  ["TopMetal2", 4754.840, 1343.780],
+  ["TopMetal2", 4754.840, 1403.780],
+  ["TopMetal2", 4754.840, 1463.780],
+  ["TopMetal2", 4754.840, 1523.780],
+  ["TopMetal2", 4754.840, 1583.780],
+  ["TopMetal2", 4754.840, 1643.780],
+  ["TopMetal2", 4754.840, 1703.780],
+  ["TopMetal2", 4754.840, 1763.780],
+  ["TopMetal2", 4754.840, 1823.780],
+  ["TopMetal2", 4754.840, 1883.780],
+  ["TopMetal2", 1.000, 1943.780],
+  ["TopMetal2", 4754.840, 1943.780],
+  ["TopMetal2", 1.000, 2003.780],
+  ["TopMetal2", 4754.840, 2003.780],
+  ["TopMetal2", 1.000, 2063.780],
+  ["TopMetal2", 4754.840, 2063.780],
   ["TopMetal2", 1.000, 2123.780],
-  ["TopMetal2", 4500.440, 2123.780],
+  ["TopMetal2", 4754.840, 2123.780],
   ["TopMetal2", 1.000, 2183.780],
-  ["TopMetal2", 4500.440, 2183.780],
+  ["TopMetal2", 4754.840, 2183.780],
   ["TopMetal2", 1.000, 2243.780],
-  ["TopMetal2", 4500.440, 2243.780],
+  ["TopMetal2", 4754.840, 2243.780],
   ["TopMetal2", 1.000, 2303.780],
-  ["TopMetal2", 4500.440, 2303.780],
+  ["TopMetal2", 4754.840, 2303.780],
   ["TopMetal2", 1.000, 2363.780],
-  ["TopMetal2", 4500.440, 2363.780],
+  ["TopMetal2", 4754.840, 2363.780],
   ["TopMetal2", 1.000, 2423.780],
-  ["TopMetal2", 4500.440, 2423.780],
+  ["TopMetal2", 4754.840, 2423.780],
   ["TopMetal2", 1.000, 2483.780],
-  ["TopMetal2", 4500.440, 2483.780],
+  ["TopMetal2", 4754.840, 2483.780],
   ["TopMetal2", 1.000, 2543.780],
-  ["TopMetal2", 4500.440, 2543.780],
+  ["TopMetal2", 4754.840, 2543.780],
   ["TopMetal2", 1.000, 2603.780],
-  ["TopMetal2", 4500.440, 2603.780],
+  ["TopMetal2", 4754.840, 2603.780],
   ["TopMetal2", 1.000, 2663.780],
-  ["TopMetal2", 4500.440, 2663.780],
+  ["TopMetal2", 4754.840, 2663.780],
   ["TopMetal2", 1.000, 2723.780],
-  ["TopMetal2", 4500.440, 2723.780],
+  ["TopMetal2", 4754.840, 2723.780],
   ["TopMetal2", 1.000, 2783.780],
-  ["TopMetal2", 4500.440, 2783.780],
+  ["TopMetal2", 4754.840, 2783.780],
   ["TopMetal2", 1.000, 2843.780],
-  ["TopMetal2", 4500.440, 2843.780],
+  ["TopMetal2", 4754.840, 2843.780],
   ["TopMetal2", 1.000, 2903.780],
-  ["TopMetal2", 4500.440, 2903.780],
-  ["TopMetal2", 1.000, 2963.780],
-  ["TopMetal2", 4500.440, 2963.780],
-  ["TopMetal2", 1.000, 3023.780],
-  ["TopMetal2", 4500.440, 3023.780],
-  ["TopMetal2", 1.000, 3083.780],
-  ["TopMetal2", 4500.440, 3083.780],
-  ["TopMetal2", 1.000, 3124.750],
-  ["TopMetal2", 4500.440, 3124.750],
-  ["TopMetal2", 1.000, 3143.780],
-  ["TopMetal2", 4500.440, 3143.780],
+  ["TopMetal2", 4754.840, 2903.780],
 ]
 # END FEED POINTS

@@ -13,7 +13,37 @@ file delete $scaled
 write_timing_model -library_name cdm_top_$corner $::env(VIEW_DIR)/cdm_top_$corner.lib
 
 # ABSTRACT
-# Every layer up to TopMetal1 is blocked whole, and TopMetal2 keeps its straps.
+# Every layer is blocked over the L. The abstract writer blocks the whole box,
+# notch included, so each layer's box is replaced by the L's two arms and the
+# notch stays free for the range-FFT block.
 if {$corner eq "typ"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/cdm_top.lef
+  set lef_path $::env(VIEW_DIR)/cdm_top.lef
+  write_abstract_lef -bloat_occupied_layers $lef_path
+
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+      set notch_x [expr {$x / double($dbu)}]
+      set notch_y [expr {$y / double($dbu)}]
+    }
+  }
+  set width [expr {[$die xMax] / double($dbu)}]
+  set height [expr {[$die yMax] / double($dbu)}]
+
+  set lef_file [open $lef_path]
+  set lef_text [read $lef_file]
+  close $lef_file
+  set box [format {RECT  0 0 %s %s ;} [format %g $width] [format %g $height]]
+  set arms [format "RECT  0 %g %g %g ;\n     RECT  %g 0 %g %g ;" $notch_y $width $height $notch_x $width $notch_y]
+  set replaced [regsub -all [string map {. \\.} $box] $lef_text $arms lef_text]
+  if {$replaced == 0 || [regexp -- $box $lef_text]} {
+    error "abstract: no layer blocked over the box $box in $lef_path"
+  }
+  set lef_file [open $lef_path w]
+  puts -nonewline $lef_file $lef_text
+  close $lef_file
+  puts "abstract: $replaced layers blocked over the L only"
 }
