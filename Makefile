@@ -234,10 +234,11 @@ EARLY_cdm_top := place build/flow/cdm_top/placed.def
 early-%: build/flow/%/stamps/$$(word 1,$$(EARLY_$$*)).done
 	signoff run signoff/$*.toml --early $(word 2,$(EARLY_$*)) --out build/signoff/$*.early
 
+# Whole sign-off of both levels and the project's own checks; the sign-off
+# writes its figures to runs/signoff.csv.
+.PHONY: signoff
 signoff: $(foreach level,$(LEVELS),$(level)-views)
-	signoff run signoff/cdm_rx.toml
-	signoff run signoff/cdm_top.toml
-	$(MAKE) scan-cdm_rx scan-cdm_top fourstate flat-timing feed-points-check
+	scripts/signoff.sh
 
 clean-flow-%:
 	rm -rf build/flow/$*

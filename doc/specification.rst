@@ -489,8 +489,10 @@ The output stream leaves on the right edge at the elbow. The AHB-Lite port,
 strobes and ``clk`` are on the top edge at the elbow. The notch carries no shapes
 of ours on any layer.
 
-Reference placement, with partitions of 1480 × 845 µm and an elbow of
-1020 × 845 µm (coordinates in µm, lower-left corners):
+The L follows from the partition's abstract. The top's floorplan reads the
+partition's size from its LEF and adds the channels, the margins and the elbow
+derived below. The placement as built, as the top's floorplan check measured it
+in run R13 (µm, lower-left corners):
 
 .. list-table::
    :header-rows: 1
@@ -500,31 +502,44 @@ Reference placement, with partitions of 1480 × 845 µm and an elbow of
      - Lower-left corner
      - Size
    * - ``u_rx0``
-     - (20, 1790)
-     - 1480 × 845
+     - (19.68, 1,969.38)
+     - 1,875.36 × 937.44
    * - ``u_rx1``
-     - (1540, 1790)
-     - 1480 × 845
-   * - elbow (top logic)
-     - (3060, 1790)
-     - 1020 × 845
+     - (1,934.88, 1,969.38)
+     - 1,875.36 × 937.44
+   * - elbow (top logic and packer SRAMs)
+     - (3,810.24, 1,931.58)
+     - 945.60 × 1,013.04
    * - ``u_rx2``
-     - (2600, 905)
-     - 1480 × 845
+     - (2,840.64, 994.14)
+     - 1,875.36 × 937.44
    * - ``u_rx3``
-     - (2600, 20)
-     - 1480 × 845
+     - (2,840.64, 18.90)
+     - 1,875.36 × 937.44
    * - Bounding box
      - (0, 0)
-     - 4120 × 2675
+     - 4,755.84 × 2,944.62
    * - Notch
      - (0, 0)
-     - 2580 × 1750
+     - 2,820.96 × 1,931.58
+
+The box is 14.004 mm² at 1.615:1 and the L covers 8.555 mm², exactly as the
+outline's derivation gives them. The floorplan check fails a box outside 1.55:1
+to 1.65:1. The first full pass, with the partition at 1.74:1, gave a box of
+4,501.44 × 3,148.74 µm (1.430:1, run R12), which the check now fails.
+
+The top of ``u_rx2`` is level with the notch's upper edge, and the elbow starts
+at the right edge of ``u_rx1``. The route from ``u_rx0``'s far edge to the elbow
+is therefore 3.79 mm, and the right arm is 1.93 mm tall, against 3.54 mm and
+2.07 mm in the first pass. The packer SRAMs are placed at (3,921.12, 2,388.96)
+MX and (3,921.12, 2,702.70) R0, so that their pin edges face each other across
+the packer's channel, where the stream leaves on the right edge.
 
 Channels between partitions are 40 µm. Margins along the outline are 40 µm on
 the top edge, the right edge and the notch's upper edge, and 20 µm on the other
-edges. All four instances are placed R0. Mirroring is allowed where it shortens
-the top's routes, rotation never.
+edges. Both snap down to the site and row grid, and the widths as built are in
+the table of the section Partition size. All four instances are placed R0.
+Mirroring is allowed where it shortens the top's routes, rotation never.
 
 Partition size
 --------------
@@ -595,7 +610,7 @@ halos.
      - 945.60 × 1,013.04
      - 0.958
    * - Bounding box
-     - 4,755.84 × 2,944.62 (1.62:1)
+     - 4,755.84 × 2,944.62 (1.615:1)
      - 14.004
    * - Notch
      - 2,820.96 × 1,931.58
@@ -607,8 +622,66 @@ halos.
 The L is about 8.56 mm², against the 7 mm² reserved and the 6.3 mm² that the
 requirements estimate, so the block needs about 1.56 mm² more than the
 reservation. The box, notch and L figures come from the outline's derivation for
-the redrawn partition and are to be confirmed by the layout run of the redrawn
-top.
+the redrawn partition, and the top's floorplan check measured the same on the
+routed top (run R13).
+
+Elbow
+-----
+
+The elbow is as tall as the top arm, 937.44 + 2 × 37.80 = 1,013.04 µm. Its
+width is the larger of a width by area and a width by fit, rounded up to the
+site grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Figure
+   * - Top standard cells with scan flip-flops, from the first synthesis
+     - 432,500 µm²
+   * - The same at 70% utilization
+     - 617,857 µm²
+   * - Two packer SRAMs with their 10 µm halos, 2 × 804.48 × 211.34 µm
+     - 340,038 µm²
+   * - Width by area, 957,895 µm² over 1,013.04 µm
+     - 945.56 µm
+   * - Width by fit: 100 µm of logic beside ``u_rx1``, an SRAM with its halos
+       (804.48 µm) and the right margin (39.84 µm)
+     - 944.32 µm
+   * - Elbow as built
+     - 945.60 × 1,013.04 µm (0.958 mm²)
+
+The strip of logic beside ``u_rx1`` keeps the elbow's logic above and below the
+SRAMs joined. In the first pass the taller top arm (1,081.08 µm) made the fit
+decide, at 944.64 µm. Now the area decides, and the elbow is 6% smaller.
+
+The derivation puts the top's cells at 70.0% of the area beside the SRAMs
+(76.5% of the elbow with them). The floorplan check of run R13 measured 71.6%
+(449,539 of 627,626 µm² of free rows in the elbow) against its limit of 75%,
+since repair adds buffers to the synthesized cells.
+
+Top placement
+-------------
+
+The top's logic belongs in the elbow, near the top's pins, the packer SRAMs and
+the ends of the partitions' buses. Two measures keep it there:
+
+- Soft placement blockages cover both arms, the top arm left of the elbow and
+  the right arm below it. Global placement then stays in the elbow, while
+  repeaters and legalization may still use the rows of the margins and
+  channels.
+- After global placement, every top cell still left in an arm is moved to the
+  nearest point of the elbow before the scan chains are stitched. Port buffers
+  stay beside their ports. In run R13 this moved 22 cells, most of them
+  response registers drawn toward the partitions' pins. Their clock leaves had
+  run along the top margin and reached them up to 0.4 ns after the rest of the
+  top.
+
+Without them, the first layout of the redrawn top (run R13) spread about 1,000
+of the top's cells along the margins, up to 3.7 mm from the elbow. The nets back
+to them took the tracks of the partitions' buses, and global routing overflowed
+by 7,787 tracks. The placement density of 0.80 serves the same end.
 
 Channels and margins
 --------------------
@@ -636,18 +709,27 @@ instead:
    * - Total
      - 112
 
-The 34 spectra nets run only along the notch side. Metal3 and Metal5 carry horizontal routes at a 0.48 µm pitch, Metal2
-and Metal4 vertical ones at 0.42 µm, and TopMetal1 vertical ones at 2.28 µm.
-Inside a partition's outline the top has only TopMetal1, between the straps. A
-40 µm margin therefore has 166 horizontal or 190 vertical tracks, and a 20 µm
-margin half that, before the top's supply straps.
+The 34 spectra nets run only along the notch side. The redraw changed neither
+the ports nor their sides, so these counts are those of the first pass.
+
+Metal3 and Metal5 carry horizontal routes at a 0.42 µm pitch, Metal2 and Metal4
+vertical ones at 0.48 µm, and TopMetal1 vertical ones at 2.28 µm (the kit's
+technology LEF). Inside a partition's outline the top has only TopMetal1,
+between the straps. We count the tracks of the two layers that run along a cut,
+over the margin's width as built and before global routing's layer adjustments.
+The top's own straps in the margins are on TopMetal1 and TopMetal2, so they take
+none of these tracks. A 37.80 µm margin or channel therefore has 180 horizontal
+tracks, the 39.84 µm right margin 166 vertical ones, and the narrow margins 82
+vertical ones (19.68 µm) or 90 horizontal ones (18.90 µm).
 
 The cut that decides the top arm is the top margin at the right edge of
 ``u_rx1``. Every one of ``u_rx1``'s nets leaves its top edge and passes that cut
 horizontally on its way to the elbow, together with the part of ``u_rx0``'s nets
-that runs above ``u_rx1``. An even split of ``u_rx0`` would put 56 + 112 = 168
-nets on 166 tracks. We therefore route at most 40 of ``u_rx0``'s nets above
-``u_rx1`` and at least 72 below it.
+that runs above ``u_rx1``. An even split of ``u_rx0`` puts 56 + 112 = 168 nets
+on its 180 tracks, or 157 after global routing's adjustments of Metal3 and
+Metal5, so the cut is nearly full. With at most 40 of ``u_rx0``'s nets above
+``u_rx1`` and at least 72 below it, the cut carries 152. No script imposes that
+split, and the router chooses it.
 
 .. list-table::
    :header-rows: 1
@@ -658,76 +740,191 @@ nets on 166 tracks. We therefore route at most 40 of ``u_rx0``'s nets above
      - Tracks
    * - Top margin at the right edge of ``u_rx1`` (``u_rx0`` above and all of
        ``u_rx1``)
-     - 152 or less
-     - 166
+     - 168 at an even split, 152 with 40 of ``u_rx0``'s
+     - 180
    * - Notch upper margin below ``u_rx1``, and the channel between the top arm
        and ``u_rx2`` (``u_rx0`` below)
-     - 72 or more, up to 112
-     - 166
+     - up to 112
+     - 180
    * - Right margin beside ``u_rx2`` (``u_rx3``)
      - 112
-     - 190, plus TopMetal1 over ``u_rx2``
-   * - Notch-side margins of the right arm (spectra)
+     - 166, plus TopMetal1 over ``u_rx2``
+   * - Notch-side margin of the right arm (spectra)
      - 34 per instance
-     - 95
+     - 82
 
-``u_rx2``'s own nets cross the channel above it vertically into the elbow, so
-they do not add to the horizontal count there. The partition's abstract leaves
-TopMetal1 open between its supply straps, so the top can route part of
-``u_rx3``'s nets over ``u_rx2``. The first cut is the one that the top's global
-routing must show without overflow.
+``u_rx2``'s pins face the elbow's lower edge, so its own nets go straight up
+into the elbow and do not add to the horizontal count of the channel. The
+partition's abstract leaves TopMetal1 open between its supply straps, so the top
+can route part of ``u_rx3``'s nets over ``u_rx2``. The first cut is the one that
+the top's global routing must show without overflow. In run R13 the global
+route ended 515 tracks over the adjusted capacity on 435 gcell edges, every one
+of which still had free tracks, and the detailed router finished with no
+violation. Its tightest spot lay on ``u_rx1``'s top edge between its pins and
+the elbow, on the first cut, at 148% of what detailed routing can fill, and
+one earlier build of R13 overflowed there by 599 tracks. This cut stays the
+weak point of the top arm.
+
+The track counts above are derived from the widths as built (section Partition
+size) and the pitches. The plan's 40 µm margin would give 190 horizontal or 166
+vertical tracks.
 
 Inside the partition
 --------------------
 
-- The two cube banks face each other (bank 0 MX, bank 1 R0) across a logic
-  channel near the spectra pins, with a gap for the ``sp_*`` pins and their
-  registers.
-- The window SRAMs sit along the top edge with their pins toward their lanes.
-  Every SRAM has its pins on one long edge, which always faces logic.
-- Spectra pins are on the bottom edge at the left end. Clock, command, response,
-  status and strobes are on the top edge at the right end. Scan is on the top
-  edge.
+The partition keeps the plan's arrangement, placed for the 2:1 shape. Cube
+banks and spectra pins are at the left, the window SRAMs along the top edge, and
+the ports to the top on the top edge at the right end. Coordinates are from the
+partition's lower-left corner, in µm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 30
+
+   * - SRAM
+     - Lower-left corner
+     - Orientation
+     - Pin edge faces
+   * - cube bank 0 (512x64, 784.48 × 191.34)
+     - (124.80, 3.78)
+     - MX
+     - the ingest channel above it
+   * - cube bank 1 (512x64)
+     - (124.80, 343.98)
+     - R0
+     - the ingest channel below it
+   * - window SRAM of lane 0 (256x32, 416.64 × 118.78)
+     - (4.80, 812.70)
+     - R0
+     - the logic band below it
+   * - window SRAM of lane 1 (256x32)
+     - (481.44, 812.70)
+     - R0
+     - the logic band below it
+
+- The cube banks face each other across the ingest channel, 148.86 µm apart
+  (150 µm asked, snapped to the row grid) and 132.86 µm between their 8 µm
+  keep-outs.
+- A gap of 120 µm at the left of the banks, 112 µm up to bank 0's keep-out,
+  holds the ``sp_*`` pins and their registers beside the channel.
+- The window SRAMs sit along the top edge from the left, 60 µm apart, with their
+  tops 2.18 µm below the core's top edge.
+- The logic band between cube bank 1 (top at 535.32) and the window SRAMs
+  (bottom at 812.70) is 277.38 µm tall, 261.38 µm between the keep-outs. Right of
+  the banks' keep-outs, from x = 917.28 to the core's edge at 1,870.56, the core
+  is logic over its whole height.
+- Every SRAM has its pins on one long edge, and that edge faces logic.
+- Spectra pins are on the bottom edge at the left end (x = 46.08 to 109.44).
+  Clock, command, response, status and strobes are on the top edge within 390 µm
+  of the right end (x = 1,486.08 to 1,666.56), and the scan and test pins are
+  just left of them (x = 1,305.60 to 1,338.24). These regions are set from the
+  right edge, so the redraw moved the pins 126.72 µm to the right with it.
+- The routed cells fill 66.9% of the free core, against the 62% it was sized
+  at (run R13, stage check after the timing ECO).
 - The partition routes on Metal1 to Metal5, with its grid on Metal5 and
   TopMetal1 and its supply pins on TopMetal1. Metal5 straps cross the SRAMs'
   Metal4 supply pins.
+
+The band and channel figures are derived from the SRAM sizes, the 8 µm
+keep-outs and the placement above, which the partition's macro script computes
+from the core and snaps to the site and row grid.
 
 Clock tree
 ----------
 
 ``clk`` enters on the top edge at the elbow. Insertion delay is at most 5.1 ns
 and skew at most 0.7 ns over every register of all four partitions and the top,
-measured from the flat timing. The plan was a designed trunk with one branch
-along each arm and the near branches delayed to match the far ones. We built
-one (run R10), but the tree builder's own tree, bounded to 0.2 ns of skew at the
-top, gave less skew, so the top uses that tree and the trunk stays a switch in
-the flow. Each partition's clock pin is balanced by the tree builder against
-the partition's own tree latency from its timing view.
+measured from the flat timing.
 
-The two packer SRAMs are clocked early on purpose. After the tree is built,
-each bank's clock pin is moved up its branch until it leads the bank's capture
-flip-flops by at least 0.45 ns, because the 512x64 read leaves only about
-0.3 ns.
+The structure is the tree builder's own tree, bounded to 0.2 ns of skew at the
+top, with two additions:
+
+- Each partition's clock pin is balanced against the partition's own tree
+  latency from its timing view (a mean arrival of 1.933 ns at the slow corner
+  and 0.792 ns at the fast corner in run R13).
+- After the tree is built, each packer bank's clock pin is moved up its branch
+  until it leads the bank's capture flip-flops by at least 0.45 ns, because the
+  512x64 read leaves only about 0.3 ns. In run R13 each bank moved up two
+  levels. The flat timing has them 0.474 and 0.458 ns ahead of their capture
+  flip-flops.
+
+The plan asked for a designed trunk, one branch along each arm with the near
+branches delayed to match the far ones. It is in the flow behind the switch
+``CLOCK_TRUNK`` and stays off. In run R10 its taps, balanced on placement
+estimates before the tree existed, came out up to 0.7 ns apart after routing,
+and the flat skew was 1.205 ns against 0.491 ns for the bounded tree on the same
+build. The redraw moves ``u_rx0``'s clock pin 127 µm farther from the clock port
+and ``u_rx3``'s 136 µm nearer, which would widen a trunk's imbalance.
+
+Flat timing of run R13 (ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Part
+     - Slow, range
+     - Slow, mean
+     - Fast, range
+     - Fast, mean
+   * - the top
+     - 3.867 to 4.153
+     - 3.955
+     - 1.558 to 1.648
+     - 1.596
+   * - ``u_rx0``
+     - 3.611 to 3.928
+     - 3.740
+     - 1.491 to 1.593
+     - 1.532
+   * - ``u_rx1``
+     - 3.550 to 3.868
+     - 3.679
+     - 1.463 to 1.565
+     - 1.505
+   * - ``u_rx2``
+     - 3.611 to 3.929
+     - 3.740
+     - 1.473 to 1.575
+     - 1.515
+   * - ``u_rx3``
+     - 3.496 to 3.814
+     - 3.626
+     - 1.432 to 1.534
+     - 1.474
+   * - Insertion delay, skew
+     - 4.153, 0.657
+     -
+     - 1.648, 0.216
+     -
+
+The skew at the slow corner lies between the latest top register (a stream
+output register of the packer) and the earliest registers of ``u_rx3``, and it
+leaves 0.043 ns to the limit. At the slow corner the partitions' registers are
+clocked, on average, 0.2 to 0.3 ns before the top's.
 
 Power
 -----
 
 The partition's grid is on Metal5 and TopMetal1. The top owns a TopMetal2 grid
-that joins every partition's TopMetal1 supply pins. Static IR drop adds across
-the levels, so the 2.5% limit per rail is shared as 1.0% inside a partition and
-1.5% in the top.
+that joins every partition's TopMetal1 supply pins, fed at the ends of its
+straps on the outline's left and right edges. Static IR drop adds across the
+levels, so the 2.5% limit per rail is shared as 1.0% inside a partition and
+1.5% in the top. The redrawn layout's figures come from its sign-off (section
+Results).
 
 Port budgets
 ============
 
 Every partition port is registered at the pin on both sides, so every path
-between a partition and the top is one cycle. The spectra and the strobes are the
-exceptions: they pass from the top's pins to the partitions' registers without a
-register in the top. One budget set serves all four
-placed contexts: its maximum delays come from the far instances (``u_rx0`` and
-``u_rx3``, about 1.5 mm of route from the elbow) and its minimum delays from the
-near ones (``u_rx1`` and ``u_rx2``, 40 µm from it). Budgets count from the mean
-clock arrival.
+between a partition and the top is one cycle. The spectra and the strobes are
+the exceptions: they pass from the top's pins to the partitions' registers
+without a register in the top. One budget set serves all four placed contexts.
+Its maximum delays come from the far instances (``u_rx0``, whose pins are 2.1
+to 2.3 mm from the elbow, and ``u_rx3``, 1.0 mm below it) and its minimum
+delays from the near ones (``u_rx1``, whose pins are 0.2 to 0.4 mm from the
+elbow, and ``u_rx2``, whose pins face it). Budgets count from the mean clock
+arrival.
 
 We split each cycle of 7.442 ns (7.692 ns less 0.25 ns uncertainty) between the
 levels. The plan's set gave the top 4.0 ns before an input pin and after an
@@ -786,20 +983,37 @@ instance before its mean clock. We rebudgeted once, per port group:
      -
 
 A larger maximum or a smaller minimum asks more of the partition, which
-closes against the whole set. The top sees the partition's real paths through
-its timing view, not the budget, so its repair keeps 1.2 ns of setup in hand:
-with inputs that are registered at the pin the partition has less than that
-left at these maxima, so the top's routes cannot drift past them. Flat timing
-holds every group at every instance to the set. The table of each group's
-figures before and after is in the Surdo-CDM integration notes, section Port
-budgets.
+closes against the whole set.
+
+The top's layout is held to the set by constraint. Its placement, tree and
+repairs time each partition through a budget model, the partition's timing view
+with every port check and clock-to-output arc replaced by the func budget of
+its group. The model counts the budgets from the mean clock arrival at the
+partition's registers, 1.933 ns at the slow corner and 0.792 ns at the fast
+corner in run R13. A top route into a partition that takes more than its budget
+is then a violation in the top's own repair, whatever the partition's real
+paths would allow. The real timing views and flat timing judge the result, and
+flat timing holds every group at every instance to the set.
+
+The top's setup repair aims 0.6 ns past zero. That is the 90th percentile of the
+error between the estimate and extraction at the top's near-critical endpoints
+in run R13, where the estimate read better than extraction by 0.06 ns in the
+median after the tree and 0.15 ns at global route, and by 1.07 ns at the 99th
+percentile. The timing ECO mends the few endpoints beyond that, mostly long
+crossings and far scan inputs. In run R13 it took the worst setup slack from
+-0.112 to +0.164 ns in one round. Before the budget models the top saw the
+partitions' real paths, and its repair kept 1.2 ns in hand so that its routes
+could not drift past the budgets (runs R09 to R12).
+
+The table of each group's figures before and after the rebudget, and on the
+redrawn layout, is in the Surdo-CDM integration notes, section Port budgets.
 
 Sizing
 ======
 
 The requirements estimate 29,000 cells per partition and 20,000 at the top. At
 LANES = 2, the only setting that gives 16 targets per chirp per partition, the
-design synthesizes to 37,229 cells per partition and 26,461 at the top after the
+design synthesizes to 37,229 cells per partition and 26,478 at the top after the
 two area recoveries of run R02 (three real products per complex multiply, and
 result queues of two words per lane). The estimates are therefore corrected to
 the design, and the design is neither padded nor cut to meet them.
@@ -820,18 +1034,18 @@ the design, and the design is neither padded nor cut to meet them.
    * - Band held by the size report (±10%)
      - 33,480 to 40,920
      - 23,760 to 29,040
-   * - Flat synthesis, as built
+   * - Flat synthesis, as built (run R13)
      - 37,229 (100.1%)
-     - 26,461 (100.2%)
+     - 26,478 (100.3%)
    * - Flip-flops
      - 8,110
      - 3,444
    * - Units kept, optimized across their borders
      - 37,751
-     - 26,536
+     - 26,548
    * - Units built alone
      - 39,474
-     - 26,681
+     - 26,724
 
 Cells are standard cells, without the SRAMs and partitions. The flat synthesis
 is the flow's netlist, and the plan holds its count. The size report in CI
@@ -842,11 +1056,11 @@ The per-unit figures come from two synthesis runs that keep every RTL instance
 as a unit (``make size-units``). In the first the logic is still optimized
 across the unit borders and then grouped into the units, so it holds exactly
 the flat netlist's cells plus cells at the borders (522 buffers in the
-partition, and 74 buffers and an inverter at the top). In the second each unit
-is built alone, and the optimization lost at the borders costs 6.0% in the
-partition and 0.8% at the top. The top's count also depends on the
-partition's timing view. It was 26,415 against the view of the first partition
-outline and is 26,461 against the redrawn one.
+partition, and 70 at the top). In the second each unit is built alone, and the
+optimization lost at the borders costs 6.0% in the partition and 0.9% at the
+top. The top's count also depends on the partition's timing view. It was 26,415
+against the view of the first partition outline and is 26,478 against the
+redrawn one's views, which carry the sign-off's corner capacitance (run R13).
 
 Partition units
 ---------------
@@ -958,66 +1172,66 @@ and two packer SRAMs are left out.
      - Area (µm²)
    * - Estimator bin powers (eight squarers)
      - 1
-     - 6,972
-     - 7,074
+     - 6,974
+     - 7,101
      - 541
-     - 96,031
+     - 96,050
    * - Estimator normalization
      - 1
-     - 5,394
-     - 4,978
+     - 5,396
+     - 4,991
      - 278
-     - 65,613
+     - 65,477
    * - Estimator sums and loop filter
      - 1
-     - 2,601
-     - 2,608
+     - 2,597
+     - 2,606
      - 272
-     - 38,831
+     - 38,653
    * - Packer with its stream stage
      - 1
-     - 3,638
-     - 3,687
+     - 3,635
+     - 3,667
      - 674
-     - 70,063
+     - 70,134
    * - Target table
      - 1
      - 2,750
-     - 4,256
+     - 4,257
      - 672
-     - 60,263
+     - 60,170
    * - Registers
      - 1
-     - 1,489
+     - 1,487
      - 2,053
      - 457
-     - 38,467
+     - 38,588
    * - AHB-Lite slave and clock crossings
      - 2
-     - 1,595
-     - 476
+     - 1,601
+     - 480
      - 138
-     - 22,704
+     - 22,717
    * - Sequencer, command, response and resets
      - 4
-     - 1,349
-     - 1,429
+     - 1,353
+     - 1,432
      - 412
-     - 35,205
+     - 35,112
    * - Top level
      - 1
-     - 748
-     - 120
+     - 755
+     - 137
      - 0
-     - 6,062
+     - 6,035
    * - Total
      -
-     - 26,536
-     - 26,681
+     - 26,548
+     - 26,724
      - 3,444
-     - 433,239
+     - 432,936
 
-The top is 6,461 cells over the estimate, and the estimator alone is 14,967
+The top is 6,478 cells over the estimate, and the estimator alone is 14,967
 cells, 57% of the top. Its bin powers square the I and Q parts of the four
 receivers' bins, eight 16-bit squares per peak word, each built from three
 8 × 8 products and summed in three register stages. Its normalization finds the
@@ -1045,8 +1259,10 @@ Results
 =======
 
 The figures below come from the runs recorded in ``runs/`` and from the top-level
-testbench ("bench"). Figures that rest on the kit's SRAM Liberty are as good as
-that model.
+testbench ("bench"). Run R13 is the redrawn layout of both levels with its flat
+timing. The whole sign-off of the partition (run R14) and of the top (run R15)
+gives the figures that only it measures. Figures that rest on the kit's SRAM
+Liberty are as good as that model.
 
 .. list-table::
    :header-rows: 1
@@ -1057,38 +1273,57 @@ that model.
      - Measured
      - Run
    * - Cells per partition
-     - about 29,000
+     - 37,200 ± 10% (estimate 29,000)
      - 37,229 (8,110 flip-flops)
-     - R11
+     - R13
    * - Cells in the top
-     - about 20,000
-     - 26,415 (3,444 flip-flops)
-     - R09
+     - 26,400 ± 10% (estimate 20,000)
+     - 26,478 (3,444 flip-flops)
+     - R13
    * - Partition area
      - about 1.3 mm²
-     - 1.758 mm² (1,748.64 x 1,005.48 µm)
-     - R02
+     - 1.758 mm² (1,875.36 × 937.44 µm, 2.0:1), a miss
+     - R13
+   * - Partition utilization at the start
+     - 62%
+     - 61.96% from synthesis, 66.9% routed
+     - R13
+   * - Bounding box
+     - about 1.6:1
+     - 1.615:1 (4,755.84 × 2,944.62 µm, 14.004 mm²)
+     - R13
    * - L outline
      - 6.3 mm², 7 mm² reserved
-     - 8.605 mm² (box 4,501.44 x 3,148.74 µm)
-     - R04
+     - 8.555 mm², a miss
+     - R13
+   * - Elbow utilization
+     - 75% or less (floorplan check)
+     - 71.6%
+     - R13
    * - Worst setup slack, slow corner
      - 0 ns or more
-     - partition +0.202 ns, top +0.580 ns (sign-off); flat +0.177 ns
-     - R11, R12, R09
+     - flat +0.164 ns, stage checks after the timing ECO +0.194 ns
+       (partition) and +0.164 ns (top). R14/R15 sign-off figures follow
+     - R13; R14, R15
    * - Worst hold slack, fast corner
      - 0 ns or more
-     - partition +0.116 ns, top +0.093 ns (sign-off); flat +0.069 ns
-     - R11, R12, R09
+     - flat +0.071 ns, stage checks +0.066 ns (partition) and +0.105 ns
+       (top). R14/R15 sign-off figures follow
+     - R13; R14, R15
+   * - Partition ports, flat, all four instances
+     - inside the budget set
+     - every group inside. Closest: ``u_rx0`` ``scan_in`` 5.123 ns against
+       5.5 ns, and ``u_rx0`` strobes 5.531 ns against 6.0 ns
+     - R13
    * - 512x64 read path slack, slow corner
      - 0 ns or more
-     - +0.483 ns at a packer bank, +0.861 ns at a cube bank (flat)
-     - R09
+     - +0.533 ns at a packer bank, +0.831 ns at a cube bank (flat)
+     - R13
    * - Clock insertion delay and skew
      - 5.1 ns and 0.7 ns
-     - 4.362 ns and 0.491 ns over all four instances and the top (flat,
-       slow corner); the partition alone 1.99 ns and 0.33 ns
-     - R09, R11
+     - 4.153 ns and 0.657 ns over all four instances and the top (flat, slow
+       corner), 1.648 ns and 0.216 ns at the fast corner
+     - R13
    * - Correction loop
      - 16 cycles
      - 13 cycles in every run
@@ -1099,11 +1334,14 @@ that model.
      - bench
    * - Static IR drop, partition and top
      - 1.0% and 1.5%
-     - 0.117% in the partition, 0.41% in the top fed at the chip grid's
-       strap ends
-     - R11, R12
+     - R14/R15 sign-off figures follow
+     - R14, R15
+
+TODO(R15): sign-off figures of both levels (setup, hold, IR drop and the bench's loop cycles) from runs R14 and R15.
 
 We build LANES = 2. The first synthesis gave 43,200 cells per partition, cut to
-37,220 in run R02 (37,229 in the final build). LANES = 1 would come nearer the planned 29,000 cells but
-finishes only 8 targets per chirp per partition, against the 16 that the
-specification requires, so we keep 2 lanes and list the size as a miss.
+37,220 in run R02 (37,229 in the final build). LANES = 1 would come nearer the
+estimate of 29,000 cells but finishes only 8 targets per chirp per partition,
+against the 16 that the specification requires, so we keep 2 lanes and the size
+plan is corrected to the design (section Sizing). The area stays above the
+estimate and the reservation.

@@ -2,26 +2,8 @@
 # Runs every CI step in order, keeps going after a failure, and ends with a count.
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/    /'
-  fi
-}
+STEP_LOGS=build/ci
+source scripts/steps.sh
 
 # MODEL AND CASES
 step numerics python3 model/check_numerics.py
@@ -55,9 +37,4 @@ step flat-timing make flat-timing
 step handoff make handoff-check
 step handoff-negative make handoff-check-negative
 
-echo
-if [ "$failed" -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
