@@ -4,7 +4,8 @@ R12: whole sign-off of the top
 ``signoff run signoff/cdm_top.toml --record`` on the top of run R09, with the
 partition of run R11 as a hardened block and the supply fed at the chip grid's
 feed points (the TopMetal2 strap ends on the outline's left and right edges,
-151 points for each rail).
+151 points for both rails together; an earlier version of this record said
+151 for each rail).
 
 First run
 ---------

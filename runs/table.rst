@@ -127,3 +127,21 @@ from ``signoff run`` with extracted parasitics and 5% OCV.
      - none left
      - 0
      - 26,415 cells, IR 0.41% at the feed points
+   * - R13
+     - both
+     - redrawn at 1.6:1, ECO, flat timing
+     - +0.164 (flat)
+     - 0
+     - +0.071 (flat)
+     - none left
+     - 0
+     - box 14.004 mm², 1.615:1; skew 0.657 ns; top held to the budget by models
+   * - R14
+     - cdm_rx
+     - whole sign-off, SIGNOFF PASS
+     - +0.293
+     - 0
+     - +0.073
+     - none left
+     - 0
+     - 1,875.36 x 937.44 µm, die goal met, IR 0.220%
