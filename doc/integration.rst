@@ -122,8 +122,10 @@ partition holds 37,229 cells with scan flip-flops at 62% beside its four SRAMs
 
 The DEF's die area and the GDS's boundary (prBoundary) are the L itself, with
 the corners (2,820.96, 0), (2,820.96, 1,931.58), (0, 1,931.58), (0, 2,944.62),
-(4,755.84, 2,944.62) and (4,755.84, 0). The LEF is a rectangle of the whole
-box, and its obstructions cover the notch as well (see Known weaknesses).
+(4,755.84, 2,944.62) and (4,755.84, 0). The LEF's size is the whole box, as a
+LEF macro must be, and its obstructions cover the L's two arms on every layer
+and leave the notch free (``flow/cdm_top/views.tcl``; the first views of run
+R13 still blocked the whole box).
 
 Placements
 ==========
@@ -978,12 +980,6 @@ These affect integration, each with the run that showed it.
   (run R13, see Timing models).
 - The box of 14.004 mm² with an L of 8.555 mm² exceeds the plan's 7 mm²
   reservation (run R13, see Outline and reservation).
-- The top's abstract is the rectangle of the box. Its obstructions cover every
-  layer from GatPoly to TopMetal2 over the whole box, the notch included,
-  while the DEF and the GDS are the L (views of run R13). Before the range-FFT
-  block is placed in the notch, the chip's abstract of the top must have the
-  notch cut out of its outline and obstructions, or the top must be read from
-  its DEF.
 - Global routing at the mouth of the top margin beside ``u_rx1``'s pins (x
   3,421 to 3,602 µm) is close to its capacity. In the final build the tightest
   gcell, (3,643.2, 2,880.0) to (3,672.0, 2,908.8) µm, is at 148% of what
