@@ -281,7 +281,7 @@ or refuted by the run named against it.
      - R09, R13
    * - Correction loop
      - 13 cycles
-     - TODO(R15)
+     - 13 cycles at most, in every bench run of both sign-offs
      - R15
    * - Route cuts
      - net counts unchanged
@@ -292,7 +292,7 @@ or refuted by the run named against it.
      - R13
    * - Top IR drop
      - near 0.47% of 1.5%
-     - TODO(R15)
+     - 0.439% (5.27 mV) at the 137 feed points of the redrawn grid
      - R15
 
 External delays of ``u_rx0``, func (ns). Maxima are at the slow corner, minima

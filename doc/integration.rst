@@ -338,15 +338,15 @@ the drop from the chip's pads to those strap ends out of the 2.5%.
    * - ``cdm_rx``
      - 1.0%
      - 0.117% (R11)
-     - TODO(R15)
+     - 0.220%, 2.6 mV (R14, R15)
    * - ``cdm_top``, at the feed points
      - 1.5%
      - 0.41%, 4.9 mV (R12)
-     - TODO(R15)
+     - 0.439%, 5.3 mV, at 137 feed points (R15)
    * - Sum of both levels
      - 2.5%
      - 0.53% (R11 and R12)
-     - TODO(R15)
+     - 0.66% (R15)
 
 Clocks
 ======

@@ -19,16 +19,16 @@ cdm_top,bench_lane_targets_per_chirp,8
 cdm_top,bench_loop_cycles,13
 cdm_top,bench_target_cycles,288
 cdm_top,bench_targets_per_chirp,16
-cdm_top,cell_area_um2,477606
-cdm_top,core_area_um2,1.41097e+07
-cdm_top,die_area_um2,1.41739e+07
+cdm_top,cell_area_um2,484933
+cdm_top,core_area_um2,1.394e+07
+cdm_top,die_area_um2,1.40041e+07
 cdm_top,excepted_endpoints,9764
 cdm_top,exceptions,14
-cdm_top,hold_slack_ns,0.09327
+cdm_top,hold_slack_ns,0.101229
 cdm_top,max_delays_ns,27
 cdm_top,period_ns,7.692
-cdm_top,power_mw,264.655
-cdm_top,setup_slack_ns,0.580411
-cdm_top,synth_cells,26415
+cdm_top,power_mw,265.974
+cdm_top,setup_slack_ns,0.101229
+cdm_top,synth_cells,26478
 cdm_top,timed_endpoints,21793
-cdm_top,wire_length_um,2.16034e+06
+cdm_top,wire_length_um,2.1746e+06

@@ -145,3 +145,12 @@ from ``signoff run`` with extracted parasitics and 5% OCV.
      - none left
      - 0
      - 1,875.36 x 937.44 µm, die goal met, IR 0.220%
+   * - R15
+     - both
+     - make signoff, clean checkout, SIGNOFF PASS both
+     - +0.293 / +0.101
+     - 0
+     - +0.073 / +0.101
+     - none left
+     - 0
+     - every project check passed; IR 0.220% and 0.439%; 117 minutes
