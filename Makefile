@@ -185,6 +185,22 @@ handoff-check-negative: build/flow/cdm_rx/stamps/views.done
 	  then echo "model comparison passed on bounded_spectra.sdc"; exit 1; fi
 	@grep '^MODEL.*optimistic by' $(NEGATIVE_DIR)/model_model.log
 
+# ECO 1
+# Release 1.0's sources stay frozen. The ECO's sources are a copy of the
+# checkout's tracked files in build/eco1/src with the patches of eco/ applied.
+ECO1_SRC := build/eco1/src
+ECO1_TRACKED := $(shell git ls-files 2>/dev/null)
+$(call update_key,build/eco1/keys/src.key,$(sort $(ECO1_TRACKED) $(wildcard eco/*.patch)))
+
+$(ECO1_SRC)/.done: build/eco1/keys/src.key
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	git ls-files -z | tar --null -T - -cf - | tar -C $(ECO1_SRC) -xf -
+	for patch in $(sort $(wildcard eco/*.patch)); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: eco1-src
+eco1-src: $(ECO1_SRC)/.done
+
 # Stage targets that stop cleanly: cdm_rx-synth, cdm_rx-place, ...
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(level)-$(stage): $(call stamp,$(level),$(stage)))))
 .PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
