@@ -156,7 +156,7 @@
  module top_estimator_power (
    input  logic        clk,
    input  logic        rst_n,
-@@ -8,6 +8,33 @@
+@@ -8,6 +8,29 @@
    output logic [33:0] power_sum
  );
  
@@ -173,24 +173,20 @@
 +  end
 +
 +  // HALVED STEP
-+  // Halves round up. Only a step of +65535 rounds to 32768, which is clipped to 32767.
 +  logic signed [15:0] step [8];
 +
-+  always_comb begin
-+    for (int n = 0; n < 8; n++) begin
-+      logic signed [16:0] difference;
-+      logic signed [16:0] rounded;
-+      difference = 17'($signed(word_data[n / 2][16 * (n % 2) +: 16]))
-+                 - 17'($signed(previous_data[n / 2][16 * (n % 2) +: 16]));
-+      rounded = (difference >>> 1) + 17'(difference[0]);
-+      step[n] = (rounded == 17'sd32768) ? 16'sd32767 : rounded[15:0];
-+    end
++  for (genvar n = 0; n < 8; n++) begin : g_step
++    top_estimator_step u_step (
++      .sample   (word_data[n / 2][16 * (n % 2) +: 16]),
++      .previous (previous_data[n / 2][16 * (n % 2) +: 16]),
++      .step     (step[n])
++    );
 +  end
 +
    // SQUARE PARTIAL PRODUCTS
    // Each 16-bit part x = high * 256 + low, so x * x = high^2 * 2^16 + high * low * 2^9 + low^2.
    logic signed [7:0] part_high [8];
-@@ -19,8 +46,8 @@
+@@ -19,8 +42,8 @@
  
    always_comb begin
      for (int n = 0; n < 8; n++) begin
@@ -240,3 +236,24 @@
    logic               too_wide;
    logic        [15:0] reciprocal;
    logic signed [41:0] scaled_difference;
+--- a/rtl/top_estimator_step.sv
++++ b/rtl/top_estimator_step.sv
+@@ -0,0 +1,18 @@
++// Halved step from the previous sample of one 16-bit part, rounded up and clipped to 16 bits.
++module top_estimator_step (
++  input  logic signed [15:0] sample,
++  input  logic signed [15:0] previous,
++  output logic signed [15:0] step
++);
++
++  logic signed [16:0] difference;
++  logic signed [16:0] rounded;
++
++  // Only a step of +65535 rounds to 32768, which is clipped to 32767.
++  always_comb begin
++    difference = 17'(sample) - 17'(previous);
++    rounded = (difference >>> 1) + 17'(difference[0]);
++    step = (rounded == 17'sd32768) ? 16'sd32767 : rounded[15:0];
++  end
++
++endmodule
