@@ -30,8 +30,9 @@ set_load 0.010 [all_outputs]
 # PORT BUDGETS
 # One set for all four instances, counted from the mean clock arrival at the
 # partition's registers. Rebudgeted once from flat timing (doc/integration.rst,
-# Port budgets). Inputs that meet a register at the pin get 6.0 ns, so that a
-# top closed with 1.2 ns of repair margin stays inside them.
+# Port budgets). Inputs that meet a register at the pin get 6.0 ns. The top is
+# held to these budgets by the partition's budget models, repaired with 0.6 ns
+# of margin (run R13).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
