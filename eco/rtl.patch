@@ -1,12 +1,63 @@
 --- a/rtl/top_estimator.sv
 +++ b/rtl/top_estimator.sv
-@@ -43,10 +43,35 @@
-     bad_cycle = (|peak_valid) && !aligned_cycle;
-   end
+@@ -31,22 +31,82 @@
  
+   localparam int WORDS_PER_TARGET = TX * KEEP;
+ 
++  // INPUT STAGE
++  // The squarers take the halved step into each word from the word of the cycle before. The
++  // step is registered here with the peaks' valid bits and tags, so the estimator works one
++  // cycle after the top's input register.
++  logic [3:0]  input_valid;
++  logic [9:0]  input_tag [4];
++  logic [31:0] previous_data [4];
++  logic [31:0] step_data [4];
++  logic [15:0] step [8];
++
++  for (genvar n = 0; n < 8; n++) begin : g_step
++    top_estimator_step u_step (
++      .sample   (peak_data[n / 2][16 * (n % 2) +: 16]),
++      .previous (previous_data[n / 2][16 * (n % 2) +: 16]),
++      .step     (step[n])
++    );
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      input_valid <= '0;
++      for (int r = 0; r < 4; r++) begin
++        input_tag[r] <= '0;
++        previous_data[r] <= '0;
++        step_data[r] <= '0;
++      end
++    end else begin
++      input_valid <= peak_valid;
++      input_tag <= peak_tag;
++      previous_data <= peak_data;
++      for (int r = 0; r < 4; r++)
++        step_data[r] <= {step[2 * r + 1], step[2 * r]};
++    end
++  end
++
+   // INPUT CYCLE
+   logic aligned_cycle;
+   logic bad_cycle;
+ 
+   always_comb begin
+     logic same_tags;
+-    same_tags = (peak_tag[1][8:0] == peak_tag[0][8:0]) && (peak_tag[2][8:0] == peak_tag[0][8:0])
+-              && (peak_tag[3][8:0] == peak_tag[0][8:0]);
+-    aligned_cycle = (&peak_valid) && same_tags;
+-    bad_cycle = (|peak_valid) && !aligned_cycle;
++    same_tags = (input_tag[1][8:0] == input_tag[0][8:0]) && (input_tag[2][8:0] == input_tag[0][8:0])
++              && (input_tag[3][8:0] == input_tag[0][8:0]);
++    aligned_cycle = (&input_valid) && same_tags;
++    bad_cycle = (|input_valid) && !aligned_cycle;
++  end
++
 +  // PREVIOUS WORD
-+  // The squarers take the step from the word of the cycle before, so an aligned word of bin 1
-+  // or 2 must follow the aligned word of the bin before, of the same lane and transmitter.
++  // An aligned word of bin 1 or 2 must follow the aligned word of the bin before, of the same
++  // lane and transmitter, or its step is not one of A and B.
 +  logic       previous_aligned;
 +  logic [5:0] previous_position;                // lane, transmitter and bin
 +  logic       step_broken;
@@ -17,17 +68,17 @@
 +      previous_position <= '0;
 +    end else begin
 +      previous_aligned <= aligned_cycle;
-+      previous_position <= {peak_tag[0][8:7], peak_tag[0][3:0]};
++      previous_position <= {input_tag[0][8:7], input_tag[0][3:0]};
 +    end
 +  end
 +
 +  always_comb begin
 +    logic [5:0] expected_position;
-+    expected_position = {peak_tag[0][8:7], peak_tag[0][3:2], peak_tag[0][1:0] - 2'd1};
-+    step_broken = aligned_cycle && (peak_tag[0][1:0] == 2'd1 || peak_tag[0][1:0] == 2'd2)
++    expected_position = {input_tag[0][8:7], input_tag[0][3:2], input_tag[0][1:0] - 2'd1};
++    step_broken = aligned_cycle && (input_tag[0][1:0] == 2'd1 || input_tag[0][1:0] == 2'd2)
 +                && !(previous_aligned && previous_position == expected_position);
-+  end
-+
+   end
+ 
    // WORDS PER LANE
    // The lowest partition that carries a word of a lane names its tag for the lane.
    logic [LANES-1:0] lane_hit;
@@ -36,11 +87,29 @@
    logic [LANES-1:0] lane_first_transmitter;
    logic [LANES-1:0] lane_last_word;
    logic [2:0]       lane_word_index [LANES];
-@@ -71,12 +96,13 @@
-           lane_last_word[lane] = lane_last_word[lane] | (peak_tag[r][3:0] == 4'b1111);
+@@ -59,24 +119,25 @@
+       lane_last_word[lane] = 1'b0;
+       lane_word_index[lane] = '0;
+       for (int r = 3; r >= 0; r--) begin
+-        if (peak_valid[r] && peak_tag[r][8:7] == 2'(lane)) begin
++        if (input_valid[r] && input_tag[r][8:7] == 2'(lane)) begin
+           lane_hit[lane] = 1'b1;
+-          lane_word_index[lane] = peak_tag[r][6:4];
+-          lane_first_transmitter[lane] = (peak_tag[r][3:2] == 2'd0);
++          lane_word_index[lane] = input_tag[r][6:4];
++          lane_first_transmitter[lane] = (input_tag[r][3:2] == 2'd0);
          end
        end
-+      lane_faulty[lane] = lane_marked[lane] || (step_broken && peak_tag[0][8:7] == 2'(lane));
+       for (int r = 0; r < 4; r++) begin
+-        if (peak_valid[r] && peak_tag[r][8:7] == 2'(lane)) begin
+-          lane_marked[lane] = lane_marked[lane] | peak_tag[r][9];
+-          lane_last_word[lane] = lane_last_word[lane] | (peak_tag[r][3:0] == 4'b1111);
++        if (input_valid[r] && input_tag[r][8:7] == 2'(lane)) begin
++          lane_marked[lane] = lane_marked[lane] | input_tag[r][9];
++          lane_last_word[lane] = lane_last_word[lane] | (input_tag[r][3:0] == 4'b1111);
+         end
+       end
++      lane_faulty[lane] = lane_marked[lane] || (step_broken && input_tag[0][8:7] == 2'(lane));
      end
    end
  
@@ -51,7 +120,7 @@
    // changed, and all 16 words came aligned.
    logic [LANES-1:0] lane_open;
    logic [LANES-1:0] lane_opening;
-@@ -92,7 +118,7 @@
+@@ -92,7 +153,7 @@
        logic [4:0] words_now;
        lane_opening[lane] = !lane_open[lane] && lane_hit[lane] && lane_first_transmitter[lane];
        lane_finish[lane] = lane_open[lane] && lane_last_word[lane];
@@ -60,7 +129,7 @@
                  && (lane_open[lane] ? lane_clean[lane] && lane_word_index[lane] == lane_index[lane]
                                      : 1'b1);
        words_now = (lane_open[lane] ? lane_words[lane] : 5'd0) + 5'(aligned_cycle);
-@@ -112,13 +138,13 @@
+@@ -112,13 +173,13 @@
        for (int lane = 0; lane < LANES; lane++) begin
          if (lane_opening[lane]) begin
            lane_open[lane] <= 1'b1;
@@ -76,13 +145,13 @@
                              && lane_word_index[lane] == lane_index[lane];
            lane_words[lane] <= lane_words[lane] + 5'(aligned_cycle);
          end
-@@ -127,10 +153,16 @@
+@@ -127,17 +188,28 @@
    end
  
    // POWER PIPELINE
 -  // Only aligned words of an open or opening lane are summed; kept bin 3 adds nothing.
-+  // Aligned words of kept bins 0 to 2 of an open or opening lane are squared. The step into
-+  // bin 1 gives B and the step into bin 2 gives A; the word's take code says which.
++  // The steps of aligned words of kept bins 0 to 2 of an open or opening lane are squared.
++  // The step into bin 1 gives B and the step into bin 2 gives A; the take code says which.
 +  localparam logic [1:0] TAKE_B = 2'd0;
 +  localparam logic [1:0] TAKE_A = 2'd2;
 +  localparam logic [1:0] TAKE_NONE = 2'd3;
@@ -94,10 +163,12 @@
    logic       word_start;
    logic       power_valid;
    logic [33:0] power_sum;
-@@ -138,6 +170,11 @@
+ 
    always_comb begin
-     word_lane = peak_tag[0][8:7];
-     word_bin = peak_tag[0][1:0];
+-    word_lane = peak_tag[0][8:7];
+-    word_bin = peak_tag[0][1:0];
++    word_lane = input_tag[0][8:7];
++    word_bin = input_tag[0][1:0];
 +    case (word_bin)
 +      2'd1:    word_take = TAKE_B;
 +      2'd2:    word_take = TAKE_A;
@@ -106,7 +177,13 @@
      word_valid = 1'b0;
      word_start = 1'b0;
      for (int lane = 0; lane < LANES; lane++) begin
-@@ -157,7 +194,7 @@
+@@ -152,12 +224,12 @@
+     .clk         (clk),
+     .rst_n       (rst_n),
+     .word_valid  (word_valid),
+-    .word_data   (peak_data),
++    .word_data   (step_data),
+     .power_valid (power_valid),
      .power_sum   (power_sum)
    );
  
@@ -115,7 +192,7 @@
    logic [4:0] word_info [3];
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -165,14 +202,14 @@
+@@ -165,14 +237,16 @@
        for (int n = 0; n < 3; n++)
          word_info[n] <= '0;
      end else begin
@@ -128,11 +205,13 @@
  
    // ACCUMULATORS
 -  // Dsum takes bin 2 less bin 0 and Psum takes bin 1; the first word of a target restarts both.
-+  // Dsum takes A - B and Psum takes A + B; the first word of a target restarts both.
++  // Dsum takes A - B and Psum takes twice A + B; the first word of a target restarts both.
++  // The factor of two gives the error one more right shift than the centre power did, and
++  // Psum stays below 2^37 because a step is at most 2^15 in size.
    logic signed [37:0] difference_sum [LANES];
    logic        [36:0] power_total [LANES];
  
-@@ -186,11 +223,12 @@
+@@ -186,11 +260,12 @@
        difference_base = word_info[2][4] ? 38'sd0 : difference_sum[lane];
        power_base = word_info[2][4] ? 37'd0 : power_total[lane];
        case (word_info[2][1:0])
@@ -144,98 +223,31 @@
        endcase
 -      power_next[lane] = (word_info[2][1:0] == 2'd1) ? power_base + 37'(power_sum) : power_base;
 +      power_next[lane] = (word_info[2][1:0] == TAKE_A || word_info[2][1:0] == TAKE_B)
-+                       ? power_base + 37'(power_sum) : power_base;
++                       ? power_base + 37'({power_sum, 1'b0}) : power_base;
      end
    end
  
---- a/rtl/top_estimator_power.sv
-+++ b/rtl/top_estimator_power.sv
-@@ -1,4 +1,4 @@
--// Sum of the four receivers' bin powers for one peak word, in three register stages.
-+// Sum of the four receivers' powers of the halved step from the previous peak word, in three register stages.
- module top_estimator_power (
-   input  logic        clk,
-   input  logic        rst_n,
-@@ -8,6 +8,29 @@
-   output logic [33:0] power_sum
- );
+@@ -335,8 +410,9 @@
+   assign table_write = slope_valid && !table_host_written;
  
-+  // PREVIOUS WORD
-+  logic [31:0] previous_data [4];
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      for (int r = 0; r < 4; r++)
-+        previous_data[r] <= '0;
-+    end else begin
-+      previous_data <= word_data;
-+    end
-+  end
-+
-+  // HALVED STEP
-+  logic signed [15:0] step [8];
-+
-+  for (genvar n = 0; n < 8; n++) begin : g_step
-+    top_estimator_step u_step (
-+      .sample   (word_data[n / 2][16 * (n % 2) +: 16]),
-+      .previous (previous_data[n / 2][16 * (n % 2) +: 16]),
-+      .step     (step[n])
-+    );
-+  end
-+
-   // SQUARE PARTIAL PRODUCTS
-   // Each 16-bit part x = high * 256 + low, so x * x = high^2 * 2^16 + high * low * 2^9 + low^2.
-   logic signed [7:0] part_high [8];
-@@ -19,8 +42,8 @@
+   // LOOP LATENCY
+-  // Counts from the last peak in the input register to the slope in the command register,
+-  // which is one cycle after slope_valid. The partition's own cycles are added as a constant.
++  // Counts from the last peak in the input stage to the slope in the command register, which
++  // is one cycle after slope_valid. The input register's cycle and the partition's own cycles
++  // are added as a constant.
+   logic [7:0] loop_count;
+   logic [7:0] loop_measured;
  
-   always_comb begin
-     for (int n = 0; n < 8; n++) begin
--      part_high[n] = word_data[n / 2][16 * (n % 2) + 8 +: 8];
--      part_low[n] = word_data[n / 2][16 * (n % 2) +: 8];
-+      part_high[n] = step[n][15:8];
-+      part_low[n] = step[n][7:0];
-     end
+@@ -349,7 +425,7 @@
+       loop_count <= loop_count + 8'd1;
    end
  
---- a/rtl/top_estimator_scale.sv
-+++ b/rtl/top_estimator_scale.sv
-@@ -1,4 +1,4 @@
--// Normalized discriminator e = clamp16(Dsum * RECIP >>> (m + 4)) and its step from the previous error.
-+// Normalized discriminator e = clamp16(Dsum * RECIP >>> (m + 5)) and its step from the previous error.
- module top_estimator_scale (
-   input  logic               clk,
-   input  logic               rst_n,
-@@ -17,7 +17,7 @@
-   logic [5:0]  shift_needed;
-   logic [36:0] thermometer;
-   logic [4:0]  mantissa;
--  logic [5:0]  left_shift;                      // 36 - m
-+  logic [5:0]  left_shift;                      // 35 - m
-   logic        power_zero;
+-  assign loop_measured = loop_count + 8'(1 + LOOP_OUTSIDE);
++  assign loop_measured = loop_count + 8'(2 + LOOP_OUTSIDE);
  
-   always_comb begin
-@@ -27,7 +27,7 @@
-     shift_needed = '0;
-     for (int j = 0; j <= 36; j++) begin
-       if (ones_above[j] && (j == 36 || !ones_above[j + 1])) begin
--        shift_needed = 6'(36 - j);
-+        shift_needed = (j == 36) ? 6'd0 : 6'(35 - j);
-         for (int i = 0; i < 5; i++)
-           bits_below[4 - i] = (j - 1 - i >= 0) ? power_sum[(j - 1 - i) < 0 ? 0 : (j - 1 - i)] : 1'b0;
-       end
-@@ -49,8 +49,10 @@
-   end
- 
-   // RECIPROCAL AND PRESCALED DIFFERENCE
--  // Dsum is shifted left by 36 - m before the product, so that e is a fixed bit field of it.
--  // Where Dsum has significant bits beyond 42, it saturates: e clamps either way because RECIP >= 2^15.
-+  // Dsum is shifted left by 35 - m before the product, so that e is a fixed bit field of it.
-+  // Psum of eight squared halved steps stays below 2^36, so m = 36 does not occur.
-+  // Where Dsum has significant bits above m + 4, it saturates: e clamps either way because RECIP >= 2^15.
-+  // Since |A - B| <= A + B, that takes a sum that no run of the squarers gives.
-   logic               too_wide;
-   logic        [15:0] reciprocal;
-   logic signed [41:0] scaled_difference;
+   // COUNTERS
+   always_ff @(posedge clk or negedge rst_n) begin
 --- a/rtl/top_estimator_step.sv
 +++ b/rtl/top_estimator_step.sv
 @@ -0,0 +1,18 @@
