@@ -71,7 +71,7 @@ sim-4state:
 
 SIM_RX_DIR ?= build/tb-rx
 SIM_RX_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cdm_rx.json"))["files"]))')
-SIM_RX_TESTS := schedule ingest
+SIM_RX_TESTS := schedule ingest cube
 SIM_RX_VERILATOR := $(SIM_RX_DIR)/verilator/Vcdm_rx_tb
 
 $(SIM_RX_VERILATOR): designs/cdm_rx.json $(SIM_RX_RTL) tb/rx/cdm_rx_tb.sv
