@@ -41,41 +41,20 @@
   },
   "more_resets": [],
   "bench": {
-    "top": "cdm_tb",
+    "top": "cdm_rx_tb",
     "files": [
-      "rtl/cdm_top.sv",
-      "rtl/top_ahb.sv",
-      "rtl/top_cdc.sv",
-      "rtl/top_cmd.sv",
-      "rtl/top_estimator.sv",
-      "rtl/top_estimator_power.sv",
-      "rtl/top_estimator_scale.sv",
-      "rtl/top_packer.sv",
-      "rtl/top_packer_stream.sv",
-      "rtl/top_regs.sv",
-      "rtl/top_reset.sv",
-      "rtl/top_rsp.sv",
-      "rtl/top_seq.sv",
-      "rtl/top_targets.sv",
-      "tb/cdm_tb.sv"
+      "tb/rx/cdm_rx_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_rx0",
     "plusargs": [
-      "+test=workload",
-      "+test=incomplete",
-      "+test=edges",
-      "+test=collision",
-      "+test=commit +case=commit2",
-      "+test=reset_core +seed=7",
-      "+test=ahb +seed=5"
+      "+test=schedule",
+      "+test=ingest",
+      "+test=cube"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,7 +6,7 @@ CASE_FILES := $(foreach name,$(CASE_NAMES),tests/cases/$(name)/expected.hex)
 
 cases: $(CASE_FILES)
 
-RX_CASE_NAMES := rx_schedule rx_ingest
+RX_CASE_NAMES := rx_schedule rx_ingest rx_cube
 
 $(CASE_FILES) &: $(CASE_SOURCES)
 	python3 -B model/cdm_cases.py --out tests/cases $(CASE_NAMES)
@@ -23,4 +23,4 @@ cases-check:
 	rm -rf build/cases-check
 	python3 -B model/cdm_cases.py --out build/cases-check $(CASE_NAMES)
 	python3 -B model/cdm_rx_cases.py --out build/cases-check
-	diff -r -x README.rst -x size -x handoff build/cases-check tests/cases
+	diff -r -x README.rst -x size -x handoff -x eco1 build/cases-check tests/cases

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import random
 import sys
@@ -315,6 +316,19 @@ def random_codes(rng):
     return [rng.getrandbits(32) for _ in range(4)]
 
 
+def full_scale_tone(shift):
+    """Window words whose inverse transform reaches Q = -32768 ahead of its output conjugate."""
+    words = []
+    for j in range(32):
+        angle = 2 * math.pi * j * shift / 32 - math.pi / 2
+        re = fixed.sat16(round(40000 * math.cos(angle)))
+        im = fixed.sat16(round(-40000 * math.sin(angle)))
+        words.append(((re & 0xFFFF) << 16) | (im & 0xFFFF))
+    inner = fixed.fft32([fixed.conj(fixed.from_word(w)) for w in words])
+    assert any(v[1] == -32768 for v in inner), f"tone {shift} stays above -32768"
+    return words
+
+
 # CASES
 
 def case_schedule():
@@ -432,7 +446,53 @@ def case_ingest():
     return s
 
 
-CASES = {"rx_schedule": case_schedule, "rx_ingest": case_ingest}
+def case_cube():
+    """Every chirp slot of the cube, full-scale samples and first-pass slopes with bit 4 set."""
+    s = Scenario("rx_cube", 4300, 37)
+    t = s.timeline
+    s.start(25)
+    s.codes(27, 0, random_codes(s.rng))
+    s.codes(32, 1, random_codes(s.rng))
+
+    # eight chirps fill both banks, slots 4 to 7 in their upper halves
+    starts = []
+    line = 40
+    for chirp in range(8):
+        s.strobe(line)
+        starts.append(line + 2)
+        line = s.spectrum(line + 2) + 3
+    assert line < s.line_at(0, 7, TAKE)
+
+    # full-scale words, Q of -32768 in every window
+    for start in starts:
+        for range_bin in (24, 77, 128, 201, 250):
+            t.data[start + range_bin] = 0x12348000
+            t.data[start + (range_bin + 5) % 256] = 0x80008000
+            t.data[start + (range_bin - 7) % 256] = 0x80007FFF
+            t.data[start + (range_bin + 11) % 256] = 0x7FFF8000
+    # slot 6 is constant at full scale around bin 128, so its time samples reach -32768
+    for range_bin in range(104, 152):
+        t.data[starts[6] + range_bin] = 0x80008000
+    # full-scale tones, so that the inverse transform's output conjugate meets -32768
+    for slot, range_bin, shift in ((4, 24, 1), (4, 77, 2), (7, 128, 1), (7, 201, 3)):
+        for j, word in enumerate(full_scale_tone(shift)):
+            t.data[starts[slot] + (range_bin - 16 + j) % 256] = word
+
+    # each lane reads all four upper slots, both windows parities and both code sets
+    lane0 = ((4, 24, 0x0010, 0), (6, 128, 0xFFFF, 1), (5, 77, 0x5A5A, 0), (7, 201, 0x8131, 1))
+    lane1 = ((5, 250, 0x0F10, 1), (7, 128, 0x0011, 0), (6, 128, 0xC3D2, 0), (4, 77, 0x2490, 1))
+    for number, (slot, range_bin, slope, config_set) in enumerate(lane0):
+        s.descriptor(s.line_at(0, 7 + number, 0), 0, number + 1, slot, range_bin, slope, config_set)
+    for number, (slot, range_bin, slope, config_set) in enumerate(lane1):
+        s.descriptor(s.line_at(1, 7 + number, 0), 1, number + 4, slot, range_bin, slope, config_set)
+
+    # one correction per lane, also with bit 4 set
+    s.slope(s.line_at(0, 9, 200), 0, 2, 0x0EB0)
+    s.slope(s.line_at(1, 9, 220), 1, 5, 0xF7D0)
+    return s
+
+
+CASES = {"rx_schedule": case_schedule, "rx_ingest": case_ingest, "rx_cube": case_cube}
 
 
 def main():

@@ -79,11 +79,43 @@ what = "unread_input"
 names = ["seq_frame", "test_mode"]
 reason = "the partition has no reset synchronizer for test_mode to bypass and takes commits from the command bus, so both pins are kept only so that every partition port of the plan exists; they drive nothing"
 
-# PARTITION TESTBENCH
-# Drives the ports as the top never does: descriptors at any slot cycle,
-# mismatched and swap-cycle slopes, idle slots, dropped words, incomplete
-# chirp slots and a reset in mid-traffic.
+# TOP-LEVEL TESTBENCH
+# The partition's own bench (designs/cdm_rx.json) drives the ports as the top
+# never does and is the one that binds at a release. The top's bench also runs
+# here, with each mutant in all four instances of the partition, but counts
+# only outside a release. The top's own sign-off runs it at a release.
 [[extra_bench]]
-top = "cdm_rx_tb"
-files = ["tb/rx/cdm_rx_tb.sv"]
-plusargs = ["+test=schedule", "+test=ingest"]
+top = "cdm_tb"
+files = [
+  "rtl/cdm_top.sv",
+  "rtl/top_ahb.sv",
+  "rtl/top_cdc.sv",
+  "rtl/top_cmd.sv",
+  "rtl/top_estimator.sv",
+  "rtl/top_estimator_power.sv",
+  "rtl/top_estimator_scale.sv",
+  "rtl/top_packer.sv",
+  "rtl/top_packer_stream.sv",
+  "rtl/top_regs.sv",
+  "rtl/top_reset.sv",
+  "rtl/top_rsp.sv",
+  "rtl/top_seq.sv",
+  "rtl/top_targets.sv",
+  "tb/cdm_tb.sv",
+]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload",
+  "+test=backpressure +seed=3",
+  "+test=ahb +seed=5",
+  "+test=commit +case=commit1",
+  "+test=commit +case=commit2",
+  "+test=collision",
+  "+test=incomplete",
+  "+test=edges",
+  "+test=reset_core +seed=7",
+  "+test=reset_fabric +seed=11",
+  "+test=reset_both +seed=1",
+  "+test=reset_both +seed=2",
+]

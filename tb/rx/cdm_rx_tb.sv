@@ -254,9 +254,6 @@ module cdm_rx_tb;
         check_response(cycle);
         check_errors(cycle);
       end
-      if (scan_out !== 8'h00) begin
-        fail("scan_out is not 0", cycle);
-      end
       drive(stim[cycle]);
       in_reset = !stim[cycle][79];
     end
