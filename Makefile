@@ -201,6 +201,28 @@ $(ECO1_SRC)/.done: build/eco1/keys/src.key
 .PHONY: eco1-src
 eco1-src: $(ECO1_SRC)/.done
 
+# The ECO's testbench cases: those whose expected results follow the new
+# discriminator, and the wide starts. The check holds every case that the
+# patched model writes to the committed one, the ECO's where it has one and
+# release 1.0's elsewhere.
+ECO1_CASE_NAMES := workload commit1 commit2 incomplete collision wide
+ECO1_CASES_CHECK ?= build/eco1/cases-check
+
+.PHONY: eco1-cases eco1-cases-check
+eco1-cases: $(ECO1_SRC)/.done
+	python3 -B $(ECO1_SRC)/model/cdm_cases.py --out tests/cases/eco1 $(ECO1_CASE_NAMES)
+
+eco1-cases-check: $(ECO1_SRC)/.done
+	rm -rf $(ECO1_CASES_CHECK)
+	python3 -B $(ECO1_SRC)/model/cdm_cases.py --quiet --out $(ECO1_CASES_CHECK)
+	for name in $$(ls $(ECO1_CASES_CHECK)); do \
+	  committed=tests/cases/eco1/$$name; [ -d $$committed ] || committed=tests/cases/$$name; \
+	  diff -r $(ECO1_CASES_CHECK)/$$name $$committed || exit 1; \
+	done
+	for name in $$(ls tests/cases/eco1); do \
+	  [ -d $(ECO1_CASES_CHECK)/$$name ] || { echo "tests/cases/eco1/$$name is not a case of the model"; exit 1; }; \
+	done
+
 # Stage targets that stop cleanly: cdm_rx-synth, cdm_rx-place, ...
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(level)-$(stage): $(call stamp,$(level),$(stage)))))
 .PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
@@ -277,3 +299,4 @@ floorplan-check-cdm_top: build/flow/cdm_top/stamps/place.done
 .PHONY: ci
 ci:
 	scripts/ci.sh
+

@@ -227,7 +227,25 @@
      end
    end
  
-@@ -335,8 +410,9 @@
+@@ -268,6 +343,8 @@
+   logic signed [37:0] lane_difference;
+   logic        [36:0] lane_power;
+ 
++  // Psum's last term, A of transmitter 3, enters with Dsum's, but the scale takes Psum one
++  // cycle ahead of Dsum, so it takes the accumulator's next value.
+   always_comb begin
+     lane_difference = difference_sum[0];
+     lane_power = power_total[0];
+@@ -277,6 +354,8 @@
+         lane_power = power_total[lane];
+       end
+     end
++    if (power_valid && word_info[2][3:2] == update_lane)
++      lane_power = power_next[update_lane];
+   end
+ 
+   top_estimator_scale u_scale (
+@@ -335,8 +414,9 @@
    assign table_write = slope_valid && !table_host_written;
  
    // LOOP LATENCY
@@ -239,7 +257,7 @@
    logic [7:0] loop_count;
    logic [7:0] loop_measured;
  
-@@ -349,7 +425,7 @@
+@@ -349,7 +429,7 @@
        loop_count <= loop_count + 8'd1;
    end
  
