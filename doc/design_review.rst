@@ -389,3 +389,78 @@ budget at every instance.
   to 0.3 ns after the partitions' mean at the slow corner (0.1 ns before them
   in R09). The spectra therefore reach the partition later against its clock,
   which leaves more hold margin than expected.
+
+Review of ECO 1
+===============
+
+The first plan of ECO 1 replaced the discriminator by
+c = Re(conj(X1) (X0 - X2)) on eight general products. One reviewer, with the
+requirements and the plan only, worked the discriminator, the loop, the widths,
+the cells, the skew and the delivery through it. The plan now uses the
+early-late ratio (specification, section ECO 1). The model's checks are those of
+``check_numerics.py`` in the ECO's copy, and a bench run named here runs on the
+patched RTL with the ECO's cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - c changes sign beyond one bin. For a tone 1.2 bins from the centre
+       c/|X1|² is -5.41 where d/|X1|² is +35.5, and c is negative from 1 to 16
+       bins, so a loop started at +2,500 units stood at 7,238 after six chirps
+       and 12,760 after 20
+     - high
+     - The early-late ratio R = (A - B) / (A + B), linear near zero, bounded
+       by ±1 and of the sign of the offset over the whole window
+     - model: R's sign every 0.027 bin to 15.9 bins, and the loop from ±1,900,
+       ±2,500 and ±4,000 with both gain settings (within 60 units by chirp 12
+       and 28). Bench: the edges run's second case, starts of 1,900 to 4,000
+       at the reset gains, bit exact (passes)
+   * - E2
+     - A new LOOP reset value lies in ``top_regs``, outside the estimator, and
+       with today's scale of e the gain near lock rises from about 0.17 to 2
+       per bin, so the reset gains give a root at 1.28 and the loop rings
+     - medium
+     - LOOP and its reset value stay. e takes one more right shift inside the
+       estimator (slowest root 0.84 at the reset gains, 0.53 at the cases'),
+       and the specification gives the stable range of both gain fields
+     - model: the loop at both gain settings and the gain table
+       (``--gains``). Bench: every run with the loop, the wide starts at the
+       reset gains, and the ahb run's single update at random gains checked
+       against its own arithmetic (passes, loop 14 cycles)
+   * - E3
+     - The general products, hold registers and multiplexers came to 2,591 to
+       2,847 cells or more, against 2,562 left under the top's 10% margin
+     - medium
+     - R reuses the eight squarers and their three stages on the halved step
+       from a 128-bit previous word. The plan expects 800 to 1,200 cells,
+       at most 2,000, before the input stage's registers
+     - the ECO build's size report against the corrected plan and the cell
+       count of the ``cdm_top_eco1`` sign-off (planned)
+   * - E4
+     - About 400 new sinks on the nearest leaf buffers would add 40 to 100 ps
+       to every sink of 15 to 20 leaves, against 43 ps of skew margin
+     - medium
+     - The new flip-flops (307 with the input stage) go on leaf nets with
+       room or on a cloned leaf buffer matched to its neighbour's latency.
+       Skew is measured after the ECO's placement
+     - flat insertion delay and skew at both corners on the ECO's build
+       (planned)
+   * - E5
+     - The operands depend on the order of the kept bins, which leave the
+       transform bit-reversed
+     - low, no fault
+     - None needed: the bin selector presents bins 15 to 18 in consecutive
+       cycles. A step is taken only from the word of the bin before, in the
+       cycle before, and a target that breaks this is skipped and counted
+     - model: the estimator's input rules with a marked word, one receiver's
+       bins 1 and 2 swapped, and a gap before bin 1, each in mid-group (lane 0
+       skipped, lane 1 updated, misaligned cycles as expected). The partitions
+       cannot present such a group, so no bench run drives it. Bench: every
+       loop run is bit exact with CNT_SKIPPED as the model's (passes)

@@ -325,6 +325,14 @@ Counters are 32 bits, count from the core reset and wrap. A loop that is
 disabled neither updates nor counts. LOOP_MAX is the estimator's cycles plus 5,
 the maximum over every update since the core reset.
 
+Release 1.1 (ECO 1) changes the estimator's discriminator and the scale of the
+loop's error, as the specification's section ECO 1 gives them. ENTRY_STATE then
+holds e ≈ 2048 (A - B) / (A + B) instead of 4096 d / P(kept bin 1), and the
+corrected slopes differ from release 1.0's. The estimator takes the peaks
+through one more register stage, so the loop and LOOP_MAX grow from 13 to 14
+cycles. LOOP, its reset value, every other reset value and the register map are
+unchanged.
+
 .. list-table:: STATUS
    :header-rows: 1
    :widths: 10 22 13 55
@@ -519,7 +527,11 @@ One word per cycle while ``rsp_valid`` is high.
      - the bin, in the sample format
 
 A peak that the bin selector presents in cycle s is in the partition's output
-register in cycle s+2, never later. Results wait in a queue of two words per
+register in cycle s+2, never later. From release 1.1 the estimator takes steps
+between neighbouring kept bins, so kept bins 1 and 2 of a transmitter must each
+follow the bin before in the cycle before. A group that breaks this has its
+update skipped and counted in CNT_SKIPPED. The bin selector always presents the
+four kept bins in consecutive cycles. Results wait in a queue of two words per
 lane (four at LANES = 3). A lane presents its kept bins in bursts of four every 32
 cycles, and at LANES = 2 the two lanes' bursts are 16 cycles apart, so a queue
 never holds more than one word. An overflow would pulse ``st_error[3]``.

@@ -1349,3 +1349,275 @@ estimate of 29,000 cells but finishes only 8 targets per chirp per partition,
 against the 16 that the specification requires, so we keep 2 lanes and the size
 plan is corrected to the design (section Sizing). The area stays above the
 estimate and the reservation.
+
+ECO 1
+=====
+
+Release 1.1 changes the estimator's discriminator. Release 1.0's
+d = P(kept bin 2) - P(kept bin 0) grows with the cube of the peak's offset from
+the window centre near zero, so the correction fades as the loop converges and
+the slope error settles near 0.12 bin. The early-late ratio that replaces it is
+linear near zero and bounded by ±1.
+
+We deliver the change as an ECO of the top. The release's RTL, model, testbench
+and scripts stay as they are, so that make still rebuilds release 1.0. The
+patches in ``eco/`` are applied by ``make eco1-src`` to a copy of the sources in
+``build/eco1/src``: the RTL patch changes ``top_estimator`` and adds
+``top_estimator_step``, and the test patch changes the model, the testbench and
+the copy's design file. The ECO's testbench cases are in ``tests/cases/eco1``.
+LOOP and its reset value, every register outside the estimator, the ports, the
+partitions, their views and the port budget set stay as they are.
+
+Discriminator
+-------------
+
+The kept bins of one transmitter are complex, and two neighbouring bins of a
+tone are in antiphase when the tone lies between them. X2 - X1 and X1 - X0 are
+therefore filters centred half a bin on either side of the centre. For every
+receiver r and transmitter k, with kept bins X0, X1 and X2:
+
+- step(x, p) = min(32767, (x - p + 1) >>> 1), applied to I and to Q. This is
+  the difference halved and rounded up. Only x - p = 65,535 needs the clip.
+- B = P(step(X1, X0)) and A = P(step(X2, X1)).
+- Dsum is the sum of the 16 values of A - B (signed, 38 bits) and Psum the sum
+  of the 16 values of 2(A + B) (unsigned, 37 bits).
+- If Psum = 0, e = 0. Otherwise, with m, mant and RECIP as in section Estimator
+  and loop filter, e = clamp16((Dsum × RECIP[mant]) >>> (m + 4)). The factor
+  of two in Psum gives e one more right shift than the plain sum would, so e
+  approximates 2048 R, with R = (A - B) / (A + B) over the sums.
+
+The loop filter and its reading of the table are unchanged. ENTRY_STATE holds
+the new e, so its scale is 2048 R instead of 4096 d / P(kept bin 1).
+
+For a tone δ bins above the window centre, R is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - δ (bins)
+     - 0.02
+     - 0.05
+     - 0.15
+     - 0.3
+     - 0.5
+     - 0.9
+   * - R
+     - 0.040
+     - 0.099
+     - 0.293
+     - 0.549
+     - 0.799
+     - 0.994
+
+R keeps the sign of δ over the whole window, checked every 0.027 bin from 0.027
+to 15.9 bins. One bin is 2,048 slope units, and the lane removes the slope it is
+given, so a slope error E leaves the tone E / 2048 bins below the centre and
+near lock e ≈ -2E. The denominator is about twice the centre power there, so it
+does not vanish where the loop settles.
+
+Hardware
+--------
+
+The kept bins of one transmitter arrive in four consecutive cycles, bin 0
+first, one word from each partition in each cycle. A new input stage registers
+the halved step between the word in the top's input register and the word of
+the cycle before (a 128-bit previous-word register), together with the valid
+bits and tags, and the estimator works on this stage. The power unit keeps its
+eight squarers and its three register stages, and squares the step. Each word's
+take code follows it down the stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept bin
+     - Square of the step from
+     - Dsum
+     - Psum
+   * - 0
+     - the word before the group
+     - unchanged
+     - unchanged
+   * - 1
+     - kept bin 0 (B)
+     - minus B
+     - plus 2B
+   * - 2
+     - kept bin 1 (A)
+     - plus A
+     - plus 2A
+   * - 3
+     - not squared
+     - unchanged
+     - unchanged
+
+A step is taken only from two words of one lane and transmitter in adjacent
+cycles with consecutive bins. A word of kept bin 1 or 2 that does not follow,
+in the cycle before, the aligned word of the bin before makes its target
+unclean, so the target is skipped and counted in CNT_SKIPPED, as a marked or
+misaligned one is. The partitions never present kept bins in any other order,
+so this happens only after a fault.
+
+The last term enters in the bin 2 cycle, as in release 1.0. The input stage
+adds one cycle, so the estimator takes 9 cycles and the loop 14 with s = 0 (16
+with s = 1, at the limit). Psum's last term (A of transmitter 3) now enters
+with Dsum's, while the normalization reads Psum one cycle ahead of Dsum, so it
+takes the accumulator's next value in that cycle.
+
+.. list-table:: Widths
+   :header-rows: 1
+
+   * - Value
+     - Range
+     - Bits
+   * - Step, I or Q
+     - -32,767 to 32,767 (in operation the kept bins stay within about ±8,200)
+     - 16, signed
+   * - Square of one step part
+     - below 2^30
+     - 30
+   * - Power of one word, four receivers, I and Q
+     - below 2^33
+     - 34
+   * - Psum, 2(A + B) over 16 pairs
+     - below 2^37
+     - 37
+   * - Dsum
+     - at most Psum / 2 in magnitude
+     - 38, signed
+   * - Dsum shifted left by 36 - m
+     - below 2^36 in magnitude
+     - 42, signed
+
+Loop
+----
+
+With e ≈ -2E, the filter's increment ((e - e_prev) >>> kp_shift) +
+(e >>> ki_shift) gives E(n+1) = (1 - a - b) E(n) + a E(n-1), with
+a = 2^(1 - kp_shift) and b = 2^(1 - ki_shift). The roots are 0.84 and -0.59
+with the reset gains (kp_shift 2, ki_shift 3) and 0.53 and -0.06 with the gains
+that the cases program (kp_shift 6, ki_shift 2). Release 1.0's scale of e, one
+shift less, would give a root at 1.28 with the reset gains. The loop is stable
+when a < 1 and 2a + b < 2.
+
+The bit-accurate model confirms the stable range on a noise-free tone. The
+table gives the chirps after which the slope error stays within 60 units, from
++1,200 and from -4,000, over 60 chirps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kp_shift
+     - ki_shift 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6 to 15
+   * - 0
+     - never
+     - never
+     - never
+     - never
+     - never
+     - never
+     - never
+   * - 1
+     - never
+     - never
+     - never
+     - never
+     - never, 60
+     - never
+     - never
+   * - 2
+     - never
+     - never
+     - 7, 14
+     - 15, 28
+     - 29, 56
+     - 58, never
+     - never
+   * - 3
+     - never
+     - 3, 6
+     - 6, 13
+     - 13, 26
+     - 27, 53
+     - 52, never
+     - never
+   * - 6
+     - never
+     - 2, 5
+     - 5, 12
+     - 12, 24
+     - 24, 49
+     - 47, never
+     - never
+   * - 7 to 15
+     - never
+     - 2, 5
+     - 5, 12
+     - 11, 24
+     - 24, 49
+     - 47, never
+     - never
+
+- kp_shift 0 or 1, ki_shift 0, and kp_shift 2 with ki_shift 1 ring without
+  settling (limit cycles of 300 to 3,000 units).
+- The loop is stable and settles for kp_shift 2 to 15 with ki_shift 2 to 5,
+  and for kp_shift 3 to 15 with ki_shift 1. Within 60 chirps it settles from
+  both starts up to ki_shift 4, and at ki_shift 5 from +1,200 only. kp_shift 4
+  and 5 lie between the rows for 3 and 6.
+- From ki_shift 6 on the loop stays stable but is slow (about 100 chirps from
+  1,200 at ki_shift 6). From ki_shift 11 on, e >>> ki_shift is 0 or -1 near
+  lock, so the integral no longer removes the error.
+
+Expected figures
+----------------
+
+The plan expects about 800 to 1,200 cells added to a top of 26,478 (the
+previous-word register, eight 16-bit subtractors and the accumulators' new
+selection), at most 2,000, and the top within 10% of its plan corrected for the
+ECO. The input stage adds about 300 flip-flops (previous words, steps, valid
+bits and tags). The layout targets are those of the top (SIGNOFF PASS of
+``cdm_top_eco1``, flat timing and skew in all four contexts, the loop at most 16
+cycles) and the ECO's netlist proved equal to the patched RTL.
+
+The model's figures come from ``python3 -B build/eco1/src/model/check_numerics.py``
+(the gain table with ``--gains``), on a single target of the cases' amplitude
+(500) at a true slope of 400 units. "Cases' noise" is the cases' 150 LSB rms per
+bin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 24 32
+
+   * - Figure
+     - Target
+     - Model
+   * - Cases' gains, from ±300, ±600 and ±1,200, cases' noise
+     - within 60 after 6 chirps
+     - within 60 from chirp 3 to 6
+   * - Cases' gains, from ±1,900, ±2,500 and ±4,000, cases' noise
+     - within 60 after 20 chirps
+     - within 60 from chirp 7 to 12
+   * - Reset gains, every start above, cases' noise
+     - within 60 within 40 chirps
+     - within 60 from chirp 7 to 28
+   * - Any start, cases' noise, up to 60 chirps
+     - never past 60 again
+     - never past 60 again
+   * - Spread at twice the cases' noise, chirps 41 to 60
+     - reported
+     - rms 4.3 and largest 13 (cases' gains), rms 7.4 and largest 18 (reset
+       gains)
+   * - Noise free, cases' gains, after 6 chirps from 1,200
+     - about 35 (plan)
+     - 29 (32 in floating point)
+   * - Noise free, cases' gains, after 6 chirps from 4,000
+     - about 1,145 (plan)
+     - 1,103 (1,131 in floating point)
+   * - Noise free, reset gains, after 40 chirps from 4,000
+     - about 10 (plan)
+     - 2 (6 in floating point)
