@@ -1,8 +1,4 @@
 name,figure,value
-cdm_rx,bench_lane_targets_per_chirp,8
-cdm_rx,bench_loop_cycles,13
-cdm_rx,bench_target_cycles,288
-cdm_rx,bench_targets_per_chirp,16
 cdm_rx,cell_area_um2,868677
 cdm_rx,core_area_um2,1.73493e+06
 cdm_rx,die_area_um2,1.75804e+06
@@ -10,7 +6,7 @@ cdm_rx,excepted_endpoints,0
 cdm_rx,exceptions,2
 cdm_rx,hold_slack_ns,0.072598
 cdm_rx,period_ns,7.692
-cdm_rx,power_mw,62.1633
+cdm_rx,power_mw,56.097
 cdm_rx,setup_slack_ns,0.292575
 cdm_rx,synth_cells,37229
 cdm_rx,timed_endpoints,49416

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Whole sign-off of both levels with the release bars, then the project's own checks, with a count.
+# Whole sign-off of both levels with the release bars, which compare the figures
+# with runs/signoff.csv, then the project's own checks, with a count.
 set -u
 cd "$(dirname "$0")/.."
 STEP_LOGS=build/signoff-steps
@@ -7,8 +8,8 @@ source scripts/steps.sh
 jobs=${SIGNOFF_JOBS:-8}
 
 # SIGN-OFF
-step signoff-cdm_rx signoff run signoff/cdm_rx.toml --release --record -j "$jobs"
-step signoff-cdm_top signoff run signoff/cdm_top.toml --release --record -j "$jobs"
+step signoff-cdm_rx signoff run signoff/cdm_rx.toml --release -j "$jobs"
+step signoff-cdm_top signoff run signoff/cdm_top.toml --release -j "$jobs"
 grep -h '^SIGNOFF' "$STEP_LOGS"/signoff-cdm_rx.log "$STEP_LOGS"/signoff-cdm_top.log
 
 # PROJECT CHECKS

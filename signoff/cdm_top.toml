@@ -87,10 +87,6 @@ reason = "the slave answers every transfer as a single one and applies no protec
 # from the right edge alone.
 # FEED POINTS (written by scripts/feed_points.py from the top's DEF)
 [power]
-# Each partition counts at its power in the top's workload (62.2 mW at u_rx0,
-# run R14), since the partition's own bench, which signs it off, runs lighter
-# traffic (56.1 mW).
-macro_mw.cdm_rx = 62.2
 sources.VDD = [
   ["TopMetal2", 4754.840, 12.340],
   ["TopMetal2", 4754.840, 33.780],
@@ -233,3 +229,8 @@ sources.VSS = [
   ["TopMetal2", 4754.840, 2903.780],
 ]
 # END FEED POINTS
+
+# The [power] table goes on. Each partition counts at its power in the top's
+# workload (62.2 mW at u_rx0, run R14), since the partition's own bench, which
+# signs it off, runs lighter traffic (56.1 mW).
+macro_mw.cdm_rx = 62.2
