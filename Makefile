@@ -223,6 +223,12 @@ eco1-cases-check: $(ECO1_SRC)/.done
 	  [ -d $(ECO1_CASES_CHECK)/$$name ] || { echo "tests/cases/eco1/$$name is not a case of the model"; exit 1; }; \
 	done
 
+# The copy's numerics check holds both discriminators to floating point and
+# the loop to the ECO's targets.
+.PHONY: eco1-numerics
+eco1-numerics: $(ECO1_SRC)/.done
+	python3 -B $(ECO1_SRC)/model/check_numerics.py
+
 # Stage targets that stop cleanly: cdm_rx-synth, cdm_rx-place, ...
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(level)-$(stage): $(call stamp,$(level),$(stage)))))
 .PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))

@@ -28,6 +28,13 @@ step function-cdm_rx signoff run signoff/cdm_rx.toml --only lock,design,bench,mu
 step function-cdm_top signoff run signoff/cdm_top.toml --only lock,design,bench,mutants --out build/ci/so-function-cdm_top
 step fourstate-rtl make fourstate-cdm_rx-rtl fourstate-cdm_top-rtl
 
+# ECO 1: THE PATCHED COPY
+# The model's numerics and cases, and the lock, design, bench, coverage and mutant
+# checks of the patched top. The ECO's layout is not in CI yet.
+step eco1-numerics make eco1-numerics
+step eco1-cases make eco1-cases-check
+step function-cdm_top_eco1 signoff run signoff/cdm_top_eco1.toml --only lock,design,bench,coverage,mutants --out build/ci/so-function-cdm_top_eco1
+
 # NETLISTS
 step eq-cdm_rx make eq-cdm_rx
 step eq-cdm_top make eq-cdm_top
