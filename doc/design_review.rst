@@ -433,7 +433,7 @@ patched RTL with the ECO's cases.
      - model: the loop at both gain settings and the gain table
        (``--gains``). Bench: every run with the loop, the wide starts at the
        reset gains, and the ahb run's single update at random gains checked
-       against its own arithmetic (passes, loop 14 cycles)
+       against its own arithmetic (passes, loop 15 cycles)
    * - E3
      - The general products, hold registers and multiplexers came to 2,591 to
        2,847 cells or more, against 2,562 left under the top's 10% margin

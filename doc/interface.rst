@@ -329,9 +329,9 @@ Release 1.1 (ECO 1) changes the estimator's discriminator and the scale of the
 loop's error, as the specification's section ECO 1 gives them. ENTRY_STATE then
 holds e ≈ 2048 (A - B) / (A + B) instead of 4096 d / P(kept bin 1), and the
 corrected slopes differ from release 1.0's. The estimator takes the peaks
-through one more register stage, so the loop and LOOP_MAX grow from 13 to 14
-cycles. LOOP, its reset value, every other reset value and the register map are
-unchanged.
+through one more register stage and takes the error one stage later, so the
+loop and LOOP_MAX grow from 13 to 15 cycles. LOOP, its reset value, every
+other reset value and the register map are unchanged.
 
 .. list-table:: STATUS
    :header-rows: 1

@@ -1458,10 +1458,15 @@ misaligned one is. The partitions never present kept bins in any other order,
 so this happens only after a fault.
 
 The last term enters in the bin 2 cycle, as in release 1.0. The input stage
-adds one cycle, so the estimator takes 9 cycles and the loop 14 with s = 0 (16
-with s = 1, at the limit). Psum's last term (A of transmitter 3) now enters
-with Dsum's, while the normalization reads Psum one cycle ahead of Dsum, so it
-takes the accumulator's next value in that cycle.
+adds one cycle. Psum's last term (A of transmitter 3) now enters with Dsum's,
+while the normalization reads Psum one cycle ahead of Dsum, so the error is
+complete one cycle after the sixth control stage, when the scale has stopped
+loading and holds it, and the update waits for that cycle. The estimator takes 10
+cycles and the loop 15 with s = 0. Stations (s = 1) would make 17, over the
+limit, so the ECO leaves no room for them. We chose the later stage over
+handing the scale Psum's next value, which closes the same gap in 14 cycles
+but puts the accumulator's adder in front of the leading-one search and makes
+the scale's first stage part of the ECO (run R18).
 
 .. list-table:: Widths
    :header-rows: 1

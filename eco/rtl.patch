@@ -227,25 +227,44 @@
      end
    end
  
-@@ -268,6 +343,8 @@
-   logic signed [37:0] lane_difference;
-   logic        [36:0] lane_power;
- 
-+  // Psum's last term, A of transmitter 3, enters with Dsum's, but the scale takes Psum one
-+  // cycle ahead of Dsum, so it takes the accumulator's next value.
-   always_comb begin
-     lane_difference = difference_sum[0];
-     lane_power = power_total[0];
-@@ -277,6 +354,8 @@
-         lane_power = power_total[lane];
-       end
-     end
-+    if (power_valid && word_info[2][3:2] == update_lane)
-+      lane_power = power_next[update_lane];
+@@ -243,17 +318,23 @@
    end
  
-   top_estimator_scale u_scale (
-@@ -335,8 +414,9 @@
+   // CONTROL STAGES
++  // The scale takes Psum one cycle ahead of Dsum, but Psum's last term, A of transmitter 3,
++  // enters with Dsum's. The error is then complete only in the cycle after stage 6, where
++  // the scale has stopped loading and holds it, so the update waits for that cycle.
+   logic       update_clean;
+   logic [1:0] update_lane;
++  logic       update_cycle;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       stage_valid <= '0;
++      update_cycle <= 1'b0;
+       update_clean <= 1'b0;
+       update_lane <= '0;
+       table_index <= '0;
+     end else begin
+       stage_valid <= {stage_valid[5:1], accept};
++      update_cycle <= stage_valid[6];
+       if (accept) begin
+         update_clean <= finish_clean;
+         update_lane <= finish_lane;
+@@ -320,9 +401,9 @@
+       table_state_new <= '0;
+       update_skip <= 1'b0;
+     end else begin
+-      slope_valid <= stage_valid[6] && loop_enable && update_clean;
+-      update_skip <= stage_valid[6] && loop_enable && !update_clean;
+-      if (stage_valid[6]) begin
++      slope_valid <= update_cycle && loop_enable && update_clean;
++      update_skip <= update_cycle && loop_enable && !update_clean;
++      if (update_cycle) begin
+         slope_value <= slope_read + proportional + integral;
+         slope_lane <= update_lane;
+         slope_index <= table_index[2:0];
+@@ -335,8 +416,9 @@
    assign table_write = slope_valid && !table_host_written;
  
    // LOOP LATENCY
@@ -257,7 +276,7 @@
    logic [7:0] loop_count;
    logic [7:0] loop_measured;
  
-@@ -349,7 +429,7 @@
+@@ -349,7 +431,7 @@
        loop_count <= loop_count + 8'd1;
    end
  
