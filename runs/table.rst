@@ -154,3 +154,30 @@ from ``signoff run`` with extracted parasitics and 5% OCV.
      - none left
      - 0
      - every project check passed; IR 0.220% and 0.439%; 117 minutes
+   * - R16
+     - cdm_rx
+     - whole sign-off with its own bench, SIGNOFF PASS
+     - +0.293
+     - 0
+     - +0.073
+     - none left
+     - 0
+     - mutants 26/30 by the design bench; IR 0.136%
+   * - R17
+     - both
+     - make signoff, clean checkout, release bars, SIGNOFF PASS both
+     - +0.293 / +0.101
+     - 0
+     - +0.073 / +0.101
+     - none left
+     - 0
+     - release 1.0.1; lock compared; 31 minutes
+   * - R18
+     - cdm_top_eco1
+     - ECO 1 placed and globally routed, not detail-routed
+     - -0.17 (global route)
+     - not read
+     - -0.27 (global route)
+     - tightest gcell 167%
+     - not routed
+     - 2,546 cells added against at most 2,000
