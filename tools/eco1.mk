@@ -1,0 +1,37 @@
+# ECO 1
+# Synthesis of the patched sources with the release's script and settings, and
+# the layout tool's sessions of the ECO on the release's routed top.
+
+# $(call eco1_synthesize,TOP,RTL,SDC,BLACKBOXES,EXTRA_LIBS,NETLIST,REPORT_DIR)
+define eco1_synthesize
+	mkdir -p $(7)
+	env DESIGN_NAME=$(1) RTL_FILES="$(abspath $(2))" SDC_FILE=$(abspath $(3)) \
+	  LIB_FILES="$(SYNTH_LIBS) $(5)" BLACKBOXES="$(4)" \
+	  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(SYNTH_DONT_USE)" NUM_CORES=$(ECO1_THREADS) \
+	  SCAN_EN_FREE=1 NETLIST=$(abspath $(6)) REPORTS=$(abspath $(7)) \
+	  $(SYNTHESIS_TOOL) tools/synth.tcl > $(7)/synth.log 2>&1 || { tail -20 $(7)/synth.log; exit 1; }
+endef
+
+ECO1_THREADS ?= 4
+
+# The step module alone, for area: its copies have a whole cycle.
+# $(call eco1_synthesize_step,RTL,SDC,NETLIST,REPORT_DIR)
+define eco1_synthesize_step
+	mkdir -p $(4)
+	$(SYNTHESIS_TOOL) --top top_estimator_step $(addprefix --lib ,$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib) \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --threads $(ECO1_THREADS) --dont-use '$(SYNTH_DONT_USE)' \
+	  --sdc $(2) --goal area --effort high --same-polarity --stat $(4)/cell_usage.txt -o $(3) $(1) \
+	  > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
+endef
+
+# Libraries and settings of the ECO's layout sessions: the release's repair
+# set, the top's partitions timed by their budget models
+ECO1_ENV = SLOW_LIBS="$(SYNTH_LIBS) $(REPAIR_SLOW_LIBS_cdm_top)" FAST_LIBS="$(REPAIR_FAST_LIBS_cdm_top) $(CELL_FAST_LIBS)" \
+  RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl MACRO_HALO=8 SCAN_CHAINS=8
+ECO1_PLAN_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(EXTRA_LIBS_cdm_top) \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# $(call eco1_layout_script,SCRIPT,ARGS...)
+eco1_layout_script = env $(2) $(LAYOUT_TOOL) -threads $(ECO1_THREADS) -exit $(1)
