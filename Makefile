@@ -306,3 +306,73 @@ floorplan-check-cdm_top: build/flow/cdm_top/stamps/place.done
 ci:
 	scripts/ci.sh
 
+# ECO 1 STAGES
+# Synthesis of the patched sources with the release's script, and the step
+# module alone for the copies that the ECO inserts.
+ECO1_RTL = $(addprefix $(ECO1_SRC)/,rtl/cdm_pkg.sv $(WRAPPERS) rtl/cdm_rx.sv rtl/cdm_top.sv) \
+  $(sort $(wildcard $(ECO1_SRC)/rtl/rx_*.sv $(ECO1_SRC)/rtl/top_*.sv))
+ECO1_STEP_SDC := constraints/cdm_top_eco1/step.sdc
+$(call update_key,build/eco1/keys/synth.key,$(RTL_cdm_top) $(wildcard eco/*.patch) $(SDC_cdm_top) $(ECO1_STEP_SDC) \
+  tools/synth.tcl tools/flow.mk tools/eco1.mk)
+
+build/eco1/stamps/synth.done: build/eco1/keys/synth.key $(ECO1_SRC)/.done build/flow/cdm_rx/stamps/views.done
+	@mkdir -p $(@D)
+	$(call eco1_synthesize,cdm_top,$(ECO1_RTL),$(SDC_cdm_top),$(BLACKBOXES_cdm_top),$(EXTRA_LIBS_cdm_top),build/eco1/synth/1_2_yosys.v,build/eco1/synth)
+	$(call eco1_synthesize_step,$(ECO1_SRC)/rtl/top_estimator_step.sv,$(ECO1_STEP_SDC),build/eco1/step/top_estimator_step.v,build/eco1/step)
+	touch $@
+
+# The ECO's netlist patch and placement on the release's routed top. Every
+# estimator register reads the input stage in place of the response
+# register: the valid bits, whose peak qualifier is the kind bit, the tags,
+# and for the squarers the step register in place of the data. The changed
+# registers' fan-in is copied from the new synthesis, reusing nets of the
+# patched netlist that simulation finds equal, except for lane_clean, where
+# that picked a net that differs in rare states. The loop filter's registers
+# read update_cycle in place of stage_valid[6], and a gate that they share with
+# the busy logic is copied.
+ECO1_DELAYED := slope_valid update_skip slope_value* slope_lane* slope_index* table_state_new*
+ECO1_PLAN_ARGS = --targets 'u_estimator.*' --stage-from 'u_estimator.input_tag*' \
+  $(foreach r,0 1 2 3,--stage 'u_rsp.valid_q[$(r)]' 'u_estimator.input_valid[$(r)]' \
+    --stage 'u_rsp.kind_q[$(r)]' '!u_estimator.input_valid[$(r)]') \
+  --previous 'u_estimator.previous_data[%d][%d]' --step-register 'u_estimator.step_data[%d][%d]' \
+  --copy 'u_estimator.word_info[0][0]' --copy 'u_estimator.word_info[0][1]' --copy 'u_estimator.power_total*' \
+  --copy 'u_estimator.lane_clean*' --no-reuse 'u_estimator.lane_clean*' --copy 'u_estimator.loop_max*' \
+  --reset-like 'u_estimator.lane_clean[0]' \
+  $(foreach r,$(ECO1_DELAYED),--delayed 'u_estimator.$(r)') \
+  --delayed-read 'u_estimator.stage_valid[6]' 'u_estimator.update_cycle'
+# The step copies and the power_total cone are packed into boxes of free
+# rows, one each, that flow/cdm_top_eco1/clusters.txt gives in um.
+ECO1_CLUSTERS := flow/cdm_top_eco1/clusters.txt
+$(call update_key,build/eco1/keys/place.key,scripts/eco_plan.py scripts/eco_netlist.py scripts/eco1_place.tcl scripts/eco1_measure.tcl \
+  tools/eco1.mk $(ECO1_CLUSTERS))
+
+build/eco1/stamps/place.done: build/eco1/keys/place.key build/eco1/stamps/synth.done build/flow/cdm_top/stamps/views.done
+	@mkdir -p build/eco1/layout
+	python3 scripts/eco_plan.py --patched build/eco1/synth/1_2_yosys.v --routed $(call results,cdm_top)/6_final.v \
+	  --step build/eco1/step/top_estimator_step.v $(addprefix --liberty ,$(ECO1_PLAN_LIBS)) $(ECO1_PLAN_ARGS) \
+	  --out build/eco1/layout/plan.txt | tee build/eco1/layout/plan.log
+	$(call eco1_layout_script,scripts/eco1_place.tcl,$(ECO1_ENV) SDC=$(abspath $(SDC_cdm_top)) \
+	  ROUTE_LAYERS=flow/cdm_top/route_layers.tcl ECO_IN=$(call results,cdm_top)/6_final.odb \
+	  ECO_PLAN=build/eco1/layout/plan.txt ECO_CLUSTERS=$(ECO1_CLUSTERS) ECO_DIR=build/eco1/layout ECO_PLACED=build/eco1/layout/placed.odb) \
+	  > build/eco1/layout/place.log 2>&1 || { tail -20 build/eco1/layout/place.log; exit 1; }
+	grep '^ECO1' build/eco1/layout/place.log
+	touch $@
+
+# Detailed routing of the changed nets, repair on extracted parasitics while
+# the margins are missed, and fill.
+$(call update_key,build/eco1/keys/route.key,scripts/eco1_route.tcl scripts/eco1_measure.tcl scripts/scaled_spef.tcl tools/eco1.mk)
+
+build/eco1/stamps/route.done: build/eco1/keys/route.key build/eco1/stamps/place.done
+	$(call eco1_layout_script,scripts/eco1_route.tcl,$(ECO1_ENV) SDC=$(abspath $(SDC_cdm_top)) \
+	  ROUTE_LAYERS=flow/cdm_top/route_layers.tcl ECO_IN=build/eco1/layout/placed.odb \
+	  ECO_START=$(call results,cdm_top)/6_final.odb ECO_DIR=build/eco1/layout \
+	  ECO_OUT=build/eco1/layout/6_1_fill.odb RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2") \
+	  > build/eco1/layout/route.log 2>&1 || { tail -20 build/eco1/layout/route.log; exit 1; }
+	grep '^ECO1' build/eco1/layout/route.log
+	touch $@
+
+.PHONY: eco1-synth eco1-place eco1-route
+eco1-synth: build/eco1/stamps/synth.done
+eco1-place: build/eco1/stamps/place.done
+eco1-route: build/eco1/stamps/route.done
