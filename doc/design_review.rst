@@ -441,8 +441,9 @@ patched RTL with the ECO's cases.
      - R reuses the eight squarers and their three stages on the halved step
        from a 128-bit previous word. The plan expects 800 to 1,200 cells,
        at most 2,000, before the input stage's registers
-     - the ECO build's size report against the corrected plan and the cell
-       count of the ``cdm_top_eco1`` sign-off (planned)
+     - the ECO stage's cell count. Not met yet: the routed ECO adds 3,055
+       cells, of which the step copies are 1,096, the new flops 308, copied
+       fan-in 627 and repair buffers 775 (run R18)
    * - E4
      - About 400 new sinks on the nearest leaf buffers would add 40 to 100 ps
        to every sink of 15 to 20 leaves, against 43 ps of skew margin
@@ -450,8 +451,10 @@ patched RTL with the ECO's cases.
      - The new flip-flops (307 with the input stage) go on leaf nets with
        room or on a cloned leaf buffer matched to its neighbour's latency.
        Skew is measured after the ECO's placement
-     - flat insertion delay and skew at both corners on the ECO's build
-       (planned)
+     - flat insertion delay and skew at both corners on the ECO's build. Not
+       measured yet: after routing 114 new flops are clocked outside the
+       release's span, the earliest 0.24 ns before it at the fast corner (run
+       R18)
    * - E5
      - The operands depend on the order of the kept bins, which leave the
        transform bit-reversed

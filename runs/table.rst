@@ -174,10 +174,10 @@ from ``signoff run`` with extracted parasitics and 5% OCV.
      - release 1.0.1; lock compared; 31 minutes
    * - R18
      - cdm_top_eco1
-     - ECO 1 placed and globally routed, not detail-routed
-     - -0.17 (global route)
-     - not read
-     - -0.27 (global route)
-     - tightest gcell 167%
-     - not routed
-     - 2,546 cells added against at most 2,000
+     - ECO 1 routed and extracted, repair rounds
+     - -0.259
+     - -2.60
+     - +0.097
+     - none (tightest gcell 140% at global route)
+     - 0
+     - 3,055 cells added against at most 2,000
