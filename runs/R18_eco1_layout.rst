@@ -186,6 +186,19 @@ is generated from this database, in groups with their reasons. The stage
 removes every fill cell and fills again, so 14,831 of the release's fill
 cells are gone and 355 moved, which the sign-off's placement freeze may count.
 
+.. image:: images/R18_eco1_elbow.png
+   :width: 500
+   :alt: The elbow after attempt 4, the release's cells in grey and the ECO's in red
+
+The picture is the elbow of attempt 4's routed database (x 3,800 to 4,760 µm,
+y 1,920 to 2,950 µm; the two white blocks are the packer's SRAMs), with the
+release's cells in grey and the ECO's in red. It was drawn by
+``scripts/eco1_cell_boxes.tcl`` (run in the layout tool with ``ODB``, ``BOX``
+and ``OUT``) and ``scripts/eco1_picture.py`` (``klayout -zz -r``). The step
+boxes fill the halo column beside ``u_rx1`` on the left, the band under the
+lower SRAM and the strip beside ``u_rx2`` at the bottom; the rest are copied
+fan-in, clones and repair buffers among the release's cells.
+
 Clock
 -----
 
