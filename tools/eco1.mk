@@ -35,3 +35,11 @@ ECO1_PLAN_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(EXTRA_
 
 # $(call eco1_layout_script,SCRIPT,ARGS...)
 eco1_layout_script = env $(2) $(LAYOUT_TOOL) -threads $(ECO1_THREADS) -exit $(1)
+
+# The ECO's routed netlist against the patched RTL, by the release's
+# equivalence target with the ECO's sources, in a folder of its own.
+.PHONY: eq-cdm_top_eco1
+eq-cdm_top_eco1:
+	@test -f build/eco1/layout/6_1_fill.v || { echo "the ECO is not routed: make eco1-route"; exit 1; }
+	$(MAKE) --no-print-directory eq-cdm_top RTL_cdm_top='$(ECO1_RTL)' EQ_NETLIST=build/eco1/layout/6_1_fill.v \
+	  EQ_HOME=$(realpath build)/eq-eco1
