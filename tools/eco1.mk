@@ -41,5 +41,5 @@ eco1_layout_script = env $(2) $(LAYOUT_TOOL) -threads $(ECO1_THREADS) -exit $(1)
 .PHONY: eq-cdm_top_eco1
 eq-cdm_top_eco1:
 	@test -f build/eco1/layout/6_1_fill.v || { echo "the ECO is not routed: make eco1-route"; exit 1; }
-	$(MAKE) --no-print-directory eq-cdm_top RTL_cdm_top='$(ECO1_RTL)' EQ_NETLIST=build/eco1/layout/6_1_fill.v \
+	$(MAKE) --no-print-directory eq-cdm_top EQ_RTL='$(ECO1_RTL)' EQ_NETLIST=build/eco1/layout/6_1_fill.v \
 	  EQ_HOME=$(realpath build)/eq-eco1

@@ -1,6 +1,7 @@
 # EQUIVALENCE
 # eq-LEVEL proves the last netlist of the level's flow equal to its RTL.
-# EQ_NETLIST=FILE checks another netlist of the level.
+# EQ_NETLIST=FILE checks another netlist of the level, and EQ_RTL=FILES
+# other sources, without touching the level's stage keys.
 
 EQ_LEVELS := cdm_rx cdm_top
 EQ_THREADS ?= 8
@@ -43,7 +44,7 @@ $(addprefix eq-,$(EQ_LEVELS)): eq-%: build/flow/%/stamps/synth.done
 # Reference from the RTL, partitions as black boxes at the top
 	gatesyn ref --top $* $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) \
 	  $(addprefix --remove-port ,$(EQ_DROPPED_PORTS)) --ignore-assertions --threads $(EQ_THREADS) \
-	  --findings $(EQ_HOME)/$*/findings.txt -o $(EQ_HOME)/$*/rtl/ref.v $(RTL_$*) > $(EQ_HOME)/$*/ref.log 2>&1 \
+	  --findings $(EQ_HOME)/$*/findings.txt -o $(EQ_HOME)/$*/rtl/ref.v $(or $(EQ_RTL),$(RTL_$*)) > $(EQ_HOME)/$*/ref.log 2>&1 \
 	  || { tail -20 $(EQ_HOME)/$*/ref.log; exit 1; }
 	python3 tools/eq/functional_copy.py --top $* $(foreach pin,$(EQ_TIED_PINS_$*),--tie-pin "$(pin)") \
 	  $(EQ_HOME)/$*/rtl/ref.v $(EQ_HOME)/$*/in/ref.v
