@@ -173,8 +173,10 @@ on that release net (0.32 pF, 1.79 ns clock to output), and repair cannot
 mend it because every cell on the path is the release's. The next round
 should give each input-stage flop that reads a release net a buffer beside the
 release driver. The placed and the routed netlists (``6_1_fill.v``) are proved
-equal to the patched synthesis by the equivalence tool, run by hand with
-``scan_en`` held at 0 (not yet a make target). Elbow utilization is 76.0%
+equal to the patched synthesis by the equivalence tool with ``scan_en`` held
+at 0, and ``make eq-cdm_top_eco1`` proves the routed netlist equal to the
+patched RTL (EQUIVALENT in 15 s; against release 1.0's RTL the same netlist is
+NOT EQUIVALENT). Elbow utilization is 76.0%
 before, 82.2% after placement and 82.9% after the repair round.
 
 The cells added are 3,055: new flops 308, step copies 1,096 (8 x 137), copied
@@ -198,6 +200,21 @@ and ``OUT``) and ``scripts/eco1_picture.py`` (``klayout -zz -r``). The step
 boxes fill the halo column beside ``u_rx1`` on the left, the band under the
 lower SRAM and the strip beside ``u_rx2`` at the bottom; the rest are copied
 fan-in, clones and repair buffers among the release's cells.
+
+A later round buffered the 40 input-stage flops outside the step boxes beside
+the release drivers: the release path to ``u_packer.count_misaligned`` went
+from -0.259 to +1.239 ns, but a release crossing path
+(``u_cdc.addr_h[6]`` to ``u_cdc.rdata_c[4]``, only release cells and unchanged
+wire lengths) fell to -0.281 ns, so the worst slack was 22 ps worse and the
+change was not kept. Buffering every new flop's input (169 buffers) gave
+-1.333 ns, because the area around the response register is full and the
+buffers landed up to 231 µm from their drivers. Five ``step_data`` outputs
+still miss (to -0.214 ns, 268 to 991 µm from their loads).
+
+During that round, a run of the ECO's first equivalence target rewrote the
+release top's synthesis key, so the release top was rebuilt; its database and
+DEF came out byte for byte those of run R17. The target was changed so that it
+no longer touches the release's keys.
 
 Clock
 -----
