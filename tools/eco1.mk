@@ -43,3 +43,12 @@ eq-cdm_top_eco1:
 	@test -f build/eco1/layout/6_1_fill.v || { echo "the ECO is not routed: make eco1-route"; exit 1; }
 	$(MAKE) --no-print-directory eq-cdm_top EQ_RTL='$(ECO1_RTL)' EQ_NETLIST=build/eco1/layout/6_1_fill.v \
 	  EQ_HOME=$(realpath build)/eq-eco1
+
+# The flow's finishing steps (final report, extraction, GDS merge) on the
+# ECO's routed top, in a work folder of its own with the top's configuration.
+# $(call eco1_flow,ORFS_TARGETS)
+ECO1_WORK := build/eco1/flow
+ECO1_RESULTS := $(ECO1_WORK)/results/ihp-sg13g2/cdm_top/base
+eco1_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/cdm_top/config.mk) WORK_HOME=$(abspath $(ECO1_WORK)) \
+  FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(ECO1_THREADS) $(1)
