@@ -47,8 +47,11 @@ INPUTS_eco = scripts/eco.tcl tools/flow.mk
 INPUTS_gds = scripts/write_def.tcl
 INPUTS_views = $(wildcard flow/$(1)/views.tcl) scripts/scaled_spef.tcl scripts/handoff_sdc.tcl constraints/$(1)/shift.sdc $(BUDGET_INPUTS_$(1))
 
-update_key = $(shell mkdir -p $(dir $(1)) && cat $(2) /dev/null | sha256sum > $(1).new && \
-  if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi)
+# The new hash goes to a file of this shell's own, so that makes started side
+# by side cannot move each other's half-written hash into place (that once
+# made every stage of a level rebuild).
+update_key = $(shell mkdir -p $(dir $(1)) && cat $(2) /dev/null | sha256sum > $(1).new.$$$$ && \
+  if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi)
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(call update_key,$(call key,$(level),$(stage)),$(call INPUTS_$(stage),$(level)))))
 
 # STAGES
@@ -108,25 +111,30 @@ VIEW_BLOCK_LIB_cdm_top = build/flow/cdm_rx/views/cdm_rx_$(1).lib
 VIEW_CAP_slow := 1.12
 VIEW_CAP_typ := 1.0
 VIEW_CAP_fast := 0.88
-build/flow/%/stamps/views.done: build/flow/%/keys/views.key build/flow/%/stamps/gds.done
-	@mkdir -p build/flow/$*/views
-	$(foreach corner,slow typ fast,$(call layout_script,flow/$*/views.tcl,VIEW_CORNER=$(corner) \
-	  VIEW_LIBS="$(VIEW_LIBS_$(corner)) $(VIEW_BLOCKS_$*)" VIEW_DIR=build/flow/$*/views RESULTS_DIR=$(call results,$*) \
-	  CDM_SDC=$(SDC_$*) SCAN_EN_FREE=1 NO_PORT_DRIVERS=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+# $(call views,LEVEL,RESULTS,VIEW_DIR,DEF): the hand-off views of a routed level
+define views
+	@mkdir -p $(3)
+	$(foreach corner,slow typ fast,$(call layout_script,flow/$(1)/views.tcl,VIEW_CORNER=$(corner) \
+	  VIEW_LIBS="$(VIEW_LIBS_$(corner)) $(VIEW_BLOCKS_$(1))" VIEW_DIR=$(3) RESULTS_DIR=$(2) \
+	  CDM_SDC=$(SDC_$(1)) SCAN_EN_FREE=1 NO_PORT_DRIVERS=1 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SCALED_SPEF_TCL=scripts/scaled_spef.tcl VIEW_CAP_SCALE=$(VIEW_CAP_$(corner))) \
-	  > build/flow/$*/views/$(corner).log 2>&1 &&) true
-	cp $(call results,$*)/6_final.v build/flow/$*/views/$*.v
-	cp $(call results,$*)/6_final.gds build/flow/$*/views/$*.gds
-	cp build/flow/$*/final.def build/flow/$*/views/$*.def
-	$(foreach mode,func shift,$(call layout_script,scripts/handoff_sdc.tcl,HANDOFF_LEVEL=$* HANDOFF_MODE=$(mode) \
-	  HANDOFF_SLOW_LIBS="$(VIEW_LIBS_slow) $(call VIEW_BLOCK_LIB_$*,slow)" \
-	  HANDOFF_FAST_LIBS="$(VIEW_LIBS_fast) $(call VIEW_BLOCK_LIB_$*,fast)" \
-	  HANDOFF_ODB=$(call results,$*)/6_final.odb HANDOFF_SPEF=$(call results,$*)/6_final.spef \
-	  HANDOFF_OUT=build/flow/$*/views/$*_$(mode).sdc) > build/flow/$*/views/sdc_$(mode).log 2>&1 \
-	  || { tail -20 build/flow/$*/views/sdc_$(mode).log; exit 1; };)
-	cp $(call results,$*)/6_final.spef build/flow/$*/views/$*.spef
-	$(foreach corner,$(BUDGET_CORNERS_$*),python3 scripts/budget_model.py build/flow/$*/views/$*_$(corner).lib \
-	  signoff/$*.toml build/flow/$*/views/$*_$(corner).arrival $(BUDGET_CLOCK) build/flow/$*/views/$*_budget_$(corner).lib &&) true
+	  > $(3)/$(corner).log 2>&1 &&) true
+	cp $(2)/6_final.v $(3)/$(1).v
+	cp $(2)/6_final.gds $(3)/$(1).gds
+	cp $(4) $(3)/$(1).def
+	$(foreach mode,func shift,$(call layout_script,scripts/handoff_sdc.tcl,HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(mode) \
+	  HANDOFF_SLOW_LIBS="$(VIEW_LIBS_slow) $(call VIEW_BLOCK_LIB_$(1),slow)" \
+	  HANDOFF_FAST_LIBS="$(VIEW_LIBS_fast) $(call VIEW_BLOCK_LIB_$(1),fast)" \
+	  HANDOFF_ODB=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef \
+	  HANDOFF_OUT=$(3)/$(1)_$(mode).sdc) > $(3)/sdc_$(mode).log 2>&1 \
+	  || { tail -20 $(3)/sdc_$(mode).log; exit 1; };)
+	cp $(2)/6_final.spef $(3)/$(1).spef
+	$(foreach corner,$(BUDGET_CORNERS_$(1)),python3 scripts/budget_model.py $(3)/$(1)_$(corner).lib \
+	  signoff/$(1).toml $(3)/$(1)_$(corner).arrival $(BUDGET_CLOCK) $(3)/$(1)_budget_$(corner).lib &&) true
+endef
+
+build/flow/%/stamps/views.done: build/flow/%/keys/views.key build/flow/%/stamps/gds.done
+	$(call views,$*,$(call results,$*),build/flow/$*/views,build/flow/$*/final.def)
 	touch $@
 
 # HAND-OFF CHECKS
@@ -139,24 +147,28 @@ MODEL_CHECK_cdm_rx := 1
 MODEL_CHECK_cdm_top := 0
 .PHONY: handoff-check
 handoff-check: handoff-check-cdm_rx handoff-check-cdm_top
-handoff-check-%: build/flow/%/stamps/views.done
-	@mkdir -p build/flow/$*/views/check
+# $(call handoff_check,LEVEL,RESULTS,VIEW_DIR)
+define handoff_check
+	@mkdir -p $(3)/check
 	@status=0; \
-	$(foreach mode,func shift,$(foreach side,own handoff,$(call layout_script,scripts/handoff_compare.tcl,COMPARE_LEVEL=$* \
+	$(foreach mode,func shift,$(foreach side,own handoff,$(call layout_script,scripts/handoff_compare.tcl,COMPARE_LEVEL=$(1) \
 	  COMPARE_MODE=$(mode) COMPARE_SIDE=$(side) COMPARE_CORNERS="slow fast" \
-	  COMPARE_SLOW_LIBS="$(VIEW_LIBS_slow) $(call VIEW_BLOCK_LIB_$*,slow)" COMPARE_FAST_LIBS="$(VIEW_LIBS_fast) $(call VIEW_BLOCK_LIB_$*,fast)" \
-	  COMPARE_ODB=$(call results,$*)/6_final.odb COMPARE_SPEF=$(call results,$*)/6_final.spef \
-	  COMPARE_HANDOFF=build/flow/$*/views/$*_$(mode).sdc COMPARE_DIR=build/flow/$*/views/check) \
-	  > build/flow/$*/views/check/compare_$(mode)_$(side).log 2>&1 || status=1;) \
-	  sed -n '/^COMPARE.*worst/,$$p' build/flow/$*/views/check/compare_$(mode)_handoff.log;) \
-	$(foreach corner,slow typ fast,$(foreach side,block model,$(call layout_script,scripts/model_compare.tcl,MODEL_LEVEL=$* \
+	  COMPARE_SLOW_LIBS="$(VIEW_LIBS_slow) $(call VIEW_BLOCK_LIB_$(1),slow)" COMPARE_FAST_LIBS="$(VIEW_LIBS_fast) $(call VIEW_BLOCK_LIB_$(1),fast)" \
+	  COMPARE_ODB=$(2)/6_final.odb COMPARE_SPEF=$(2)/6_final.spef \
+	  COMPARE_HANDOFF=$(3)/$(1)_$(mode).sdc COMPARE_DIR=$(3)/check) \
+	  > $(3)/check/compare_$(mode)_$(side).log 2>&1 || status=1;) \
+	  sed -n '/^COMPARE.*worst/,$$p' $(3)/check/compare_$(mode)_handoff.log;) \
+	$(foreach corner,slow typ fast,$(foreach side,block model,$(call layout_script,scripts/model_compare.tcl,MODEL_LEVEL=$(1) \
 	  MODEL_SIDE=$(side) MODEL_CORNER=$(corner) MODEL_SLEW=0.1 MODEL_DERATE=ocv MODEL_CAP_SCALE=$(VIEW_CAP_$(corner)) \
-	  MODEL_LIBS="$(VIEW_LIBS_$(corner)) $(call VIEW_BLOCK_LIB_$*,$(corner))" MODEL_LIB=build/flow/$*/views/$*_$(corner).lib \
-	  MODEL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef build/flow/$*/views/$*.lef" MODEL_NETLIST=build/flow/$*/views/$*.v \
-	  MODEL_ODB=$(call results,$*)/6_final.odb MODEL_SPEF=$(call results,$*)/6_final.spef MODEL_DIR=build/flow/$*/views/check) \
-	  > build/flow/$*/views/check/model_$(corner)_$(side).log 2>&1 || status=$$(( status | $(MODEL_CHECK_$*) ));) \
-	  sed -n '/^MODEL.*against/,$$p' build/flow/$*/views/check/model_$(corner)_model.log;) \
+	  MODEL_LIBS="$(VIEW_LIBS_$(corner)) $(call VIEW_BLOCK_LIB_$(1),$(corner))" MODEL_LIB=$(3)/$(1)_$(corner).lib \
+	  MODEL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(3)/$(1).lef" MODEL_NETLIST=$(3)/$(1).v \
+	  MODEL_ODB=$(2)/6_final.odb MODEL_SPEF=$(2)/6_final.spef MODEL_DIR=$(3)/check) \
+	  > $(3)/check/model_$(corner)_$(side).log 2>&1 || status=$$(( status | $(MODEL_CHECK_$(1)) ));) \
+	  sed -n '/^MODEL.*against/,$$p' $(3)/check/model_$(corner)_model.log;) \
 	exit $$status
+endef
+handoff-check-%: build/flow/%/stamps/views.done
+	$(call handoff_check,$*,$(call results,$*),build/flow/$*/views)
 
 # Each hand-off check must fail on its bad input in tests/cases/handoff
 NEGATIVE_DIR := build/flow/cdm_rx/views/negative
@@ -278,10 +290,15 @@ EARLY_cdm_top := place build/flow/cdm_top/placed.def
 early-%: build/flow/%/stamps/$$(word 1,$$(EARLY_$$*)).done
 	signoff run signoff/$*.toml --early $(word 2,$(EARLY_$*)) --out build/signoff/$*.early
 
+# The ECO's top on its routed DEF
+.PHONY: early-cdm_top_eco1
+early-cdm_top_eco1: build/eco1/stamps/gds.done
+	signoff run signoff/cdm_top_eco1.toml --early build/eco1/final.def --out build/signoff/cdm_top_eco1.early
+
 # Whole sign-off of both levels and the project's own checks; the sign-off
 # writes its figures to runs/signoff.csv.
 .PHONY: signoff
-signoff: $(foreach level,$(LEVELS),$(level)-views)
+signoff: $(foreach level,$(LEVELS),$(level)-views) build/eco1/stamps/views.done
 	scripts/signoff.sh
 
 clean-flow-%:
@@ -343,7 +360,7 @@ ECO1_PLAN_ARGS = --targets 'u_estimator.*' --stage-from 'u_estimator.input_tag*'
 # The step copies and the power_total cone are packed into boxes of free
 # rows, one each, that flow/cdm_top_eco1/clusters.txt gives in um.
 ECO1_CLUSTERS := flow/cdm_top_eco1/clusters.txt
-$(call update_key,build/eco1/keys/place.key,scripts/eco_plan.py scripts/eco_netlist.py scripts/eco1_place.tcl scripts/eco1_measure.tcl \
+$(call update_key,build/eco1/keys/place.key,scripts/eco_plan.py scripts/eco_netlist.py scripts/eco1_place.tcl scripts/eco1_measure.tcl scripts/eco1_size.tcl \
   tools/eco1.mk $(ECO1_CLUSTERS))
 
 build/eco1/stamps/place.done: build/eco1/keys/place.key build/eco1/stamps/synth.done build/flow/cdm_top/stamps/views.done
@@ -360,7 +377,7 @@ build/eco1/stamps/place.done: build/eco1/keys/place.key build/eco1/stamps/synth.
 
 # Detailed routing of the changed nets, repair on extracted parasitics while
 # the margins are missed, and fill.
-$(call update_key,build/eco1/keys/route.key,scripts/eco1_route.tcl scripts/eco1_measure.tcl scripts/scaled_spef.tcl tools/eco1.mk)
+$(call update_key,build/eco1/keys/route.key,scripts/eco1_route.tcl scripts/eco1_measure.tcl scripts/eco1_size.tcl scripts/scaled_spef.tcl tools/eco1.mk)
 
 build/eco1/stamps/route.done: build/eco1/keys/route.key build/eco1/stamps/place.done
 	$(call eco1_layout_script,scripts/eco1_route.tcl,$(ECO1_ENV) SDC=$(abspath $(SDC_cdm_top)) \
@@ -372,7 +389,50 @@ build/eco1/stamps/route.done: build/eco1/keys/route.key build/eco1/stamps/place.
 	grep '^ECO1' build/eco1/layout/route.log
 	touch $@
 
-.PHONY: eco1-synth eco1-place eco1-route
+# The flow's final report and GDS merge on the routed and filled ECO, and
+# its DEF. The release's routed constraints come along unchanged.
+build/eco1/stamps/gds.done: build/eco1/stamps/route.done
+	rm -rf $(ECO1_WORK) && mkdir -p $(ECO1_RESULTS)
+	cp build/eco1/layout/6_1_fill.odb $(ECO1_RESULTS)/5_route.odb
+	cp $(call results,cdm_top)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
+	$(call eco1_flow,do-finish do-gds) > build/eco1/finish.log 2>&1 || { tail -20 build/eco1/finish.log; exit 1; }
+	$(call eco1_layout_script,scripts/write_def.tcl,ODB=$(ECO1_RESULTS)/6_final.odb DEF=build/eco1/final.def) > build/eco1/write_def.log
+	touch $@
+
+# The release cells that the ECO removes, in the [frozen] except list of its
+# sign-off configuration; the check must fail on the bad list in
+# tests/cases/eco1_except.
+.PHONY: eco1-except eco1-except-check
+eco1-except: build/eco1/stamps/place.done
+	python3 scripts/eco1_except.py build/eco1/layout/removed.txt signoff/cdm_top_eco1.toml
+
+eco1-except-check: build/eco1/stamps/place.done
+	python3 scripts/eco1_except.py build/eco1/layout/removed.txt signoff/cdm_top_eco1.toml --check
+	@if python3 scripts/eco1_except.py tests/cases/eco1_except/removed.txt signoff/cdm_top_eco1.toml --check; \
+	  then echo "except check passed on tests/cases/eco1_except/removed.txt"; exit 1; fi
+
+# Hand-off views of the ECO's top, built and checked as the release top's are
+build/eco1/stamps/views.done: build/eco1/stamps/gds.done
+	rm -rf build/eco1/views
+	$(call views,cdm_top,$(ECO1_RESULTS),build/eco1/views,build/eco1/final.def)
+	touch $@
+
+# Flat timing of the ECO's top after placement, before routing, on the
+# global-route estimates of the placement stage (the review's E4)
+.PHONY: flat-timing-cdm_top_eco1-placed
+flat-timing-cdm_top_eco1-placed: build/eco1/stamps/place.done build/flow/cdm_rx/stamps/views.done
+	mkdir -p build/eco1/placed_view
+	ln -sfn ../layout/placed.v build/eco1/placed_view/6_final.v
+	ln -sfn ../layout/placed_slow.spef build/eco1/placed_view/6_final.spef
+	$(call flat_timing,build/eco1/flat_placed,build/eco1/placed_view,build/eco1/placed_view)
+
+.PHONY: handoff-check-cdm_top_eco1
+handoff-check-cdm_top_eco1: build/eco1/stamps/views.done
+	$(call handoff_check,cdm_top,$(ECO1_RESULTS),build/eco1/views)
+
+.PHONY: eco1-synth eco1-place eco1-route eco1-gds eco1-views
 eco1-synth: build/eco1/stamps/synth.done
 eco1-place: build/eco1/stamps/place.done
 eco1-route: build/eco1/stamps/route.done
+eco1-gds: build/eco1/stamps/gds.done
+eco1-views: build/eco1/stamps/views.done

@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 source $::env(RC_SCRIPT)
 source $::env(ROUTE_LAYERS)
 source [file join [file dirname [info script]] eco1_measure.tcl]
+source [file join [file dirname [info script]] eco1_size.tcl]
 set out $::env(ECO_DIR)
 file mkdir $out
 set prefix eco1_
@@ -43,6 +44,14 @@ proc net_named {name} {
   return $net
 }
 
+# The database keeps the brackets of flattened names escaped, as the release's
+# netlist reader wrote them. A name written out unescaped reads back from the
+# DEF as another name, and its pins then lose their parasitics.
+proc odb_name {name} {
+  if {[string first . $name] < 0 || [string first \\ $name] >= 0} { return $name }
+  string map {[ \\[ ] \\]} $name
+}
+
 proc connect_pins {inst connections} {
   foreach {pin name} $connections {
     set iterm [$inst findITerm $pin]
@@ -65,14 +74,14 @@ set channel [open $::env(ECO_PLAN)]
 set plan [split [string trim [read $channel]] \n]
 close $channel
 foreach line $plan {
-  if {[lindex $line 0] eq "net"} { odb::dbNet_create $block [lindex $line 1] }
+  if {[lindex $line 0] eq "net"} { odb::dbNet_create $block [odb_name [lindex $line 1]] }
 }
 foreach line $plan {
   set kind [lindex $line 0]
   switch $kind {
     cell - register {
       lassign $line kind name master connections
-      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      set inst [odb::dbInst_create $block [$db findMaster $master] [odb_name $name]]
       if {$inst eq "NULL"} { error "cannot create $name of $master" }
       connect_pins $inst $connections
       if {$kind eq "register"} {
@@ -130,7 +139,7 @@ report_line [format "estimator box %.1f %.1f to %.1f %.1f um" {*}[lmap value $bo
 proc group_of {inst} {
   set name [$inst getName]
   if {[regexp "^$::prefix\(step_\\d+\)_" $name -> group]} { return $group }
-  if {[regexp {(previous|step)_data\[(\d+)\]\[(\d+)\]} $name -> kind word bit]} { return step_[expr {2 * $word + $bit / 16}] }
+  if {[regexp {(previous|step)_data\\?\[(\d+)\\?\]\\?\[(\d+)\\?\]} $name -> kind word bit]} { return step_[expr {2 * $word + $bit / 16}] }
   return $name
 }
 
@@ -293,7 +302,7 @@ proc cluster_places {members box} {
   set places {}
   set gates {}
   foreach inst $members {
-    if {[regexp {_data\[\d+\]\[(\d+)\]} [$inst getName] -> bit]} {
+    if {[regexp {_data\\?\[\d+\\?\]\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
       set share [expr {($bit % 16 + 0.5) / 16.0}]
       if {$vertical} {
         dict set places $inst [list [expr {($x0 + $x1) / 2}] [expr {round($y0 + $share * ($y1 - $y0))}]]
@@ -604,6 +613,37 @@ proc legalize {movable} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 legalize $added
+
+# INPUT TAPS
+# A new flop outside the step boxes follows its loads, so its input is a long
+# wire. Hung on a net of the release, that wire slowed the release's own
+# paths (a tag bit into the packer by 0.3 ns), so such a flop reads the net
+# through a buffer of its own beside the net's driver.
+set tap_reach [expr {round(30 * $dbu)}]
+set taps {}
+foreach flop $new_flops {
+  if {[string match step_* [group_of $flop]]} continue
+  set net [[$flop findITerm D] getNet]
+  set driver [driver_of $net]
+  if {$driver eq "" || ![dict exists $release [$driver getName]] || [string match u_estimator.* [$driver getName]]} continue
+  lassign [centre $flop] flop_x flop_y
+  lassign [centre $driver] driver_x driver_y
+  if {abs($flop_x - $driver_x) + abs($flop_y - $driver_y) < $tap_reach} continue
+  set name ${prefix}tap_[llength $taps]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
+  set tap_net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $tap_net
+  [$flop findITerm D] disconnect
+  [$flop findITerm D] connect $tap_net
+  lappend taps [list $buffer $driver_x $driver_y]
+}
+place_each $taps
+set tap_cells [lmap entry $taps { lindex $entry 0 }]
+lappend added {*}$tap_cells
+legalize $tap_cells
+global_connect
+report_line "input taps: [llength $tap_cells] buffers beside release drivers"
 write_db $out/1_patched.odb
 
 # RESET AND SCAN ENABLE
@@ -754,8 +794,30 @@ proc snake_order {insts} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $entries]] { lindex $entry 2 }
 }
 
+# Groups of near flops: the lowest flop left and up to size - 1 of those
+# nearest it within radius, so that no leaf net spans the elbow
+proc nearest_groups {insts size radius} {
+  set left [lsort -integer -index 1 [lmap inst $insts { list $inst [expr {[lindex [centre $inst] 0] + [lindex [centre $inst] 1]}] }]]
+  set left [lmap entry $left { lindex $entry 0 }]
+  set groups {}
+  while {[llength $left]} {
+    set seed [lindex $left 0]
+    set here [centre $seed]
+    set order [lsort -integer -index 1 [lmap inst $left { list $inst [distance $here [centre $inst]] }]]
+    set group {}
+    foreach entry [lrange $order 0 [expr {$size - 1}]] {
+      if {[lindex $entry 1] <= $radius} { lappend group [lindex $entry 0] }
+    }
+    lappend groups $group
+    set left [lmap inst $left { expr {[lsearch -exact $group $inst] >= 0 ? [continue] : $inst} }]
+  }
+  return $groups
+}
+
 # The copy stands beside the leaf buffer that it copies, so that its parent
-# net grows by a pin alone.
+# net, which clocks release leaves too, grows by a pin alone. (A copy amid its
+# flops gave the parent nets long branches, whose slew and delay reached the
+# release's leaves.)
 proc add_leaf {name driver net group} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [$driver getMaster] $name]
@@ -768,9 +830,7 @@ proc add_leaf {name driver net group} {
 }
 
 set clones 0
-set ordered [snake_order $unclocked]
-for {set start 0} {$start < [llength $ordered]} {incr start $fanout_limit} {
-  set group [lrange $ordered $start [expr {$start + $fanout_limit - 1}]]
+foreach group [nearest_groups $unclocked $fanout_limit [expr {round(50 * $dbu)}]] {
   set sum_x 0
   set sum_y 0
   foreach flop $group {
@@ -908,6 +968,7 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -through [get_pins -of_objects [get_cells eco1_step_*]] -fields {fanout cap slew}
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_line [clock_span $new_flops $top_flops]
+report_line "clock pins over slew: [clock_slew_violators]"
 write_db $out/3_repaired.odb
 
 # ROUTES OF THE CHANGED NETS
@@ -927,6 +988,7 @@ report_line [format "global route: setup %.3f at slow, hold %.3f at fast" [worst
 foreach line [path_group_slacks] { report_line "global route: $line" }
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_line [clock_span $new_flops $top_flops]
+report_line "clock pins over slew: [clock_slew_violators]"
 write_db $out/4_global_route.odb
 
 # REPAIR AT GLOBAL ROUTE
@@ -993,6 +1055,7 @@ foreach line [path_group_slacks] { report_line "repaired: $line" }
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_line [clock_span $new_flops $top_flops]
+report_line "clock pins over slew: [clock_slew_violators]"
 
 write_db $::env(ECO_PLACED)
 write_verilog $out/placed.v

@@ -11,6 +11,7 @@ source $::env(RC_SCRIPT)
 source $::env(ROUTE_LAYERS)
 source [file join [file dirname [info script]] scaled_spef.tcl]
 source [file join [file dirname [info script]] eco1_measure.tcl]
+source [file join [file dirname [info script]] eco1_size.tcl]
 set out $::env(ECO_DIR)
 file mkdir $out
 
@@ -20,7 +21,14 @@ proc report_line {text} {
 }
 set summary [open $out/route_summary.txt w]
 
-# Only the ECO's cells and its repair buffers may be sized or moved.
+# Only the ECO's cells and its repair buffers may be moved or rebuffered by
+# the repair; any cell may take a stronger size where it fits in its place.
+# Speed is priced higher than the default, since the new logic has no other
+# room to gain it in.
+set_opt_config -area_per_period 20
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} { $net setDoNotTouch 1 }
+}
 set release_cells {}
 foreach inst [$block getInsts] {
   if {![string match eco1_* [$inst getName]] && ![string match u_estimator.* [$inst getName]]} { lappend release_cells $inst }
@@ -39,8 +47,27 @@ report_line "nets to route: $unwired"
 global_route -end_incremental -verbose
 write_db $out/5_route_global.odb
 
+proc route_violations {report} {
+  if {![file exists $report]} { return 0 }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# A call of the router that stops with violations left, because its count no
+# longer falls, is followed by another from its wires, up to three in all.
+proc route_until_clean {report} {
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -output_drc $report -verbose 1
+    set left [route_violations $report]
+    if {!$left} break
+    report_line "detailed route call $call left $left violations"
+  }
+}
+
 set names [instance_names]
-detailed_route -output_drc $out/route_drc.rpt -verbose 1
+route_until_clean $out/route_drc.rpt
 report_line "cells added by detailed routing: [prefix_new $names]"
 write_db $out/6_routed.odb
 
@@ -53,17 +80,10 @@ proc extract {name} {
   read_spef -corner fast [scaled_spef $out/$name.spef 0.88 $out/${name}_fast.spef]
 }
 
-proc route_violations {report} {
-  if {![file exists $report]} { return 0 }
-  set channel [open $report]
-  set count [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-  return $count
-}
-
 proc slacks {label} {
-  report_line [format "%s: setup %.3f, hold %.3f at fast, %.3f at slow, tns %.3f" $label [worst_slack -max -corner slow] \
-    [worst_slack -min -corner fast] [worst_slack -min -corner slow] [total_negative_slack -max -corner slow]]
+  report_line [format "%s: setup %.3f, hold %.3f at fast, %.3f at slow, tns %.3f, %d pins over capacitance, %d clock pins over slew" \
+    $label [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow] \
+    [total_negative_slack -max -corner slow] [llength [capacitance_violators]] [clock_slew_violators]]
 }
 
 extract round0
@@ -71,6 +91,20 @@ slacks "routed, round 0"
 report_line "detailed route: [route_violations $out/route_drc.rpt] violations"
 report_checks -path_delay max -corner slow -format end -group_path_count 10
 report_checks -path_delay min -corner fast -format end -group_path_count 10
+
+# A release cell goes back to its place, and to its size unless the new
+# size fits there.
+proc restore_release {cells before} {
+  set restored [put_back $cells $before]
+  set occupancy [occupancy]
+  foreach inst $cells {
+    set master [lindex [dict get $before [$inst getName]] 1]
+    if {[[$inst getMaster] getName] eq $master || [fits $inst [$inst getMaster] $occupancy]} continue
+    replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] $master
+    incr restored
+  }
+  return $restored
+}
 
 # REPAIR
 # A round repairs with the last extraction, places the new and changed cells
@@ -90,8 +124,27 @@ proc round {number} {
 
   remove_fillers
   global_route -start_incremental
+  # Slew and load first, on every net but the clock's: the router's detours
+  # load release nets too. Release cells that this moved, or resized beyond
+  # their place, are put back.
+  foreach inst $::release_cells { $inst setDoNotTouch 0 }
+  set_opt_config -keep_logic 1
+  repair_design
+  set_opt_config -keep_logic 0
+  report_line "round $number: [restore_release $::release_cells $before] release cells put back after repair_design"
+  foreach inst $::release_cells { $inst setDoNotTouch 1 }
   repair_timing -setup -setup_margin 0.12
-  repair_timing -hold -hold_margin 0.07
+  foreach inst $::release_cells { $inst setDoNotTouch 0 }
+  report_line "round $number: [size_in_place 0.12] cells sized in place for timing, [size_for_load] for load"
+  report_line "round $number: [llength [drive_long_nets 0.0 0.15 eco1_]] buffers for long nets on failing paths"
+  report_line "round $number: [llength [drive_overloaded_nets eco1_]] buffers for nets over their load or slew limits"
+  foreach inst $::release_cells { $inst setDoNotTouch 1 }
+  # Hold repair only where hold misses its target: its padding of ends that
+  # meet hold narrowly put 348 buffers into the full elbow in one trial, and
+  # the rerouting around them cost far more setup than it guarded.
+  if {min([worst_slack -min -corner fast], [worst_slack -min -corner slow]) < $::hold_target} {
+    repair_timing -hold -hold_margin $::hold_target -hold_missed_only
+  }
   report_line "round $number: [put_back $::release_cells $before] release cells put back"
   foreach inst $::release_cells {
     $inst setDoNotTouch 0
@@ -116,7 +169,7 @@ proc round {number} {
   report_line "round $number: $renamed repair buffers, [dict size $touched] nets routed again"
   global_route -end_incremental
   set names [instance_names]
-  detailed_route -output_drc $::out/route_drc.rpt -verbose 1
+  route_until_clean $::out/route_drc.rpt
   report_line "round $number: [route_violations $::out/route_drc.rpt] violations and [prefix_new $names] cells added by detailed routing"
   extract round$number
   slacks "round $number"
@@ -124,10 +177,33 @@ proc round {number} {
 
 set setup_target 0.08
 set hold_target 0.05
-for {set number 1} {$number <= 3} {incr number} {
-  if {[worst_slack -max -corner slow] >= $setup_target && [worst_slack -min -corner fast] >= $hold_target
-      && [worst_slack -min -corner slow] >= $hold_target} break
-  round $number
+# A round runs as a trial: one that leaves the worst and the total negative
+# setup slack worse without mending a net over its limits, or breaks hold, is
+# taken back with its wiring, and the repair stops there.
+set kept 0
+for {set number 1} {$number <= 4} {incr number} {
+  set worst [worst_slack -max -corner slow]
+  set total [total_negative_slack -max -corner slow]
+  set hold [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
+  set overloaded [llength [overloaded_nets]]
+  if {$worst >= $setup_target && $hold >= $hold_target && !$overloaded} break
+  begin_trial
+  if {[catch {round $number} error]} {
+    end_trial -undo
+    report_line "round $number failed ($error) and was taken back"
+    slacks "after round $number taken back"
+    break
+  }
+  set hold_after [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
+  if {([worst_slack -max -corner slow] < $worst && [total_negative_slack -max -corner slow] < $total
+       && [llength [overloaded_nets]] >= $overloaded) || ($hold_after < 0 && $hold_after < $hold)} {
+    end_trial -undo
+    report_line "round $number taken back"
+    slacks "after round $number taken back"
+    break
+  }
+  end_trial -keep
+  set kept $number
 }
 write_db $out/7_route_repaired.odb
 
@@ -142,5 +218,5 @@ report_checks -path_delay min -corner fast -format end -group_path_count 10
 write_db $::env(ECO_OUT)
 write_verilog [file rootname $::env(ECO_OUT)].v
 write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
-file copy -force $out/round[expr {$number - 1}].spef $out/final.spef
+file copy -force $out/round$kept.spef $out/final.spef
 close $summary

@@ -84,28 +84,15 @@ reason = "read data is loaded before the acknowledge rises and holds until the r
 # FROZEN LAYOUT
 # The ECO starts from the release's routed top.
 [frozen]
-start = "build/flow/cdm_top/results/ihp-sg13g2/cdm_top/base/6_final.odb"
+start = "build/flow/cdm_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  # Estimator flops: the new input stage, previous and step words and
-  # update_cycle, and flops of the release that the repair resized or moved
+  # Estimator cells that the repair resized or moved, and estimator flops
+  # that the ECO replaced. Cells that the ECO adds are no change of the
+  # start's placement and need no entry.
   "u_estimator.*",
-  # New logic: step copies, fan-in copies of the changed registers, copies
-  # of gates shared with unchanged logic, and inverters
-  "eco1_step_*",
-  "eco1_cell_*",
-  "eco1_clone_*",
-  "eco1_inverter_*",
-  # Copied clock leaf buffers of the new flops
-  "eco1_clock_leaf_*",
-  # Repair buffers, remapped gates and antenna diodes of the ECO
-  "eco1_ANTENNA_*",
-  "eco1_fanout*",
-  "eco1_hold*",
-  "eco1_load_slew*",
-  "eco1_max_cap*",
-  "eco1_rebuffer*",
-  "eco1_remap*",
+  # The list below is written by scripts/eco1_except.py from the placement
+  # stage's removed.txt (make eco1-except).
   # Estimator gates and buffers of the release left without loads, removed
   "_34579_",
   "_34582_",
@@ -498,3 +485,7 @@ sources.VSS = [
   ["TopMetal2", 4754.840, 2903.780],
 ]
 # END FEED POINTS
+
+# The [power] table goes on. Each partition counts at its power in the top's
+# workload (62.2 mW at u_rx0, run R14), as in the release top's configuration.
+macro_mw.cdm_rx = 62.2
