@@ -332,7 +332,10 @@ ECO1_STEP_SDC := constraints/cdm_top_eco1/step.sdc
 $(call update_key,build/eco1/keys/synth.key,$(RTL_cdm_top) $(wildcard eco/*.patch) $(SDC_cdm_top) $(ECO1_STEP_SDC) \
   tools/synth.tcl tools/flow.mk tools/eco1.mk)
 
-build/eco1/stamps/synth.done: build/eco1/keys/synth.key $(ECO1_SRC)/.done build/flow/cdm_rx/stamps/views.done
+# The copy of the sources is made again after any commit, but the synthesis
+# runs again only when its key, which holds the release's RTL, the patches and
+# the scripts, changes.
+build/eco1/stamps/synth.done: build/eco1/keys/synth.key build/flow/cdm_rx/stamps/views.done | $(ECO1_SRC)/.done
 	@mkdir -p $(@D)
 	$(call eco1_synthesize,cdm_top,$(ECO1_RTL),$(SDC_cdm_top),$(BLACKBOXES_cdm_top),$(EXTRA_LIBS_cdm_top),build/eco1/synth/1_2_yosys.v,build/eco1/synth)
 	$(call eco1_synthesize_step,$(ECO1_SRC)/rtl/top_estimator_step.sv,$(ECO1_STEP_SDC),build/eco1/step/top_estimator_step.v,build/eco1/step)
