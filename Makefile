@@ -414,6 +414,15 @@ eco1-except-check: build/eco1/stamps/place.done
 	@if python3 scripts/eco1_except.py tests/cases/eco1_except/removed.txt signoff/cdm_top_eco1.toml --check; \
 	  then echo "except check passed on tests/cases/eco1_except/removed.txt"; exit 1; fi
 
+# The picture of the elbow after the ECO, the release's cells in grey and the
+# ECO's in red, for the run record
+ECO1_PICTURE ?= build/eco1/elbow.png
+.PHONY: eco1-picture
+eco1-picture: build/eco1/stamps/gds.done
+	$(call eco1_layout_script,scripts/eco1_cell_boxes.tcl,ODB=$(ECO1_RESULTS)/6_final.odb \
+	  BOX="3800 1920 4760 2950" OUT=build/eco1/elbow_cells.txt) > build/eco1/picture.log 2>&1
+	klayout -zz -r scripts/eco1_picture.py -rd cells=build/eco1/elbow_cells.txt -rd png=$(ECO1_PICTURE) -rd width=500
+
 # Hand-off views of the ECO's top, built and checked as the release top's are
 build/eco1/stamps/views.done: build/eco1/stamps/gds.done
 	rm -rf build/eco1/views
