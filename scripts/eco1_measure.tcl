@@ -172,3 +172,21 @@ proc prefix_new {names} {
   }
   return $renamed
 }
+
+# A new or estimator flop whose inverted output lost its loads to the ECO's
+# cells keeps a net that only that output touches. Such a net has no wire and
+# no parasitics (flat timing counts its driver unannotated), so it is taken
+# off. Returns the number of nets taken off.
+proc drop_dangling_nets {} {
+  set dangling 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+    set iterm [lindex [$net getITerms] 0]
+    set owner [[$iterm getInst] getName]
+    if {![$iterm isOutputSignal] || !([string match eco1_* $owner] || [string match u_estimator.* $owner])} continue
+    $iterm disconnect
+    odb::dbNet_destroy $net
+    incr dangling
+  }
+  return $dangling
+}

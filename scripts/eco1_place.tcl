@@ -1057,6 +1057,7 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_line [clock_span $new_flops $top_flops]
 report_line "clock pins over slew: [clock_slew_violators]"
 
+report_line "nets without loads taken off: [drop_dangling_nets]"
 write_db $::env(ECO_PLACED)
 write_verilog $out/placed.v
 close $summary

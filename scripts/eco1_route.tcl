@@ -208,21 +208,7 @@ for {set number 1} {$number <= 4} {incr number} {
 write_db $out/7_route_repaired.odb
 
 # NETS WITHOUT LOADS
-# A new or estimator flop whose inverted output lost its loads to the ECO's
-# cells keeps a net that only that output touches. Such a net has no wire and
-# no parasitics (flat timing counts its driver unannotated), so it is taken
-# off.
-set dangling 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
-  set iterm [lindex [$net getITerms] 0]
-  set owner [[$iterm getInst] getName]
-  if {![$iterm isOutputSignal] || !([string match eco1_* $owner] || [string match u_estimator.* $owner])} continue
-  $iterm disconnect
-  odb::dbNet_destroy $net
-  incr dangling
-}
-report_line "nets without loads taken off: $dangling"
+report_line "nets without loads taken off: [drop_dangling_nets]"
 
 # ANTENNAS AND FILL
 check_antennas -report_file $out/antennas.log
