@@ -76,6 +76,16 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "no parasitic annotation summary"
 }
+# An output pin on no net (an unused inverted output) has no wire to
+# annotate; every other unannotated driver counts.
+set listed [lindex [regexp -inline {Found \d+ unannotated drivers\.\n(.*?)(?:Found|$)} $annotation] 1]
+set unconnected 0
+foreach name [split [string trim $listed] \n] {
+  set pin [get_pins -quiet [string trim $name]]
+  if {[llength $pin] && ![llength [get_nets -quiet -of_objects $pin]]} { incr unconnected }
+}
+set unannotated [expr {$unannotated - $unconnected}]
+if {$unconnected} { note "parasitics: $unconnected output pins on no net left out" }
 note "parasitics: C scaled by $cap_scale, $unannotated unannotated and $partial partially annotated drivers"
 if {$unannotated || $partial} {
   puts $report $annotation
