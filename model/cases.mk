@@ -15,12 +15,12 @@ $(CASE_FILES) &: $(CASE_SOURCES)
 check-numerics:
 	python3 -B model/check_numerics.py
 
-# The committed cases must be what the model writes now. The size and hand-off
-# folders hold bad inputs of the project's own checks, which the model does
-# not write.
+# The committed cases must be what the model writes now. The size, hand-off
+# and ECO except-list folders hold bad inputs of the project's own checks, and
+# eco1 the ECO's cases, which the patched model writes and checks itself.
 .PHONY: cases-check
 cases-check:
 	rm -rf build/cases-check
 	python3 -B model/cdm_cases.py --out build/cases-check $(CASE_NAMES)
 	python3 -B model/cdm_rx_cases.py --out build/cases-check
-	diff -r -x README.rst -x size -x handoff -x eco1 build/cases-check tests/cases
+	diff -r -x README.rst -x size -x handoff -x eco1 -x eco1_except build/cases-check tests/cases
