@@ -441,9 +441,11 @@ patched RTL with the ECO's cases.
      - R reuses the eight squarers and their three stages on the halved step
        from a 128-bit previous word. The plan expects 800 to 1,200 cells,
        at most 2,000, before the input stage's registers
-     - the ECO stage's cell count. Not met yet: the routed ECO adds 3,055
-       cells, of which the step copies are 1,096, the new flops 308, copied
-       fan-in 627 and repair buffers 775 (run R18)
+     - the ECO stage's cell count (the sign-off's frozen figures). Not met:
+       the routed ECO of run R18 added 3,055 cells, and that of run R20 adds
+       2,869 (specification, section ECO 1, Layout figures: step copies 1,096,
+       copied fan-in 629, new flops 308, repair buffers 507); the cuts not yet
+       tried are in run R18
    * - E4
      - About 400 new sinks on the nearest leaf buffers would add 40 to 100 ps
        to every sink of 15 to 20 leaves, against 43 ps of skew margin
@@ -451,10 +453,20 @@ patched RTL with the ECO's cases.
      - The new flip-flops (307 with the input stage) go on leaf nets with
        room or on a cloned leaf buffer matched to its neighbour's latency.
        Skew is measured after the ECO's placement
-     - flat insertion delay and skew at both corners on the ECO's build. Not
-       measured yet: after routing 114 new flops are clocked outside the
-       release's span, the earliest 0.24 ns before it at the fast corner (run
-       R18)
+     - flat insertion delay and skew at both corners on the ECO's build,
+       after placement on the global routes' estimates (``make
+       flat-timing-cdm_top_eco1-placed``) and after routing (``make
+       flat-timing-cdm_top_eco1``), on run R20's layout. Not met: at the slow
+       corner, insertion 4.239 ns and skew 1.100 ns after placement, 4.224 ns
+       and 0.962 ns after routing, against 0.7 ns; at the fast corner 1.782
+       and 0.496 ns, 1.670 and 0.352 ns. Three new flops
+       (``previous_position[2]``, ``[5]`` and ``previous_aligned``) hang on
+       the release leaf net ``clknet_leaf_5_clk``, which had room and arrives
+       about 0.3 ns before the other registers. The next top register
+       (``previous_position[4]``, on a copied leaf) is 0.25 ns later by the
+       top's own timing, so without the three the skew would still be near
+       0.71 ns. The other 305 new flops are grouped within 50 µm on 64 copied
+       leaf buffers (run R19)
    * - E5
      - The operands depend on the order of the kept bins, which leave the
        transform bit-reversed

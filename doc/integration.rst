@@ -970,6 +970,43 @@ from 4.4 to 4.0 ns, while the strobes to ``u_rx0`` rose from 4.9 to 5.5 ns
 at every instance (0.05 to 0.14 ns at the fast corner), because the top's
 registers are clocked 0.2 to 0.3 ns after the partitions' mean in R13.
 
+Release 1.1 (ECO 1)
+===================
+
+Release 1.1 is release 1.0's top after a functional ECO of its estimator
+(specification, section ECO 1; interface, register notes). ``make
+eco1-views`` builds its hand-off views into ``build/eco1/views/`` with the
+same names, tools and checks as release 1.0's (``make
+handoff-check-cdm_top_eco1``), and ``make flat-timing-cdm_top_eco1`` writes
+its flat timing reports to ``build/eco1/views/flat/``. The partition
+``cdm_rx`` and all its views are release 1.0's.
+
+Unchanged for integration: the ports, the pin shapes, layers and order, the
+outline and notch, the supply grid and its feed points, the clock and reset
+ports and their trees' roots, the register map and every reset value, the
+port budget set, and the constraint files from which the hand-off constraints
+are written. The sign-off's ``frozen`` check holds ports, pins, pin order,
+outline and the placement of every release cell outside the estimator to
+release 1.0's routed top.
+
+Changed:
+
+- The netlist, GDS, DEF and SPEF: about 3,000 new cells in the elbow's free
+  rows (run R19 gives the count and its parts), the estimator's cells moved or
+  resized, and nets routed again around them.
+- The LEF abstract differs only in the antenna figures of pins whose nets were
+  routed again (28 of 347 pins in run R19's layout).
+- The Liberty views carry the new timing. The hand-off constraints hold the
+  same constraints; the register whose clock pin serves as a port group's
+  reference can be another one, since the pick follows the mean clock
+  arrival.
+- Scan: still 17 chains with the same ports and clocks. The 308 new flops are
+  linked into core chains 0, 3, 5 and 8 (77 each), which are then 2,311 to
+  2,314 flops long instead of 2,234 to 2,237; the other chains keep their
+  lengths. Test patterns must be generated again.
+- Function: ENTRY_STATE's scale and LOOP_MAX (15 instead of 13 cycles), as the
+  interface document gives them.
+
 Known weaknesses
 ================
 

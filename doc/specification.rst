@@ -1626,3 +1626,22 @@ bin.
    * - Noise free, reset gains, after 40 chirps from 4,000
      - about 10 (plan)
      - 2 (6 in floating point)
+
+Layout figures
+--------------
+
+The ECO's layout (run R20, the stages of commit 7cf4358 from a clean checkout,
+the same layout as run R19's run n) adds 2,869 cells and removes 239, counted
+from the release top's and the ECO's DEFs without fill: the step copies 1,096,
+the copied fan-in of the changed registers 629 (the ``power_total`` cone 481
+of them), the new flip-flops 308, copies of gates that the estimator shares
+with other logic 189, inverters 27, copied clock leaf buffers 64, buffers
+beside release drivers for the input stage 40, repair buffers 507 and antenna
+diodes 9. 121 cells changed size, 34 of them release cells outside the
+estimator, each in its own place. The top then has about 29,100 cells
+(26,478 + 2,869 - 239), 2.5% over its plan of 26,400 corrected by the plan's
+limit of 2,000 for the ECO, and 5.5% over it corrected by the expected 1,200,
+so within the 10% margin either way. Elbow utilization is 76.0% before the ECO and
+82.7% after its repair at global route; the tightest global-route gcell is
+148% in the release and 153% after the ECO's incremental global route, 137%
+after its repair there. The loop is 15 cycles.

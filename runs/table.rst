@@ -181,3 +181,22 @@ from ``signoff run`` with extracted parasitics and 5% OCV.
      - none (tightest gcell 140% at global route)
      - 0
      - 3,055 cells added against at most 2,000
+   * - R19
+     - cdm_top_eco1
+     - ECO 1 stage runs a to n, finished to GDS and views; sign-off subsets
+     - -0.286 (stage); -0.021 (sign-off)
+     - -0.31 (stage)
+     - +0.098 (stage); +0.089 (sign-off)
+     - none (tightest gcell 137% after the repair at global route)
+     - 0
+     - frozen, equiv, parasitics, clocks pass; 16 scan-enable pins over slew
+   * - R20
+     - all three
+     - make signoff, clean checkout of 7cf4358, release bars
+     - +0.293 / +0.101 / -0.021
+     - 0 / 0 / -0.021
+     - +0.073 / +0.101 / +0.091
+     - none left
+     - 0
+     - SIGNOFF PASS cdm_rx and cdm_top; cdm_top_eco1 FAIL (slack, electrical,
+       record); 13 of 15 scripts; 54 minutes
