@@ -146,3 +146,10 @@ at the slow corner in func (two misses), and no miss in the other three
 routes' estimates (``make flat-timing-cdm_top_eco1-placed``), the same script
 gives setup -0.018 ns and skew 1.100 ns at slow, hold +0.071 ns and skew
 0.496 ns at fast.
+
+A whole run with ``--record`` (not a release run, so the kit's extra DRC decks
+ran too) followed on the same build, to write the ECO's rows into
+``runs/signoff.csv``. Every check up to mutants gave the result above
+(electrical and slack failing, the rest passing); it was stopped after 48
+minutes with two extra DRC decks still running, before it wrote anything, so
+the record check stays failed until a later run records.
