@@ -703,7 +703,6 @@ proc spread {flops pin} {
   return $moved
 }
 report_line "resets moved to nearer nets: [spread $new_flops RESET_B]"
-report_line "scan enables moved to nearer nets: [spread $new_flops SCE]"
 
 # CLOCK
 # A new flop first takes a leaf net of the core clock within reach that
@@ -760,14 +759,26 @@ proc local_arrival {here} {
   expr {$sum / $count}
 }
 
+# A leaf net with room takes a new flop only where it clocks within 0.05 ns
+# of the release's flops around it and inside their span at both corners: a
+# leaf that arrives early (clknet_leaf_5_clk, 0.3 ns before the release's top
+# flops) set the flat skew of the top.
+set top_fast_early [tcl::mathfunc::min {*}[lmap inst $top_flops { get_property [clock_pin $inst] arrival_min_rise }]]
+proc leaf_arrivals {driver} {
+  set pin [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] -filter "direction == output"]
+  list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
+}
 set unclocked {}
 set on_leaves 0
 foreach flop $new_flops {
   set here [centre $flop]
+  set wanted [local_arrival $here]
   set best ""
   set best_distance $reach
   dict for {net driver} $leaves {
     if {[llength [$net getITerms]] - 1 >= $fanout_limit} continue
+    lassign [leaf_arrivals $driver] slow fast
+    if {abs($slow - $wanted) > 0.05 || $slow < $top_early || $slow > $top_late || $fast < $top_fast_early} continue
     set gap [distance $here [centre $driver]]
     if {$gap < $best_distance} {
       set best $net
@@ -829,6 +840,29 @@ proc add_leaf {name driver net group} {
   return $buffer
 }
 
+# A copy loads its parent net, and every leaf below that parent is clocked
+# later: two copies on the parent of the packer's latest leaf put the top's
+# latest release flop 0.03 ns later, and the flat skew, 0.657 ns in the
+# release against a limit of 0.7, has little room for that. A candidate is
+# priced by the latest release flop on its parent's other leaves as well.
+set release_clock_pins {}
+foreach inst $top_flops {
+  set leaf [[$inst findITerm CLK] getNet]
+  if {$leaf ne "NULL"} { dict lappend release_clock_pins [$leaf getName] [clock_pin $inst] }
+}
+proc sibling_late {parent} {
+  set late 0.0
+  foreach iterm [$parent getITerms] {
+    if {[[$iterm getMTerm] getName] ne "A"} continue
+    set leaf [[[$iterm getInst] findITerm X] getNet]
+    if {$leaf eq "NULL" || ![dict exists $::release_clock_pins [$leaf getName]]} continue
+    foreach pin [dict get $::release_clock_pins [$leaf getName]] {
+      set late [expr {max($late, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  return $late
+}
+
 set clones 0
 foreach group [nearest_groups $unclocked $fanout_limit [expr {round(50 * $dbu)}]] {
   set sum_x 0
@@ -859,24 +893,74 @@ foreach group [nearest_groups $unclocked $fanout_limit [expr {round(50 * $dbu)}]
     set times [lmap flop $group { arrival $flop }]
     set early [tcl::mathfunc::min {*}$times]
     set late [tcl::mathfunc::max {*}$times]
-    set outside [expr {max(0.0, $late - $top_late) + max(0.0, $top_early - $early)}]
+    set fast_early [tcl::mathfunc::min {*}[lmap flop $group { get_property [clock_pin $flop] arrival_min_rise }]]
+    set parent_late [sibling_late [[$driver findITerm A] getNet]]
+    set outside [expr {max(0.0, $late - $top_late) + max(0.0, $top_early - $early) + max(0.0, $top_fast_early - $fast_early)
+                       + max(0.0, $parent_late - $top_late + 0.01)}]
     set error [expr {10 * $outside + abs(($early + $late) / 2 - $wanted)}]
-    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $driver $gap $early $late] }
+    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $driver $gap $early $late $parent_late] }
     foreach flop $group { [$flop findITerm CLK] disconnect }
     odb::dbInst_destroy $buffer
   }
-  lassign $best error driver gap early late
+  lassign $best error driver gap early late parent_late
   set buffer [add_leaf $name $driver $net $group]
   dict set leaves $net $buffer
   lappend added $buffer
-  report_line [format "clock leaf %s copies %s (%d flops, %.1f um from it, clocked %.3f to %.3f ns, around them %.3f)" \
-    $name [$driver getName] [llength $group] [expr {$gap / double($dbu)}] $early $late $wanted]
+  report_line [format "clock leaf %s copies %s (%d flops, %.1f um from it, clocked %.3f to %.3f ns, around them %.3f, latest release flop on its parent %.3f)" \
+    $name [$driver getName] [llength $group] [expr {$gap / double($dbu)}] $early $late $wanted $parent_late]
   incr clones
 }
 legalize [lmap inst $added { expr {[string match ${prefix}clock_leaf_* [$inst getName]] ? $inst : [continue]} }]
 check_placement
 global_connect
 report_line "new flops [llength $new_flops]: $on_leaves on leaf nets with room, [llength $unclocked] on $clones copied leaf buffers"
+
+# SCAN ENABLE
+# The new flops take their scan enable from buffers of the ECO's own, one for
+# each group of up to eight near flops, fed from the nearest net of the
+# planned tree with room. The release's scan-enable nets then grow by one pin
+# for each group: hung on them directly, 16 input-stage flops had lengthened
+# a release net until their pins were over the slew limit.
+set enable_buffers {}
+foreach group [nearest_groups $new_flops $fanout_limit [expr {round(50 * $dbu)}]] {
+  set planned [[[lindex $group 0] findITerm SCE] getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach flop $group {
+    lassign [centre $flop] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set here [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  set best ""
+  foreach net [tree_nets $planned] {
+    set driver [driver_of $net]
+    if {$driver eq "" || [llength [$net getITerms]] - 1 >= $fanout_limit} continue
+    set gap [distance $here [centre $driver]]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $net
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} { error "no scan-enable net with room for [[lindex $group 0] getName]" }
+  set name ${prefix}scan_enable_[llength $enable_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
+  set enable_net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $enable_net
+  foreach flop $group {
+    [$flop findITerm SCE] disconnect
+    [$flop findITerm SCE] connect $enable_net
+  }
+  lappend enable_buffers [list $buffer {*}$here]
+}
+place_each $enable_buffers
+set enable_cells [lmap entry $enable_buffers { lindex $entry 0 }]
+lappend added {*}$enable_cells
+legalize $enable_cells
+check_placement
+global_connect
+report_line "scan enables: [llength $enable_cells] buffers for [llength $new_flops] new flops"
 
 # SCAN
 # The new flops go into the core chains in groups, each after the existing

@@ -136,7 +136,8 @@ proc round {number} {
   repair_timing -setup -setup_margin 0.12
   foreach inst $::release_cells { $inst setDoNotTouch 0 }
   report_line "round $number: [size_in_place 0.12] cells sized in place for timing, [size_for_load] for load"
-  report_line "round $number: [llength [drive_long_nets 0.0 0.15 eco1_]] buffers for long nets on failing paths"
+  report_line "round $number: [llength [drive_long_nets $::setup_target 0.12 eco1_]] buffers for long nets on paths under the target"
+  report_line "round $number: [llength [drive_weak_nets $::setup_target 0.04 0.4 eco1_]] buffers for loaded one-fold drivers on paths under the target"
   report_line "round $number: [llength [drive_overloaded_nets eco1_]] buffers for nets over their load or slew limits"
   foreach inst $::release_cells { $inst setDoNotTouch 1 }
   # Hold repair only where hold misses its target: its padding of ends that

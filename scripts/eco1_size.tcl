@@ -184,6 +184,36 @@ proc drive_long_nets {target min_cap prefix} {
   return $added
 }
 
+# A one-fold gate that the router's detours loaded (a release a21oi_1 on the
+# crossing read path of u_cdc, 0.069 pF and 0.9 ns of slew) is slow at any
+# load that a stronger cell would shrug off, and sizing in place finds no
+# room around it. A net on a path under the target whose driver is one-fold,
+# whose load is at least min_cap and whose slew at the driver is at least
+# min_slew gets a four-fold buffer beside its driver, which takes all its
+# loads. Returns the buffers added.
+proc drive_weak_nets {target min_cap min_slew prefix} {
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set done {}
+  set added {}
+  foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 300 -endpoint_path_count 1 -slack_max $target -sort_by_slack] {
+    foreach pin [[$end path] pins] {
+      if {![$pin is_driver]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $done [$net getName]]} continue
+      dict set done [$net getName] 1
+      set driver [$iterm getInst]
+      if {[[$driver getMaster] isBlock] || [string match ${prefix}drive_* [$driver getName]]} continue
+      if {![string match *_1 [[$driver getMaster] getName]]} continue
+      if {[get_property [get_nets -of_objects $pin] capacitance] < $min_cap} continue
+      if {[get_property $pin slew_max] < $min_slew} continue
+      lappend added [insert_drive $net $iterm $master $prefix]
+    }
+  }
+  return $added
+}
+
 # The functional constraints hold scan_en at 0, and the timer then leaves the
 # slew of its nets out. Limits hold in every mode, so checks and repairs of
 # slew and load run with it free.
