@@ -28,6 +28,7 @@ endef
 # Libraries and settings of the ECO's layout sessions: the release's repair
 # set, the top's partitions timed by their budget models
 ECO1_ENV = SLOW_LIBS="$(SYNTH_LIBS) $(REPAIR_SLOW_LIBS_cdm_top)" FAST_LIBS="$(REPAIR_FAST_LIBS_cdm_top) $(CELL_FAST_LIBS)" \
+  ECO_HOOKS=$(abspath tools/eco1_hooks.tcl) \
   RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl MACRO_HALO=8 SCAN_CHAINS=8
 ECO1_PLAN_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(EXTRA_LIBS_cdm_top) \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
