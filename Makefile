@@ -380,7 +380,7 @@ build/eco1/stamps/place.done: build/eco1/keys/place.key build/eco1/stamps/synth.
 
 # Detailed routing of the changed nets, repair on extracted parasitics while
 # the margins are missed, and fill.
-$(call update_key,build/eco1/keys/route.key,scripts/eco1_route.tcl scripts/eco1_measure.tcl scripts/eco1_size.tcl scripts/scaled_spef.tcl tools/eco1.mk)
+$(call update_key,build/eco1/keys/route.key,scripts/eco1_route.tcl scripts/eco1_measure.tcl scripts/eco1_size.tcl scripts/scaled_spef.tcl tools/eco1.mk tools/eco1_hooks.tcl)
 
 build/eco1/stamps/route.done: build/eco1/keys/route.key build/eco1/stamps/place.done
 	$(call eco1_layout_script,scripts/eco1_route.tcl,$(ECO1_ENV) SDC=$(abspath $(SDC_cdm_top)) \

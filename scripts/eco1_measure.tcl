@@ -35,6 +35,23 @@ proc net_pins {net} {
 # release, nets whose pins differ from the release's, and nets with pins but
 # no wire. The plan moves pins of unchanged flops onto nets that already have
 # wires, and those wires miss the new pin.
+# Place and master of every cell, and the pins of every net but the supply nets,
+# as touched_nets compares them later
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+proc net_pin_lists {} {
+  set lists {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} { dict set lists [$net getName] [net_pins $net] }
+  }
+  return $lists
+}
+
 proc touched_nets {release release_nets} {
   set touched {}
   foreach inst [[ord::get_db_block] getInsts] {

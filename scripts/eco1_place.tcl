@@ -25,14 +25,8 @@ set summary [open $out/place_summary.txt w]
 
 remove_fillers
 report_line [format "elbow before: %s" [elbow_utilization]]
-set release {}
-foreach inst [$block getInsts] {
-  dict set release [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set release_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} { dict set release_nets [$net getName] [net_pins $net] }
-}
+set release [cell_places]
+set release_nets [net_pin_lists]
 
 # NETLIST PATCH
 # The plan names every net and cell to add, every pin to move and every cell
@@ -1084,14 +1078,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $release $name] && ![string match u_estimator.* $name]} { lappend held $inst }
 }
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set before_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} { dict set before_nets [$net getName] [net_pins $net] }
-}
+set before [cell_places]
+set before_nets [net_pin_lists]
 foreach inst $held { $inst setDoNotTouch 1 }
 global_route -start_incremental
 estimate_parasitics -global_routing

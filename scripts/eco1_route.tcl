@@ -12,6 +12,9 @@ source $::env(ROUTE_LAYERS)
 source [file join [file dirname [info script]] scaled_spef.tcl]
 source [file join [file dirname [info script]] eco1_measure.tcl]
 source [file join [file dirname [info script]] eco1_size.tcl]
+# Trials, the repair's price and the kinds of repair come from the layout
+# tool's hooks (ECO_HOOKS)
+source $::env(ECO_HOOKS)
 set out $::env(ECO_DIR)
 file mkdir $out
 
@@ -25,7 +28,7 @@ set summary [open $out/route_summary.txt w]
 # the repair; any cell may take a stronger size where it fits in its place.
 # Speed is priced higher than the default, since the new logic has no other
 # room to gain it in.
-set_opt_config -area_per_period 20
+eco_speed_price 20
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} { $net setDoNotTouch 1 }
 }
@@ -112,14 +115,8 @@ proc restore_release {cells before} {
 # added, resized or moved, and extracts again. The margins are the release's.
 proc round {number} {
   set block [ord::get_db_block]
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  set before_nets {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} { dict set before_nets [$net getName] [net_pins $net] }
-  }
+  set before [cell_places]
+  set before_nets [net_pin_lists]
   foreach inst $::release_cells { $inst setDoNotTouch 1 }
 
   remove_fillers
@@ -128,9 +125,9 @@ proc round {number} {
   # load release nets too. Release cells that this moved, or resized beyond
   # their place, are put back.
   foreach inst $::release_cells { $inst setDoNotTouch 0 }
-  set_opt_config -keep_logic 1
+  eco_keep_logic 1
   repair_design
-  set_opt_config -keep_logic 0
+  eco_keep_logic 0
   report_line "round $number: [restore_release $::release_cells $before] release cells put back after repair_design"
   foreach inst $::release_cells { $inst setDoNotTouch 1 }
   repair_timing -setup -setup_margin 0.12
@@ -144,7 +141,7 @@ proc round {number} {
   # meet hold narrowly put 348 buffers into the full elbow in one trial, and
   # the rerouting around them cost far more setup than it guarded.
   if {min([worst_slack -min -corner fast], [worst_slack -min -corner slow]) < $::hold_target} {
-    repair_timing -hold -hold_margin $::hold_target -hold_missed_only
+    eco_repair_hold_misses $::hold_target
   }
   report_line "round $number: [put_back $::release_cells $before] release cells put back"
   foreach inst $::release_cells {
@@ -188,9 +185,9 @@ for {set number 1} {$number <= 4} {incr number} {
   set hold [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
   set overloaded [llength [overloaded_nets]]
   if {$worst >= $setup_target && $hold >= $hold_target && !$overloaded} break
-  begin_trial
+  eco_trial_begin
   if {[catch {round $number} error]} {
-    end_trial -undo
+    eco_trial_undo
     report_line "round $number failed ($error) and was taken back"
     slacks "after round $number taken back"
     break
@@ -198,13 +195,278 @@ for {set number 1} {$number <= 4} {incr number} {
   set hold_after [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
   if {([worst_slack -max -corner slow] < $worst && [total_negative_slack -max -corner slow] < $total
        && [llength [overloaded_nets]] >= $overloaded) || ($hold_after < 0 && $hold_after < $hold)} {
-    end_trial -undo
+    eco_trial_undo
     report_line "round $number taken back"
     slacks "after round $number taken back"
     break
   }
-  end_trial -keep
+  eco_trial_keep
   set kept $number
+}
+set last_spef round$kept
+
+# CLOCK PARENTS
+# A copied leaf buffer loads its parent net, and every leaf below that parent
+# is clocked later. Three one-flop copies on the parent of the packer's
+# latest leaf made the release's latest register 0.094 ns later and the flat
+# skew 0.723 ns against 0.7 (run R21 a); the placement's estimates of the
+# routed tree could not tell that parent from others (runs R21 b to l), and
+# its driver has no room for a stronger cell (run R21 m). So, once routed:
+# where the latest register of the core clock sits below a net that drives
+# copies, the flops of its copies that clock one or two are hung on release
+# leaves nearby that arrive earlier and those copies removed; else its
+# copies are merged into the one with the most flops; else a copy is fed
+# from another net of the tree that arrives a little earlier, or from the
+# net above. Each step
+# is a trial with its nets routed again, kept only if that register comes
+# earlier, no clock pin is over its slew limit, hold stays at least as good
+# and setup at least as good or above half the repair's target (the
+# sign-off read run R21 a's setup 0.036 ns better than this stage's timer;
+# run R21 o's merge, which cost 0.040 ns of the stage's setup, was taken back
+# at the full target), up to four steps.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && ($name eq "A" || $name eq "CLK")} { return [$iterm getNet] }
+  }
+  return ""
+}
+proc copies_on {net} {
+  set copies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match eco1_clock_leaf_* [[$iterm getInst] getName]]} { lappend copies [$iterm getInst] }
+  }
+  return $copies
+}
+proc copied_net_above {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL" && $net ne ""} {incr depth} {
+    if {[llength [copies_on $net]]} { return $net }
+    set driver [clock_driver $net]
+    if {$driver eq "" || [[$driver getMaster] isBlock]} break
+    set net [clock_input $driver]
+  }
+  return ""
+}
+proc latest_register {} {
+  set latest ""
+  foreach pin [all_registers -edge_triggered -rise_clock [get_clocks clk] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match RM_* [get_property $cell ref_name]]} continue
+    set value [get_property $pin arrival_max_rise]
+    if {$latest eq "" || $value > [lindex $latest 0]} { set latest [list $value $pin] }
+  }
+  return $latest
+}
+proc flops_of {copy} {
+  set out [[$copy findITerm X] getNet]
+  lmap iterm [$out getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+# Merges the copies on net into the one with the most flops, as far as it
+# has room; returns what it did.
+proc merge_copies {net} {
+  set copies [lsort -integer -decreasing -index 0 [lmap copy [copies_on $net] { list [llength [flops_of $copy]] $copy }]]
+  set keeper [lindex $copies 0 1]
+  set target [[$keeper findITerm X] getNet]
+  set merged {}
+  foreach entry [lrange $copies 1 end] {
+    set copy [lindex $entry 1]
+    set flops [flops_of $copy]
+    if {[llength [flops_of $keeper]] + [llength $flops] > $::fanout_limit} continue
+    set out [[$copy findITerm X] getNet]
+    foreach iterm $flops {
+      $iterm disconnect
+      $iterm connect $target
+    }
+    lappend merged [$copy getName]
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $out
+  }
+  if {![llength $merged]} { return "" }
+  return "[join $merged {, }] merged into [$keeper getName]"
+}
+# Hangs the flops of the copies on net that clock one or two flops on
+# release leaf nets with room within 300 um, each on one whose driver is
+# clocked 0.05 to 0.35 ns before latest and that is not below net, and
+# removes a copy left without flops; returns what it did. (Leaves clocked
+# earlier than that, which feed clock gates, cost 0.07 ns of hold, run R21 q;
+# within 200 um and 0.25 ns, one of three copies found leaves, run R21 r.)
+proc rehang_flops {net latest} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set below {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { dict set below [[[$iterm getInst] findITerm X] getNet] 1 }
+  }
+  set leaves {}
+  foreach leaf [$block getNets] {
+    if {![string match clknet_leaf_*_clk [$leaf getName]] || [dict exists $below $leaf]} continue
+    set driver [clock_driver $leaf]
+    if {$driver eq ""} continue
+    set pin [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] -filter "direction == output"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $latest - 0.05 || $arrival < $latest - 0.35} continue
+    lappend leaves $leaf $driver
+  }
+  set moved {}
+  foreach copy [copies_on $net] {
+    set flops [flops_of $copy]
+    if {[llength $flops] > 2} continue
+    set places {}
+    foreach iterm $flops {
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      foreach {leaf driver} $leaves {
+        if {[llength [$leaf getITerms]] - 1 + [llength [lsearch -all -exact $places $leaf]] >= $::fanout_limit} continue
+        lassign [$driver getLocation] lx ly
+        set gap [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$gap <= 300 * $dbu && ($best eq "" || $gap < $best_gap)} {
+          set best $leaf
+          set best_gap $gap
+        }
+      }
+      if {$best eq ""} break
+      lappend places $best
+    }
+    if {[llength $places] < [llength $flops]} continue
+    foreach iterm $flops leaf $places {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    set out [[$copy findITerm X] getNet]
+    lappend moved "[$copy getName] ([join [lmap leaf $places { $leaf getName }] {, }])"
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $out
+  }
+  if {![llength $moved]} { return "" }
+  return "flops of [join $moved {; }] hung on release leaves"
+}
+# Feeds the copy on net with the fewest flops from another net of the tree
+# that drives leaf buffers, has room, lies within 300 um and arrives 0.02 to
+# 0.15 ns before net; returns what it did.
+proc reparent_copy {net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set copy [lindex [lsort -integer -index 0 [lmap copy [copies_on $net] { list [llength [flops_of $copy]] $copy }]] 0 1]
+  set here_driver [clock_driver $net]
+  set here [get_property [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$here_driver getName]]] -filter "direction == output"] arrival_max_rise]
+  lassign [$copy getLocation] x y
+  set best ""
+  foreach other [$block getNets] {
+    if {$other eq $net || [$other getSigType] ne "CLOCK" || [llength [$other getITerms]] - 1 >= $::fanout_limit} continue
+    set leaves 0
+    foreach iterm [$other getITerms] {
+      if {[$iterm isInputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} { incr leaves }
+    }
+    if {!$leaves} continue
+    set driver [clock_driver $other]
+    if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+    set arrival [get_property [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] -filter "direction == output"] arrival_max_rise]
+    if {$arrival > $here - 0.02 || $arrival < $here - 0.15} continue
+    lassign [$driver getLocation] dx dy
+    set gap [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$gap <= 300 * $dbu && ($best eq "" || $gap < $best_gap)} {
+      set best $other
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} { return "" }
+  [$copy findITerm A] disconnect
+  [$copy findITerm A] connect $best
+  return [format "%s fed from %s, %.1f um away" [$copy getName] [$best getName] [expr {$best_gap / double($dbu)}]]
+}
+# Feeds the one copy on net from the net above its driver
+proc lift_copy {net} {
+  set copy [lindex [copies_on $net] 0]
+  set above [clock_input [clock_driver $net]]
+  if {$above eq "" || $above eq "NULL"} { return "" }
+  [$copy findITerm A] disconnect
+  [$copy findITerm A] connect $above
+  return "[$copy getName] fed from [$above getName]"
+}
+set fanout_limit 8
+set last_spef round$kept
+# One change as a trial: kept, or taken back with its wiring; returns 1 if kept
+proc clock_trial {action net latest pin} {
+  set block [ord::get_db_block]
+  set worst [worst_slack -max -corner slow]
+  set hold [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
+  set before [cell_places]
+  set before_nets [net_pin_lists]
+  # The clock nets are held from the repair (dont_touch); the step changes
+  # them on purpose.
+  set clock_nets {}
+  foreach other [$block getNets] {
+    if {[$other getSigType] eq "CLOCK"} { lappend clock_nets $other }
+  }
+  eco_trial_begin
+  foreach other $clock_nets { $other setDoNotTouch 0 }
+  global_route -start_incremental
+  set done [switch $action {
+    rehang { rehang_flops $net $latest }
+    merge { expr {[llength [copies_on $net]] > 1 ? [merge_copies $net] : ""} }
+    reparent { reparent_copy $net }
+    lift { lift_copy $net }
+  }]
+  if {$done eq ""} {
+    foreach other $clock_nets { $other setDoNotTouch 1 }
+    eco_trial_undo
+    return 0
+  }
+  set touched [touched_nets $before $before_nets]
+  foreach other $touched {
+    set wire [$other getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  foreach other [$block getNets] {
+    if {[$other getSigType] eq "CLOCK"} { $other setDoNotTouch 1 }
+  }
+  global_route -end_incremental
+  route_until_clean $::out/route_drc.rpt
+  set name clock[incr ::clock_trials]
+  extract $name
+  set after [get_property $pin arrival_max_rise]
+  set hold_after [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
+  set line [format "clock parents: %s above %s, %.3f to %.3f ns; setup %.3f to %.3f, hold %.3f to %.3f, %d nets routed again" \
+    $done [get_full_name $pin] $latest $after $worst [worst_slack -max -corner slow] $hold $hold_after [llength $touched]]
+  if {$after >= $latest || [worst_slack -max -corner slow] < min($worst, $::setup_target / 2)
+      || $hold_after < min($hold, $::hold_target) || [clock_slew_violators]} {
+    eco_trial_undo
+    report_line "$line; taken back"
+    read_spef -corner slow $::out/${::last_spef}_slow.spef
+    read_spef -corner fast $::out/${::last_spef}_fast.spef
+    return 0
+  }
+  eco_trial_keep
+  report_line $line
+  set ::last_spef $name
+  return 1
+}
+set clock_trials 0
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  lassign [latest_register] latest pin
+  set net [copied_net_above $pin]
+  if {$net eq ""} {
+    report_line [format "clock parents: no copy above the latest register %s (%.3f ns)" [get_full_name $pin] $latest]
+    break
+  }
+  set kept_one 0
+  foreach action {rehang merge reparent lift} {
+    if {[clock_trial $action $net $latest $pin]} {
+      set kept_one 1
+      break
+    }
+  }
+  if {!$kept_one} {
+    report_line "clock parents: no change above [get_full_name $pin] kept"
+    break
+  }
 }
 write_db $out/7_route_repaired.odb
 
@@ -222,5 +484,5 @@ report_checks -path_delay min -corner fast -format end -group_path_count 10
 write_db $::env(ECO_OUT)
 write_verilog [file rootname $::env(ECO_OUT)].v
 write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
-file copy -force $out/round$kept.spef $out/final.spef
+file copy -force $out/$last_spef.spef $out/final.spef
 close $summary
