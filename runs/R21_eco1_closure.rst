@@ -1,14 +1,13 @@
-R21: ECO 1 meets the sign-off's setup and slew, flat skew 0.723 ns
-=================================================================
-
-Six runs of the ECO's placement and routing stages (``make eco1-route``, four
-threads) on release 1.0's routed top, each from the same synthesis and plan
-as run R20, judged at the stage's own timer and, for the one kept, by sign-off
-subsets (``signoff run signoff/cdm_top_eco1.toml --only ...`` with a folder
-of its own) and the flat timing after placement and after routing. Run a is
-kept: it is the layout of commit cf212ec. Figures are from the stage logs
-(``build/eco1/layout/place.log`` and ``route.log``) unless they say sign-off or
-flat.
+Twenty runs of the ECO's placement and routing stages (``make eco1-route``,
+four threads) on release 1.0's routed top, each from the same synthesis and
+plan as run R20, judged at the stage's own timer and by sign-off subsets
+(``signoff run signoff/cdm_top_eco1.toml --only ...`` with a folder of its
+own) and the flat timing after placement and after routing. Run a gave the
+placement that is kept (commit cf212ec); runs m to t added a step after the
+repair rounds that mends the clock above the latest register, and run t is
+the layout of the commit that adds this record. Figures are from the stage
+logs (``build/eco1/layout/place.log`` and ``route.log``) unless they say
+sign-off or flat.
 
 What run R20 left, and why
 --------------------------
@@ -81,6 +80,32 @@ Run a, stage figures:
      - 0
      - +0.098 / +0.284
 
+Run t, the layout kept: the repair rounds as run a (setup +0.095 ns, hold
++0.098 ns), then the clock step above; final setup +0.095 ns, hold +0.098 ns
+at fast and +0.292 ns at slow. Its sign-off subset (``--only
+slack,electrical,clocks,parasitics,frozen,placement,routing,antenna``)
+passes all eight: setup +0.131 ns, hold +0.090 ns, frozen figures
+cells_added 2,876, cells_removed 239, cells_resized 107, cells_moved 182,
+nets_rerouted 5,841. Its flat timing, slow corner, func:
+
+::
+
+    worst setup slack 0.095, worst hold slack 0.253
+    clk    top         3647   3.944   4.040   4.228
+    clk    u_rx0       8110   3.620   3.749   3.937
+    clk    u_rx1       8110   3.566   3.695   3.884
+    clk    u_rx2       8110   3.644   3.774   3.962
+    clk    u_rx3       8110   3.524   3.653   3.842
+    clk    all        36087 insertion 4.228, skew 0.704, latest at u_packer.u_stream.os_data[18]$_DFFE_PP0P_/CLK
+    MISS clk skew 0.704 > 0.7
+
+The other three contexts have no miss (fast: setup +2.092 ns, hold
++0.071 ns, skew 0.223 ns). The skew misses by 4 ps: the packer's latest
+register is 0.075 ns later than in release 1.0 (4.153 ns), of which about
+0.03 ns is common to the whole tree (the partitions' earliest register is
+0.028 ns later too) and the rest is the one copy left on its parent, which
+no step could move.
+
 Sign-off subset on run a (``--only
 slack,electrical,clocks,parasitics,frozen,placement,routing,antenna``): all
 eight pass but for the two pending rows, under which nothing failed any more,
@@ -119,8 +144,8 @@ went on ``clknet_24_0__f_clk``, the parent of the packer's latest leaf
 parent's latest release flop at 4.057 to 4.074 ns against the release's
 latest at 4.103 ns, so the pricing did not stop them.
 
-Runs b to f: rules tried against the skew, not kept
----------------------------------------------------
+Runs b to l: rules tried against the skew at placement, not kept
+----------------------------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -160,11 +185,105 @@ Runs b to f: rules tried against the skew, not kept
        in run a), the release's latest top flop 0.22 ns later in the
        estimate and 5 clock pins over slew after routing; not kept
 
+   * - g
+     - run a with copies priced by the latest release flop anywhere below
+       their parent, through clock gates and gated trees, from 0.05 ns
+       before the release's latest, and by the parent's slew over 0.2 ns
+     - the same three copies on the packer's parent (its latest flop read
+       4.057 ns against 4.103 ns); stopped
+   * - h
+     - g with the price from 0.1 ns before the latest
+     - the same three copies (every nearby parent priced alike), 8 clock pins
+       over slew; stopped
+   * - i
+     - g with the release's own routed clock arrivals, read from its
+       extracted parasitics before any new flop is clocked, plus what a copy
+       adds by the estimates, priced from 0.02 ns before the routed latest
+       (4.362 ns in the stage's timer)
+     - the packer's parent now read as the latest (4.368 to 4.369 ns with a
+       copy), but the same three copies: every candidate near these
+       one-flop groups lies under the packer's parents; stopped
+   * - j, k
+     - i with eight candidates in place of four; k also lets a group of one
+       or two flops priced over 0.1 ns join another group's copy within
+       200 µm
+     - k routed: setup +0.093 ns, one copy left on the packer's parent, but
+       a later copy made a new flop the latest register: flat skew 0.796 ns;
+       sign-off subset: 10 clock pins of ``u_cdc`` over the typical slew
+       limit and one scan-enable buffer input over the slew limit
+   * - l
+     - k with four candidates and the larger groups first
+     - a group of four took a copy of ``clkbuf_leaf_27_clk`` (clocked
+       0.4 ns early, on a one-fold parent), the release's latest top flop
+       0.25 ns later in the estimate; stopped
+
 The placement's estimates of the release's routed clock tree differ from its
-extraction by about 0.05 ns, and the latest release flops sit behind one-fold
-parents and clock gates whose siblings the pricing does not see, so each rule
-that kept copies off one parent sent them to another that was worse. The skew
-stays a listed miss for release 1.1.
+extraction by about 0.05 ns, the latest release flops sit behind one-fold
+parents and clock gates, and the one-flop groups near the packer have no
+candidate that is not under the packer's parents, so each rule that kept
+copies off one parent sent them to another that was worse.
+
+Runs m to q: the clock mended after routing
+-------------------------------------------
+
+Run a's placement is kept, and the route stage gains a step after its repair
+rounds (``CLOCK PARENTS`` in ``scripts/eco1_route.tcl``): it finds the latest
+register of the core clock and the first net above it that drives copies,
+and changes that net as a trial, with the changed nets routed again and
+extracted, kept only if that register comes earlier, no clock pin is over
+its slew limit, hold is no worse and setup no worse or above half the
+repair's target. Each run repeated run a's rounds exactly (setup +0.095 ns)
+before the step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 40
+
+   * - Run
+     - The step
+     - Result
+   * - m
+     - the net's driver (``clkbuf_24_0__f_clk``, two-fold) takes the next
+       stronger cell in place
+     - no room in place; nothing changed
+   * - n
+     - the copies on the net are merged into the one with the most flops,
+       and a single copy left is fed from the net above
+     - stopped: the clock nets are dont_touch for the repair, and the
+       step now lifts that for its own changes
+   * - o
+     - n
+     - merge: the packer's latest flop 4.460 to 4.437 ns at the stage's
+       timer, setup +0.095 to +0.055 ns; taken back at the full setup target
+   * - p
+     - o, setup kept above half the target
+     - merge kept; feeding the copy from the net above made the packer
+       later (4.437 to 4.507 ns) and was taken back. Flat skew 0.718 ns,
+       the latest register now a new flop on the merged copy
+       (``step_data[3][7]``, 4.242 ns)
+   * - q
+     - the latest register of the top, new flops included, is the one
+       judged; first the flops of copies with one or two flops move to
+       release leaves with room within 200 µm that arrive at least 0.1 ns
+       earlier, and those copies go
+     - the packer 4.460 to 4.427 ns, but two flops went on an early leaf
+       that feeds clock gates: hold +0.098 to +0.026 ns; taken back, and no
+       other step tried
+   * - r
+     - release leaves arriving 0.05 to 0.25 ns earlier; when a step is taken
+       back, the next kind is tried
+     - one copy's flop moved to ``clknet_leaf_88_clk`` (4.460 to 4.451 ns),
+       two copies merged (to 4.440 ns), the remaining copy fed from the net
+       above taken back; setup +0.095 ns and hold +0.098 ns unchanged. Flat
+       skew 0.704 ns
+   * - s
+     - r with leaves within 300 µm and 0.05 to 0.35 ns earlier
+     - the same as r: no leaf with room for the other two flops
+   * - t
+     - s, and a copy may also be fed from another net of the tree that
+       drives leaf buffers, has room, lies within 300 µm and arrives 0.02 to
+       0.15 ns earlier
+     - the same as r: no such net. This is the layout kept
 
 The elbow after run a, the release's cells in grey and the ECO's in red
 (``make eco1-picture``):
@@ -173,13 +292,16 @@ The elbow after run a, the release's cells in grey and the ECO's in red
    :width: 500
    :alt: The elbow after ECO 1, run R21 a
 
-Project checks on run a: ``make eq-cdm_top_eco1`` (the routed netlist equal
+Project checks on run a (not repeated on run t, whose only changes are
+three clock nets; the clean build of run R22 runs them all): ``make eq-cdm_top_eco1`` (the routed netlist equal
 to the patched RTL), ``make scan-cdm_top_eco1`` (every chain shifts) and
 ``make handoff-check-cdm_top_eco1`` passed; ``make eco1-except-check`` found
 the except list equal to the 239 removed cells.
 
 Record: ``signoff run signoff/cdm_top_eco1.toml --record --only
 bench,size,placement,routing,power,slack,constrained,exceptions,sdc`` wrote the
-ECO's rows into ``runs/signoff.csv`` (the kit's extra DRC decks of a
-non-release run, which stopped run R20's whole ``--record`` run before it
-wrote anything, are not among these checks).
+ECO's 17 rows into ``runs/signoff.csv``, on run a and again on run t (power
+269.37 mW, cell area 527,680 µm², wire 2.639 m, setup +0.131 ns, hold
++0.090 ns). The kit's extra DRC decks of a non-release run, which stopped run
+R20's whole ``--record`` run before it wrote anything, are not among these
+checks.

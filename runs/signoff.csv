@@ -32,7 +32,7 @@ cdm_top_eco1,bench_lane_targets_per_chirp,8
 cdm_top_eco1,bench_loop_cycles,15
 cdm_top_eco1,bench_target_cycles,288
 cdm_top_eco1,bench_targets_per_chirp,16
-cdm_top_eco1,cell_area_um2,527698
+cdm_top_eco1,cell_area_um2,527680
 cdm_top_eco1,core_area_um2,1.394e+07
 cdm_top_eco1,die_area_um2,1.40041e+07
 cdm_top_eco1,excepted_endpoints,10380
@@ -40,8 +40,8 @@ cdm_top_eco1,exceptions,14
 cdm_top_eco1,hold_slack_ns,0.08999
 cdm_top_eco1,max_delays_ns,27
 cdm_top_eco1,period_ns,7.692
-cdm_top_eco1,power_mw,269.376
+cdm_top_eco1,power_mw,269.366
 cdm_top_eco1,setup_slack_ns,0.130788
 cdm_top_eco1,synth_cells,27782
 cdm_top_eco1,timed_endpoints,23641
-cdm_top_eco1,wire_length_um,2.63933e+06
+cdm_top_eco1,wire_length_um,2.63923e+06

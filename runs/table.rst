@@ -202,12 +202,12 @@ from ``signoff run`` with extracted parasitics and 5% OCV.
        record); 13 of 15 scripts; 54 minutes
    * - R21
      - cdm_top_eco1
-     - ECO 1 stage runs a to f; sign-off subsets, flat timing and record of
-       run a
+     - ECO 1 stage runs a to t; sign-off subsets, flat timing and record of
+       runs a and t
      - +0.095 (stage); +0.131 (sign-off)
      - 0
      - +0.098 (stage); +0.090 (sign-off)
      - none (tightest gcell 144% after the repair at global route)
      - 0
-     - slack, electrical, clocks, frozen pass; flat skew 0.723 ns against
-       0.7; 2,878 cells added
+     - slack, electrical, clocks, frozen pass; flat skew 0.704 ns against
+       0.7; 2,876 cells added
