@@ -412,7 +412,7 @@ patched RTL with the ECO's cases.
      - Covered by
    * - E1
      - c changes sign beyond one bin. For a tone 1.2 bins from the centre
-       c/|X1|² is -5.41 where d/|X1|² is +35.5, and c is negative from 1 to 16
+       c/\|X1\|² is -5.41 where d/\|X1\|² is +35.5, and c is negative from 1 to 16
        bins, so a loop started at +2,500 units stood at 7,238 after six chirps
        and 12,760 after 20
      - high
@@ -442,10 +442,11 @@ patched RTL with the ECO's cases.
        from a 128-bit previous word. The plan expects 800 to 1,200 cells,
        at most 2,000, before the input stage's registers
      - the ECO stage's cell count (the sign-off's frozen figures). Not met:
-       the routed ECO of run R18 added 3,055 cells, and that of run R20 adds
-       2,869 (specification, section ECO 1, Layout figures: step copies 1,096,
-       copied fan-in 629, new flops 308, repair buffers 507); the cuts not yet
-       tried are in run R18
+       the routed ECO of run R18 added 3,055 cells, that of run R20 2,869,
+       and that of run R21 (run t, the layout of release 1.1) 2,876
+       (specification, section ECO 1, Layout figures: step copies 1,096,
+       copied fan-in 629, new flops 308, scan-enable buffers 67, repair
+       buffers about 420); the cuts not yet tried are in run R18
    * - E4
      - About 400 new sinks on the nearest leaf buffers would add 40 to 100 ps
        to every sink of 15 to 20 leaves, against 43 ps of skew margin
@@ -456,17 +457,20 @@ patched RTL with the ECO's cases.
      - flat insertion delay and skew at both corners on the ECO's build,
        after placement on the global routes' estimates (``make
        flat-timing-cdm_top_eco1-placed``) and after routing (``make
-       flat-timing-cdm_top_eco1``), on run R20's layout. Not met: at the slow
-       corner, insertion 4.239 ns and skew 1.100 ns after placement, 4.224 ns
-       and 0.962 ns after routing, against 0.7 ns; at the fast corner 1.782
-       and 0.496 ns, 1.670 and 0.352 ns. Three new flops
-       (``previous_position[2]``, ``[5]`` and ``previous_aligned``) hang on
-       the release leaf net ``clknet_leaf_5_clk``, which had room and arrives
-       about 0.3 ns before the other registers. The next top register
-       (``previous_position[4]``, on a copied leaf) is 0.25 ns later by the
-       top's own timing, so without the three the skew would still be near
-       0.71 ns. The other 305 new flops are grouped within 50 µm on 64 copied
-       leaf buffers (run R19)
+       flat-timing-cdm_top_eco1``). Not met, by 4 ps: on run R21's layout
+       (run t) the slow corner gives insertion 4.228 ns and skew 0.704 ns
+       after routing against 0.7 ns, and 4.238 and 0.762 ns after placement
+       on the estimates; the fast corner 1.665 and 0.223 ns after routing,
+       1.782 and 0.344 ns after placement. No new flop is early any more
+       (leaf nets with room take a new flop only inside the release's span);
+       the latest register is the packer's, a release one, 0.075 ns later
+       than in release 1.0: about 0.03 ns common to the tree (the
+       partitions' earliest register is 0.028 ns later too) and the rest
+       from one copied leaf buffer on its parent net. A step after routing
+       moved one copy's flop onto a release leaf and merged two copies
+       (0.723 to 0.704 ns); no rule at placement and no other step could
+       move the last copy (run R21, runs b to t). On run R20's layout the
+       skew had been 0.962 ns, with three new flops on an early release leaf
    * - E5
      - The operands depend on the order of the kept bins, which leave the
        transform bit-reversed

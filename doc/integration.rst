@@ -991,11 +991,16 @@ release 1.0's routed top.
 
 Changed:
 
-- The netlist, GDS, DEF and SPEF: about 3,000 new cells in the elbow's free
-  rows (run R19 gives the count and its parts), the estimator's cells moved or
+- The netlist, GDS, DEF and SPEF: about 2,900 new cells in the elbow's free
+  rows (run R21 gives the count and its parts), the estimator's cells moved or
   resized, and nets routed again around them.
 - The LEF abstract differs only in the antenna figures of pins whose nets were
-  routed again (28 of 347 pins in run R19's layout).
+  routed again (28 of 347 pins in run R19's layout; not counted again on run
+  R21's).
+- The core clock's latency at the registers: flat insertion 4.228 ns at slow
+  (4.153 ns in release 1.0) and 1.665 ns at fast, and flat skew 0.704 ns at
+  slow, 4 ps over the specification's 0.7 ns (run R21). Setup and hold are
+  clean flat in all four contexts.
 - The Liberty views carry the new timing. The hand-off constraints hold the
   same constraints; the register whose clock pin serves as a port group's
   reference can be another one, since the pick follows the mean clock

@@ -1630,18 +1630,21 @@ bin.
 Layout figures
 --------------
 
-The ECO's layout (run R20, the stages of commit 7cf4358 from a clean checkout,
-the same layout as run R19's run n) adds 2,869 cells and removes 239, counted
-from the release top's and the ECO's DEFs without fill: the step copies 1,096,
-the copied fan-in of the changed registers 629 (the ``power_total`` cone 481
-of them), the new flip-flops 308, copies of gates that the estimator shares
-with other logic 189, inverters 27, copied clock leaf buffers 64, buffers
-beside release drivers for the input stage 40, repair buffers 507 and antenna
-diodes 9. 121 cells changed size, 34 of them release cells outside the
-estimator, each in its own place. The top then has about 29,100 cells
-(26,478 + 2,869 - 239), 2.5% over its plan of 26,400 corrected by the plan's
-limit of 2,000 for the ECO, and 5.5% over it corrected by the expected 1,200,
-so within the 10% margin either way. Elbow utilization is 76.0% before the ECO and
-82.7% after its repair at global route; the tightest global-route gcell is
-148% in the release and 153% after the ECO's incremental global route, 137%
-after its repair there. The loop is 15 cycles.
+The ECO's layout (run R21, run t, the stages of commit f1ba5a7) adds 2,876
+cells by the sign-off's count and removes 239: the step copies 1,096, the
+copied fan-in of the changed registers 629 (the ``power_total`` cone 481 of
+them), the new flip-flops 308, copies of gates that the estimator shares with
+other logic 189, inverters 27, copied clock leaf buffers 64 (two of them
+merged into a third after routing), buffers beside release drivers for the
+input stage 40, scan-enable buffers of the ECO's own 67 and repair buffers
+(195 at placement, 225 at global route, a few in the rounds after routing).
+107 cells changed size, release cells among them each in its own place. The
+top then has about 29,100 cells (26,478 + 2,876 - 239), 2.5% over its plan of
+26,400 corrected by the plan's limit of 2,000 for the ECO, and 5.5% over it
+corrected by the expected 1,200, so within the 10% margin either way. Elbow
+utilization is 76.0% before the ECO and 82.7% after its repair at global
+route; the tightest global-route gcell is 148% in the release and 156% after
+the ECO's incremental global route, 144% after its repair there. The loop is
+15 cycles. Flat timing of the ECO's top is clean in setup and hold in all
+four contexts; its clock skew is 0.704 ns at the slow corner against the
+specification's 0.7 ns (design review, E4), with insertion 4.228 ns.

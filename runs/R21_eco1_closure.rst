@@ -285,12 +285,12 @@ before the step.
        0.15 ns earlier
      - the same as r: no such net. This is the layout kept
 
-The elbow after run a, the release's cells in grey and the ECO's in red
+The elbow after run t, the release's cells in grey and the ECO's in red
 (``make eco1-picture``):
 
 .. image:: images/R21_eco1_elbow.png
    :width: 500
-   :alt: The elbow after ECO 1, run R21 a
+   :alt: The elbow after ECO 1, run R21 t
 
 Project checks on run a (not repeated on run t, whose only changes are
 three clock nets; the clean build of run R22 runs them all): ``make eq-cdm_top_eco1`` (the routed netlist equal

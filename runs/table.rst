@@ -211,3 +211,13 @@ from ``signoff run`` with extracted parasitics and 5% OCV.
      - 0
      - slack, electrical, clocks, frozen pass; flat skew 0.704 ns against
        0.7; 2,876 cells added
+   * - R22
+     - all three
+     - make signoff, clean checkout of f1ba5a7, release bars
+     - +0.293 / +0.101 / +0.131
+     - 0 / 0 / 0
+     - +0.073 / +0.101 / +0.090
+     - none left
+     - 0
+     - SIGNOFF PASS cdm_rx, cdm_top and cdm_top_eco1; 14 of 15 scripts (ECO
+       flat skew 0.704 ns); 64 minutes
