@@ -285,6 +285,13 @@ before the step.
        0.15 ns earlier
      - the same as r: no such net. This is the layout kept
 
+One more probe on run t's placement, with a copy of the route script that is
+not committed: the flops of the one-flop copies could also move onto other
+copies with room. All three then moved (the packer's latest flop 4.460 to
+4.427 ns, setup and hold unchanged), but a clock pin went over its slew limit
+and the trial was taken back; the merge and the feed from the net above that
+followed left the packer at 4.507 ns, later than run t.
+
 The elbow after run t, the release's cells in grey and the ECO's in red
 (``make eco1-picture``):
 
