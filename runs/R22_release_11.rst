@@ -117,3 +117,16 @@ CI on the same commit, in a fresh clone with an empty environment
 passed, 0 failed, in 39 minutes; the ECO's stages through routing and the GDS
 (``eco1-layout``, 602 s), its except-list check, early sign-off and
 equivalence among them.
+
+After the release, with the project's own row for the flat skew added to
+``signoff/pending``, a whole ``signoff run signoff/cdm_top_eco1.toml
+--release`` ran in the working build folder, where ``cdm_rx`` had no whole
+run of its own: SIGNOFF FAIL, 29 passed, failed lvs and levels (no run of
+the partition's own has judged its GDS, as the sign-off says) and drc. The
+row itself drew no complaint. Without the partition's run the top's DRC
+checked the partitions' insides flat and found 12,288 items of
+``metal1_pin_Offgrid`` at points 1 nm off the 5 nm grid (x = 2,819.649 µm
+and others, spread from x = 26 to 3,748 µm over the partitions' area); in
+R20 and R22, where the partition was signed off first in the same folder,
+the top's DRC passed, and the partition's own DRC passed too. Which shapes
+these are was not traced in this session; it is listed as open.
