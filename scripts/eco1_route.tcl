@@ -217,7 +217,8 @@ set last_spef round$kept
 # leaves nearby that arrive earlier and those copies removed; else its
 # copies are merged into the one with the most flops; else a copy is fed
 # from another net of the tree that arrives a little earlier, or from the
-# net above. Each step
+# nearest net with room that is not above the latest register (run R23), or
+# from the net above. Each step
 # is a trial with its nets routed again, kept only if that register comes
 # earlier, no clock pin is over its slew limit, hold stays at least as good
 # and setup at least as good or above half the repair's target (the
@@ -381,6 +382,49 @@ proc reparent_copy {net} {
   [$copy findITerm A] connect $best
   return [format "%s fed from %s, %.1f um away" [$copy getName] [$best getName] [expr {$best_gap / double($dbu)}]]
 }
+# Feeds the copy on net with the fewest flops from the nearest other net of
+# the tree within 300 um that has room, is not above the latest register and
+# arrives earlier than net, by less than span_limit less 0.1 ns; returns what
+# it did. The release's nets with room near the packer's latest leaf are a
+# level or more higher in the tree (the nearest, 49 um away, arrived so early
+# that hold and setup broke), and the trial keeps the change only if the
+# copy's flops stay within span_limit of the latest register.
+proc feed_from_side {net pin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set copy [lindex [lsort -integer -index 0 [lmap copy [copies_on $net] { list [llength [flops_of $copy]] $copy }]] 0 1]
+  set here_driver [clock_driver $net]
+  set here [get_property [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$here_driver getName]]] -filter "direction == output"] arrival_max_rise]
+  # The nets above the latest register
+  set above {}
+  set current [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 40 && $current ne "NULL" && $current ne ""} {incr depth} {
+    dict set above [$current getName] 1
+    set driver [clock_driver $current]
+    if {$driver eq "" || [[$driver getMaster] isBlock]} break
+    set current [clock_input $driver]
+  }
+  lassign [$copy getLocation] x y
+  set best ""
+  foreach other [$block getNets] {
+    if {[dict exists $above [$other getName]] || [$other getSigType] ne "CLOCK" || [llength [$other getITerms]] - 1 >= $::fanout_limit} continue
+    set driver [clock_driver $other]
+    if {$driver eq "" || [[$driver getMaster] isBlock] || [string match eco1_* [$driver getName]]} continue
+    set arrival [get_property [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] -filter "direction == output"] arrival_max_rise]
+    if {$arrival >= $here || $arrival < $here - ($::span_limit - 0.1)} continue
+    lassign [$driver getLocation] dx dy
+    set gap [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$gap <= 300 * $dbu && ($best eq "" || $gap < $best_gap)} {
+      set best $other
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} { return "" }
+  [$copy findITerm A] disconnect
+  [$copy findITerm A] connect $best
+  set ::fed_copy $copy
+  return [format "%s fed from %s, %.1f um away" [$copy getName] [$best getName] [expr {$best_gap / double($dbu)}]]
+}
 # Feeds the one copy on net from the net above its driver
 proc lift_copy {net} {
   set copy [lindex [copies_on $net] 0]
@@ -391,6 +435,8 @@ proc lift_copy {net} {
   return "[$copy getName] fed from [$above getName]"
 }
 set fanout_limit 8
+set span_limit 0.6
+set fed_copy ""
 set last_spef round$kept
 # One change as a trial: kept, or taken back with its wiring; returns 1 if kept
 proc clock_trial {action net latest pin} {
@@ -412,6 +458,7 @@ proc clock_trial {action net latest pin} {
     rehang { rehang_flops $net $latest }
     merge { expr {[llength [copies_on $net]] > 1 ? [merge_copies $net] : ""} }
     reparent { reparent_copy $net }
+    side { feed_from_side $net $pin }
     lift { lift_copy $net }
   }]
   if {$done eq ""} {
@@ -432,10 +479,23 @@ proc clock_trial {action net latest pin} {
   set name clock[incr ::clock_trials]
   extract $name
   set after [get_property $pin arrival_max_rise]
+  # The change may not make another register the latest, and the flops of a
+  # copy fed from the side stay within span_limit of the latest register at
+  # both corners, so that they cannot set the skew.
+  set overall [lindex [latest_register] 0]
+  set early_flops 0
+  if {$::fed_copy ne ""} {
+    foreach iterm [flops_of $::fed_copy] {
+      set flop_pin [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]] -filter "name == CLK"]
+      if {$overall - [get_property $flop_pin arrival_max_rise] > $::span_limit
+          || [get_property $pin arrival_min_rise] - [get_property $flop_pin arrival_min_rise] > $::span_limit} { incr early_flops }
+    }
+    set ::fed_copy ""
+  }
   set hold_after [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
-  set line [format "clock parents: %s above %s, %.3f to %.3f ns; setup %.3f to %.3f, hold %.3f to %.3f, %d nets routed again" \
-    $done [get_full_name $pin] $latest $after $worst [worst_slack -max -corner slow] $hold $hold_after [llength $touched]]
-  if {$after >= $latest || [worst_slack -max -corner slow] < min($worst, $::setup_target / 2)
+  set line [format "clock parents: %s above %s, %.3f to %.3f ns (latest register %.3f, %d flops out of span); setup %.3f to %.3f, hold %.3f to %.3f, %d nets routed again" \
+    $done [get_full_name $pin] $latest $after $overall $early_flops $worst [worst_slack -max -corner slow] $hold $hold_after [llength $touched]]
+  if {$after >= $latest || $overall >= $latest || $early_flops || [worst_slack -max -corner slow] < min($worst, $::setup_target / 2)
       || $hold_after < min($hold, $::hold_target) || [clock_slew_violators]} {
     eco_trial_undo
     report_line "$line; taken back"
@@ -457,7 +517,7 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
     break
   }
   set kept_one 0
-  foreach action {rehang merge reparent lift} {
+  foreach action {rehang merge reparent side lift} {
     if {[clock_trial $action $net $latest $pin]} {
       set kept_one 1
       break
