@@ -446,7 +446,11 @@ patched RTL with the ECO's cases.
        and that of run R21 (run t, the layout of release 1.1) 2,876
        (specification, section ECO 1, Layout figures: step copies 1,096,
        copied fan-in 629, new flops 308, scan-enable buffers 67, repair
-       buffers about 420); the cuts not yet tried are in run R18
+       buffers about 420). Run R23 weighs the cuts that run R18 named: Psum
+       needs an adder of its own, since release 1.0's synthesis shares one
+       between Dsum and Psum; reusing ``lane_clean``'s nets and a step for
+       area would bring the count to about 2,400 at best; under 2,000 would
+       need the step register gone or a smaller Psum accumulator
    * - E4
      - About 400 new sinks on the nearest leaf buffers would add 40 to 100 ps
        to every sink of 15 to 20 leaves, against 43 ps of skew margin
@@ -457,7 +461,12 @@ patched RTL with the ECO's cases.
      - flat insertion delay and skew at both corners on the ECO's build,
        after placement on the global routes' estimates (``make
        flat-timing-cdm_top_eco1-placed``) and after routing (``make
-       flat-timing-cdm_top_eco1``). Not met, by 4 ps: on run R21's layout
+       flat-timing-cdm_top_eco1``). Met in release 1.2: after the clock
+       step's new trial fed the last copy on the packer's parent from a
+       sibling branch higher in the tree, the slow corner gives insertion
+       4.215 ns and skew 0.691 ns after routing, the fast corner 1.665 and
+       0.223 ns, with no miss in the four contexts (run R23). Release 1.1
+       missed by 4 ps: on run R21's layout
        (run t) the slow corner gives insertion 4.228 ns and skew 0.704 ns
        after routing against 0.7 ns, and 4.238 and 0.762 ns after placement
        on the estimates; the fast corner 1.665 and 0.223 ns after routing,

@@ -997,10 +997,13 @@ Changed:
 - The LEF abstract differs only in the antenna figures of pins whose nets were
   routed again (28 of 347 pins in run R19's layout; not counted again on run
   R21's).
-- The core clock's latency at the registers: flat insertion 4.228 ns at slow
-  (4.153 ns in release 1.0) and 1.665 ns at fast, and flat skew 0.704 ns at
-  slow, 4 ps over the specification's 0.7 ns (run R21). Setup and hold are
-  clean flat in all four contexts.
+- The core clock's latency at the registers: in release 1.2 flat insertion
+  4.215 ns at slow (4.153 ns in release 1.0) and 1.665 ns at fast, and flat
+  skew 0.691 ns at slow against the specification's 0.7 ns (run R23; release
+  1.1 had 4.228 ns and 0.704 ns, run R21). Setup and hold are clean flat in
+  all four contexts. Release 1.2 differs from release 1.1 only in two clock
+  nets of the core clock: one copied leaf buffer of the ECO is fed from
+  another branch of the tree.
 - The Liberty views carry the new timing. The hand-off constraints hold the
   same constraints; the register whose clock pin serves as a port group's
   reference can be another one, since the pick follows the mean clock

@@ -1647,4 +1647,7 @@ route; the tightest global-route gcell is 148% in the release and 156% after
 the ECO's incremental global route, 144% after its repair there. The loop is
 15 cycles. Flat timing of the ECO's top is clean in setup and hold in all
 four contexts; its clock skew is 0.704 ns at the slow corner against the
-specification's 0.7 ns (design review, E4), with insertion 4.228 ns.
+specification's 0.7 ns (design review, E4), with insertion 4.228 ns, in
+release 1.1 (run R21), and 0.691 ns with insertion 4.215 ns in release 1.2,
+whose clock step feeds the last copied leaf buffer on the packer's parent
+from another branch (run R23).

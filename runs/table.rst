@@ -221,3 +221,24 @@ from ``signoff run`` with extracted parasitics and 5% OCV.
      - 0
      - SIGNOFF PASS cdm_rx, cdm_top and cdm_top_eco1; 14 of 15 scripts (ECO
        flat skew 0.704 ns); 64 minutes
+   * - R23
+     - cdm_top_eco1
+     - ECO 1 route stage, runs a and b, and probes of the clock step on run
+       R21 t's placement; one stage run with ``lane_clean`` reused
+     - +0.095 (stage)
+     - 0
+     - +0.098 (stage)
+     - none (the placement of run R21 t)
+     - 0
+     - flat skew 0.691 ns (0.704 in R21 t), insertion 4.215 ns, no flat
+       miss; 2,876 cells added (about 2,690 with ``lane_clean`` reused)
+   * - R24
+     - all three
+     - make signoff, clean checkout of 4c1a523, release bars
+     - +0.293 / +0.101 / +0.131
+     - 0 / 0 / 0
+     - +0.073 / +0.101 / +0.090
+     - none left
+     - 0
+     - SIGNOFF PASS cdm_rx, cdm_top and cdm_top_eco1; 15 of 15 scripts (ECO
+       flat skew 0.691 ns); about 67 minutes
