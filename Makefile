@@ -363,7 +363,11 @@ ECO1_PLAN_ARGS = --targets 'u_estimator.*' --stage-from 'u_estimator.input_tag*'
 # The step copies and the power_total cone are packed into boxes of free
 # rows, one each, that flow/cdm_top_eco1/clusters.txt gives in um.
 ECO1_CLUSTERS := flow/cdm_top_eco1/clusters.txt
-$(call update_key,build/eco1/keys/place.key,scripts/eco_plan.py scripts/eco_netlist.py scripts/eco1_place.tcl scripts/eco1_measure.tcl scripts/eco1_size.tcl \
+# The plan's arguments are part of the stage's inputs too.
+ECO1_PLAN_ARGS_FILE := build/eco1/keys/plan.args
+$(shell mkdir -p $(dir $(ECO1_PLAN_ARGS_FILE)))
+$(file >$(ECO1_PLAN_ARGS_FILE),$(ECO1_PLAN_ARGS))
+$(call update_key,build/eco1/keys/place.key,$(ECO1_PLAN_ARGS_FILE) scripts/eco_plan.py scripts/eco_netlist.py scripts/eco1_place.tcl scripts/eco1_measure.tcl scripts/eco1_size.tcl \
   tools/eco1.mk $(ECO1_CLUSTERS))
 
 build/eco1/stamps/place.done: build/eco1/keys/place.key build/eco1/stamps/synth.done build/flow/cdm_top/stamps/views.done

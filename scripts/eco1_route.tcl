@@ -348,28 +348,30 @@ proc rehang_flops {net latest} {
   if {![llength $moved]} { return "" }
   return "flops of [join $moved {; }] hung on release leaves"
 }
-# Feeds the copy on net with the fewest flops from another net of the tree
-# that drives leaf buffers, has room, lies within 300 um and arrives 0.02 to
-# 0.15 ns before net; returns what it did.
-proc reparent_copy {net} {
+# The copy on net with the fewest flops
+proc fewest_copy {net} {
+  lindex [lsort -integer -index 0 [lmap copy [copies_on $net] { list [llength [flops_of $copy]] $copy }]] 0 1
+}
+proc driver_arrival {driver} {
+  get_property [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] -filter "direction == output"] arrival_max_rise
+}
+# Feeds the copy on net with the fewest flops from the nearest other net of
+# the tree within 300 um that has room and that the command accept takes
+# ({*}$accept NET DRIVER ARRIVAL HERE, with the arrivals at the outputs of
+# the other net's driver and of net's); returns what it did.
+proc feed_nearest {net accept} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set copy [lindex [lsort -integer -index 0 [lmap copy [copies_on $net] { list [llength [flops_of $copy]] $copy }]] 0 1]
-  set here_driver [clock_driver $net]
-  set here [get_property [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$here_driver getName]]] -filter "direction == output"] arrival_max_rise]
+  set copy [fewest_copy $net]
+  set here [driver_arrival [clock_driver $net]]
   lassign [$copy getLocation] x y
   set best ""
   foreach other [$block getNets] {
     if {$other eq $net || [$other getSigType] ne "CLOCK" || [llength [$other getITerms]] - 1 >= $::fanout_limit} continue
-    set leaves 0
-    foreach iterm [$other getITerms] {
-      if {[$iterm isInputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} { incr leaves }
-    }
-    if {!$leaves} continue
     set driver [clock_driver $other]
     if {$driver eq "" || [[$driver getMaster] isBlock]} continue
-    set arrival [get_property [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] -filter "direction == output"] arrival_max_rise]
-    if {$arrival > $here - 0.02 || $arrival < $here - 0.15} continue
+    set arrival [driver_arrival $driver]
+    if {![{*}$accept $other $driver $arrival $here]} continue
     lassign [$driver getLocation] dx dy
     set gap [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$gap <= 300 * $dbu && ($best eq "" || $gap < $best_gap)} {
@@ -382,6 +384,18 @@ proc reparent_copy {net} {
   [$copy findITerm A] connect $best
   return [format "%s fed from %s, %.1f um away" [$copy getName] [$best getName] [expr {$best_gap / double($dbu)}]]
 }
+# Feeds the copy on net with the fewest flops from another net of the tree
+# that drives leaf buffers, has room, lies within 300 um and arrives 0.02 to
+# 0.15 ns before net; returns what it did.
+proc reparent_copy {net} {
+  feed_nearest $net {apply {{other driver arrival here} {
+    set leaves 0
+    foreach iterm [$other getITerms] {
+      if {[$iterm isInputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} { incr leaves }
+    }
+    expr {$leaves && $arrival <= $here - 0.02 && $arrival >= $here - 0.15}
+  }}}
+}
 # Feeds the copy on net with the fewest flops from the nearest other net of
 # the tree within 300 um that has room, is not above the latest register and
 # arrives earlier than net, by less than span_limit less 0.1 ns; returns what
@@ -390,11 +404,6 @@ proc reparent_copy {net} {
 # that hold and setup broke), and the trial keeps the change only if the
 # copy's flops stay within span_limit of the latest register.
 proc feed_from_side {net pin} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set copy [lindex [lsort -integer -index 0 [lmap copy [copies_on $net] { list [llength [flops_of $copy]] $copy }]] 0 1]
-  set here_driver [clock_driver $net]
-  set here [get_property [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$here_driver getName]]] -filter "direction == output"] arrival_max_rise]
   # The nets above the latest register
   set above {}
   set current [[sta::sta_to_db_pin $pin] getNet]
@@ -404,26 +413,13 @@ proc feed_from_side {net pin} {
     if {$driver eq "" || [[$driver getMaster] isBlock]} break
     set current [clock_input $driver]
   }
-  lassign [$copy getLocation] x y
-  set best ""
-  foreach other [$block getNets] {
-    if {[dict exists $above [$other getName]] || [$other getSigType] ne "CLOCK" || [llength [$other getITerms]] - 1 >= $::fanout_limit} continue
-    set driver [clock_driver $other]
-    if {$driver eq "" || [[$driver getMaster] isBlock] || [string match eco1_* [$driver getName]]} continue
-    set arrival [get_property [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$driver getName]]] -filter "direction == output"] arrival_max_rise]
-    if {$arrival >= $here || $arrival < $here - ($::span_limit - 0.1)} continue
-    lassign [$driver getLocation] dx dy
-    set gap [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$gap <= 300 * $dbu && ($best eq "" || $gap < $best_gap)} {
-      set best $other
-      set best_gap $gap
-    }
-  }
-  if {$best eq ""} { return "" }
-  [$copy findITerm A] disconnect
-  [$copy findITerm A] connect $best
-  set ::fed_copy $copy
-  return [format "%s fed from %s, %.1f um away" [$copy getName] [$best getName] [expr {$best_gap / double($dbu)}]]
+  set copy [fewest_copy $net]
+  set done [feed_nearest $net [list apply {{above other driver arrival here} {
+    expr {![dict exists $above [$other getName]] && ![string match eco1_* [$driver getName]]
+          && $arrival < $here && $arrival >= $here - ($::span_limit - 0.1)}
+  }} $above]]
+  if {$done ne ""} { set ::fed_copy $copy }
+  return $done
 }
 # Feeds the one copy on net from the net above its driver
 proc lift_copy {net} {

@@ -156,14 +156,13 @@ proc insert_drive {net driver master prefix} {
   $buffer setPlacementStatus PLACED
   return $buffer
 }
-# The router's detours put up to 0.3 pF on release nets that a one-fold
-# buffer drives. A net on a path under the target whose load exceeds min_cap
-# gets an eight-fold buffer beside its driver, which takes all its loads; the
-# driver keeps its cell and place. A net that such a buffer drives already
-# gets no second one. Returns the buffers added.
-proc drive_long_nets {target min_cap prefix} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_8]
+# A net on a path under the target whose load is at least min_cap gets a
+# buffer of the master cell beside its driver, which takes all its loads; the
+# driver keeps its cell and place. With min_slew given, only a one-fold driver
+# whose slew is at least min_slew gets one. A net that such a buffer drives
+# already gets no second one. Returns the buffers added.
+proc drive_nets {target cell min_cap min_slew prefix} {
+  set master [[ord::get_db] findMaster $cell]
   set done {}
   set added {}
   foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 300 -endpoint_path_count 1 -slack_max $target -sort_by_slack] {
@@ -176,42 +175,27 @@ proc drive_long_nets {target min_cap prefix} {
       dict set done [$net getName] 1
       set driver [$iterm getInst]
       if {[[$driver getMaster] isBlock] || [string match ${prefix}drive_* [$driver getName]]} continue
-      set load [get_property [get_nets -of_objects $pin] capacitance]
-      if {$load < $min_cap} continue
+      if {$min_slew ne "" && ![string match *_1 [[$driver getMaster] getName]]} continue
+      if {[get_property [get_nets -of_objects $pin] capacitance] < $min_cap} continue
+      if {$min_slew ne "" && [get_property $pin slew_max] < $min_slew} continue
       lappend added [insert_drive $net $iterm $master $prefix]
     }
   }
   return $added
 }
-
+# The router's detours put up to 0.3 pF on release nets that a one-fold
+# buffer drives: such a net whose load exceeds min_cap gets an eight-fold
+# buffer.
+proc drive_long_nets {target min_cap prefix} {
+  drive_nets $target sg13g2_buf_8 $min_cap "" $prefix
+}
 # A one-fold gate that the router's detours loaded (a release a21oi_1 on the
 # crossing read path of u_cdc, 0.069 pF and 0.9 ns of slew) is slow at any
 # load that a stronger cell would shrug off, and sizing in place finds no
-# room around it. A net on a path under the target whose driver is one-fold,
-# whose load is at least min_cap and whose slew at the driver is at least
-# min_slew gets a four-fold buffer beside its driver, which takes all its
-# loads. Returns the buffers added.
+# room around it. Such a driver, with a load of at least min_cap and a slew
+# of at least min_slew, gets a four-fold buffer.
 proc drive_weak_nets {target min_cap min_slew prefix} {
-  set master [[ord::get_db] findMaster sg13g2_buf_4]
-  set done {}
-  set added {}
-  foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 300 -endpoint_path_count 1 -slack_max $target -sort_by_slack] {
-    foreach pin [[$end path] pins] {
-      if {![$pin is_driver]} continue
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL"} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $done [$net getName]]} continue
-      dict set done [$net getName] 1
-      set driver [$iterm getInst]
-      if {[[$driver getMaster] isBlock] || [string match ${prefix}drive_* [$driver getName]]} continue
-      if {![string match *_1 [[$driver getMaster] getName]]} continue
-      if {[get_property [get_nets -of_objects $pin] capacitance] < $min_cap} continue
-      if {[get_property $pin slew_max] < $min_slew} continue
-      lappend added [insert_drive $net $iterm $master $prefix]
-    }
-  }
-  return $added
+  drive_nets $target sg13g2_buf_4 $min_cap $min_slew $prefix
 }
 
 # The functional constraints hold scan_en at 0, and the timer then leaves the
