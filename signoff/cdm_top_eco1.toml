@@ -81,6 +81,13 @@ from = ["u_cdc.rdata_c"]
 to = ["u_ahb.hrdata"]
 reason = "read data is loaded before the acknowledge rises and holds until the request falls, so the fabric side samples it only after the synchronized acknowledge"
 
+# ECO 1'S OWN TARGET
+# Cells that the ECO adds to the release's routed top (specification, section
+# ECO 1, Expected figures)
+[[goal]]
+figure = "cells_added"
+max = 2000
+
 # FROZEN LAYOUT
 # The ECO starts from the release's routed top.
 [frozen]
