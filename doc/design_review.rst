@@ -441,7 +441,8 @@ patched RTL with the ECO's cases.
      - R reuses the eight squarers and their three stages on the halved step
        from a 128-bit previous word. The plan expects 800 to 1,200 cells,
        at most 2,000, before the input stage's registers
-     - the ECO stage's cell count (the sign-off's frozen figures). Not met:
+     - the sign-off's goal on the ECO's added cells (``cells_added``, at most
+       2,000), open in ``signoff/pending`` since release 1.3 (run R25). Not met:
        the routed ECO of run R18 added 3,055 cells, that of run R20 2,869,
        and that of run R21 (run t, the layout of release 1.1) 2,876
        (specification, section ECO 1, Layout figures: step copies 1,096,
@@ -449,8 +450,10 @@ patched RTL with the ECO's cases.
        buffers about 420). Run R23 weighs the cuts that run R18 named: Psum
        needs an adder of its own, since release 1.0's synthesis shares one
        between Dsum and Psum; reusing ``lane_clean``'s nets and a step for
-       area would bring the count to about 2,400 at best; under 2,000 would
-       need the step register gone or a smaller Psum accumulator
+       area would bring the count to about 2,400 at best. The logic alone
+       (step copies, new flops and copied fan-in) is 2,033 cells before any
+       buffer, and the step register cannot go, since the step would then lie
+       in the squarers' first stage, which run R18 found 10 ns short
    * - E4
      - About 400 new sinks on the nearest leaf buffers would add 40 to 100 ps
        to every sink of 15 to 20 leaves, against 43 ps of skew margin

@@ -1003,7 +1003,9 @@ Changed:
   1.1 had 4.228 ns and 0.704 ns, run R21). Setup and hold are clean flat in
   all four contexts. Release 1.2 differs from release 1.1 only in two clock
   nets of the core clock: one copied leaf buffer of the ECO is fed from
-  another branch of the tree.
+  another branch of the tree. Release 1.3 has release 1.2's layout byte for
+  byte, so its views are the same; it differs only in the sign-off, which
+  now judges the ECO's cell count and leaves it open (run R25).
 - The Liberty views carry the new timing. The hand-off constraints hold the
   same constraints; the register whose clock pin serves as a port group's
   reference can be another one, since the pick follows the mean clock

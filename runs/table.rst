@@ -242,3 +242,16 @@ from ``signoff run`` with extracted parasitics and 5% OCV.
      - 0
      - SIGNOFF PASS cdm_rx, cdm_top and cdm_top_eco1; 15 of 15 scripts (ECO
        flat skew 0.691 ns); about 67 minutes
+   * - R25
+     - all three
+     - ECO stages again after the script clean-up (byte-equal databases);
+       make signoff, clean checkout of 891bf70, release bars, with the ECO's
+       cell goal
+     - +0.293 / +0.101 / +0.131
+     - 0 / 0 / 0
+     - +0.073 / +0.101 / +0.090
+     - none left
+     - 0
+     - SIGNOFF PASS cdm_rx and cdm_top; SIGNOFF FAIL cdm_top_eco1 on its
+       open cell goal alone (2,876 cells added, at most 2,000); 12 of 12
+       project checks; about 64 minutes
