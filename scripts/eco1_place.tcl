@@ -218,6 +218,18 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Mean of the cells' centres, in database units
+proc group_centre {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $group {
+    lassign [centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+}
+
 proc snap {x origin} {
   expr {$origin + ($x - $origin + $::site_width - 1) / $::site_width * $::site_width}
 }
@@ -859,14 +871,7 @@ proc sibling_late {parent} {
 
 set clones 0
 foreach group [nearest_groups $unclocked $fanout_limit [expr {round(50 * $dbu)}]] {
-  set sum_x 0
-  set sum_y 0
-  foreach flop $group {
-    lassign [centre $flop] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set here [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  set here [group_centre $group]
   set wanted [local_arrival $here]
   set candidates {}
   dict for {net driver} $leaves {
@@ -918,14 +923,7 @@ report_line "new flops [llength $new_flops]: $on_leaves on leaf nets with room, 
 set enable_buffers {}
 foreach group [nearest_groups $new_flops $fanout_limit [expr {round(50 * $dbu)}]] {
   set planned [[[lindex $group 0] findITerm SCE] getNet]
-  set sum_x 0
-  set sum_y 0
-  foreach flop $group {
-    lassign [centre $flop] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set here [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  set here [group_centre $group]
   set best ""
   foreach net [tree_nets $planned] {
     set driver [driver_of $net]
