@@ -28,6 +28,12 @@ release 1.2's, and every ``ECO1`` line of the route stage's log is the same.
     c3581bfa...  build/eco1/layout/placed.odb
     d404e62e...  build/eco1/layout/6_1_fill.odb
 
+After release 1.3, one more commit gives the placement stage's group centre
+(of the flops on a copied clock leaf and of those on a scan-enable buffer) one
+procedure. The placement and route stages ran again on the working build,
+and the placed and routed databases and the stages' ``ECO1`` lines were again
+the same.
+
 The elbow picture drawn from this build (``make eco1-picture``) is byte for
 byte run R21's, which therefore also shows releases 1.2 and 1.3.
 
