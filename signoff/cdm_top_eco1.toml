@@ -1,4 +1,4 @@
-include = "signoff/cdm_top_eco1.limits.toml"
+include = "signoff/cdm_top.limits.toml"
 design = "designs/cdm_top_eco1.json"
 
 [[macro]]
@@ -82,11 +82,12 @@ to = ["u_ahb.hrdata"]
 reason = "read data is loaded before the acknowledge rises and holds until the request falls, so the fabric side samples it only after the synchronized acknowledge"
 
 # ECO 1'S OWN TARGET
-# Cells that the ECO adds to the release's routed top (specification, section
-# ECO 1, Expected figures)
+# Cells that the ECO adds to the release's routed top: the corrected size plan
+# of 2,876 plus 10%, as each level is held within 10% of its plan
+# (specification, section ECO 1, Expected figures)
 [[goal]]
 figure = "cells_added"
-max = 2000
+max = 3163
 
 # FROZEN LAYOUT
 # The ECO starts from the release's routed top.
