@@ -45,7 +45,8 @@ INPUTS_cts = $(wildcard flow/$(1)/post_cts.tcl flow/$(1)/clock_trunk.tcl)
 INPUTS_route = $(wildcard flow/$(1)/route_layers.tcl)
 INPUTS_eco = scripts/eco.tcl tools/flow.mk
 INPUTS_gds = scripts/write_def.tcl
-INPUTS_views = $(wildcard flow/$(1)/views.tcl) scripts/scaled_spef.tcl scripts/handoff_sdc.tcl constraints/$(1)/shift.sdc $(BUDGET_INPUTS_$(1))
+INPUTS_views = $(wildcard flow/$(1)/views.tcl) scripts/scaled_spef.tcl scripts/handoff_sdc.tcl constraints/$(1)/shift.sdc $(BUDGET_INPUTS_$(1)) \
+  $(MODEL_INPUTS_$(1))
 
 # The new hash goes to a file of this shell's own, so that makes started side
 # by side cannot move each other's half-written hash into place (that once
@@ -111,14 +112,43 @@ VIEW_BLOCK_LIB_cdm_top = build/flow/cdm_rx/views/cdm_rx_$(1).lib
 VIEW_CAP_slow := 1.12
 VIEW_CAP_typ := 1.0
 VIEW_CAP_fast := 0.88
+# Timing models: the partition's of the functional mode, the top's of both
+# modes. The top's models are written into raw/ and corrected there, because
+# a timing model cannot carry the reset and crossing bounds, which ignore the
+# clock latency.
+MODEL_MODES_cdm_rx := func
+MODEL_MODES_cdm_top := func shift
+MODEL_RAW_cdm_top := /raw
+MODEL_INPUTS_cdm_top := scripts/model_compare.tcl scripts/model_correct.py scripts/port_figures.tcl constraints/cdm_top/func.sdc
+model_name = $(1)$(if $(filter shift,$(2)),_shift)_$(3)
+# $(call model_compare,LEVEL,RESULTS,VIEW_DIR,MODE,CORNER,SIDE,LIB,DIR): a level's
+# ports timed on its routed database or on its model, in the hand-off context
+model_compare = $(call layout_script,scripts/model_compare.tcl,MODEL_LEVEL=$(1) MODEL_MODE=$(4) MODEL_SIDE=$(6) \
+  MODEL_CORNER=$(5) MODEL_SLEW=0.1 MODEL_DERATE=ocv MODEL_CAP_SCALE=$(VIEW_CAP_$(5)) \
+  MODEL_LIBS="$(VIEW_LIBS_$(5)) $(call VIEW_BLOCK_LIB_$(1),$(5))" MODEL_LIB=$(7) \
+  MODEL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(3)/$(1).lef" MODEL_NETLIST=$(3)/$(1).v \
+  MODEL_ODB=$(2)/6_final.odb MODEL_SPEF=$(2)/6_final.spef MODEL_DIR=$(8) $(9))
+# $(call correct_models,LEVEL,RESULTS,VIEW_DIR): each raw model timed against
+# the routed level in its mode and corner and corrected where it is optimistic
+define correct_models
+	$(foreach mode,$(MODEL_MODES_$(1)),$(foreach corner,slow typ fast,\
+	  $(call model_compare,$(1),$(2),$(3),$(mode),$(corner),block,,$(3)/raw) > $(3)/raw/$(mode)_$(corner)_block.log 2>&1 && \
+	  $(call model_compare,$(1),$(2),$(3),$(mode),$(corner),model,$(3)/raw/$(call model_name,$(1),$(mode),$(corner)).lib,$(3)/raw,MODEL_FIGURES_ONLY=1) \
+	    > $(3)/raw/$(mode)_$(corner)_model.log 2>&1 && \
+	  python3 scripts/model_correct.py $(3)/raw/$(call model_name,$(1),$(mode),$(corner)).lib \
+	    $(3)/raw/$(1)_$(mode)_$(corner)_block.txt $(3)/raw/$(1)_$(mode)_$(corner)_model.txt "$(mode).sdc at $(corner)" \
+	    $(3)/$(call model_name,$(1),$(mode),$(corner)).lib > $(3)/raw/correct_$(mode)_$(corner).log &&)) true
+endef
+
 # $(call views,LEVEL,RESULTS,VIEW_DIR,DEF): the hand-off views of a routed level
 define views
-	@mkdir -p $(3)
-	$(foreach corner,slow typ fast,$(call layout_script,flow/$(1)/views.tcl,VIEW_CORNER=$(corner) \
+	@mkdir -p $(3)$(MODEL_RAW_$(1))
+	$(foreach mode,$(MODEL_MODES_$(1)),$(foreach corner,slow typ fast,$(call layout_script,flow/$(1)/views.tcl,VIEW_CORNER=$(corner) \
 	  VIEW_LIBS="$(VIEW_LIBS_$(corner)) $(VIEW_BLOCKS_$(1))" VIEW_DIR=$(3) RESULTS_DIR=$(2) \
-	  CDM_SDC=$(SDC_$(1)) SCAN_EN_FREE=1 NO_PORT_DRIVERS=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_MODE=$(mode) VIEW_MODEL_DIR=$(3)$(MODEL_RAW_$(1)) CDM_SDC=constraints/$(1)/$(mode).sdc \
+	  SCAN_EN_FREE=1 NO_PORT_DRIVERS=1 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SCALED_SPEF_TCL=scripts/scaled_spef.tcl VIEW_CAP_SCALE=$(VIEW_CAP_$(corner))) \
-	  > $(3)/$(corner).log 2>&1 &&) true
+	  > $(3)/$(if $(filter shift,$(mode)),shift_)$(corner).log 2>&1 &&)) true
 	cp $(2)/6_final.v $(3)/$(1).v
 	cp $(2)/6_final.gds $(3)/$(1).gds
 	cp $(4) $(3)/$(1).def
@@ -131,6 +161,7 @@ define views
 	cp $(2)/6_final.spef $(3)/$(1).spef
 	$(foreach corner,$(BUDGET_CORNERS_$(1)),python3 scripts/budget_model.py $(3)/$(1)_$(corner).lib \
 	  signoff/$(1).toml $(3)/$(1)_$(corner).arrival $(BUDGET_CLOCK) $(3)/$(1)_budget_$(corner).lib &&) true
+	$(if $(MODEL_RAW_$(1)),$(call correct_models,$(1),$(2),$(3)))
 endef
 
 build/flow/%/stamps/views.done: build/flow/%/keys/views.key build/flow/%/stamps/gds.done
@@ -139,12 +170,8 @@ build/flow/%/stamps/views.done: build/flow/%/keys/views.key build/flow/%/stamps/
 
 # HAND-OFF CHECKS
 # Each level's hand-off constraints against its own constraint files, per port
-# group at both corners, and the partition's timing model against the routed
-# partition at every corner. The top's model is compared as a report only,
-# because a timing model cannot carry its reset and crossing bounds, which
-# ignore the clock latency (doc/integration.rst, Hand-off views).
-MODEL_CHECK_cdm_rx := 1
-MODEL_CHECK_cdm_top := 0
+# group at both corners, and each timing model against the routed level at
+# every corner, in each mode that has a model.
 .PHONY: handoff-check
 handoff-check: handoff-check-cdm_rx handoff-check-cdm_top
 # $(call handoff_check,LEVEL,RESULTS,VIEW_DIR)
@@ -158,31 +185,30 @@ define handoff_check
 	  COMPARE_HANDOFF=$(3)/$(1)_$(mode).sdc COMPARE_DIR=$(3)/check) \
 	  > $(3)/check/compare_$(mode)_$(side).log 2>&1 || status=1;) \
 	  sed -n '/^COMPARE.*worst/,$$p' $(3)/check/compare_$(mode)_handoff.log;) \
-	$(foreach corner,slow typ fast,$(foreach side,block model,$(call layout_script,scripts/model_compare.tcl,MODEL_LEVEL=$(1) \
-	  MODEL_SIDE=$(side) MODEL_CORNER=$(corner) MODEL_SLEW=0.1 MODEL_DERATE=ocv MODEL_CAP_SCALE=$(VIEW_CAP_$(corner)) \
-	  MODEL_LIBS="$(VIEW_LIBS_$(corner)) $(call VIEW_BLOCK_LIB_$(1),$(corner))" MODEL_LIB=$(3)/$(1)_$(corner).lib \
-	  MODEL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(3)/$(1).lef" MODEL_NETLIST=$(3)/$(1).v \
-	  MODEL_ODB=$(2)/6_final.odb MODEL_SPEF=$(2)/6_final.spef MODEL_DIR=$(3)/check) \
-	  > $(3)/check/model_$(corner)_$(side).log 2>&1 || status=$$(( status | $(MODEL_CHECK_$(1)) ));) \
-	  sed -n '/^MODEL.*against/,$$p' $(3)/check/model_$(corner)_model.log;) \
+	$(foreach mode,$(MODEL_MODES_$(1)),$(foreach corner,slow typ fast,$(foreach side,block model,\
+	  $(call model_compare,$(1),$(2),$(3),$(mode),$(corner),$(side),$(3)/$(call model_name,$(1),$(mode),$(corner)).lib,$(3)/check) \
+	  > $(3)/check/model_$(mode)_$(corner)_$(side).log 2>&1 || status=1;) \
+	  sed -n '/^MODEL.*against/,$$p' $(3)/check/model_$(mode)_$(corner)_model.log;)) \
 	exit $$status
 endef
 handoff-check-%: build/flow/%/stamps/views.done
 	$(call handoff_check,$*,$(call results,$*),build/flow/$*/views)
 
-# Each hand-off check must fail on its bad input in tests/cases/handoff
+# Each hand-off check must fail on its bad input: the files in tests/cases/handoff,
+# and the top's model as written, before its correction
 NEGATIVE_DIR := build/flow/cdm_rx/views/negative
 COMPARE_RX = $(call layout_script,scripts/handoff_compare.tcl,COMPARE_LEVEL=cdm_rx COMPARE_MODE=func \
   COMPARE_SIDE=$(1) COMPARE_CORNERS="slow fast" COMPARE_SLOW_LIBS="$(VIEW_LIBS_slow)" COMPARE_FAST_LIBS="$(VIEW_LIBS_fast)" \
   COMPARE_ODB=$(call results,cdm_rx)/6_final.odb COMPARE_SPEF=$(call results,cdm_rx)/6_final.spef \
   COMPARE_HANDOFF=tests/cases/handoff/unreferenced_func.sdc COMPARE_DIR=$(NEGATIVE_DIR))
-MODEL_RX = $(call layout_script,scripts/model_compare.tcl,MODEL_LEVEL=cdm_rx MODEL_SIDE=$(1) MODEL_CORNER=slow \
+MODEL_RX = $(call layout_script,scripts/model_compare.tcl,MODEL_LEVEL=cdm_rx MODEL_MODE=func MODEL_SIDE=$(1) MODEL_CORNER=slow \
   MODEL_SLEW=0.1 MODEL_DERATE=ocv MODEL_CAP_SCALE=1.0 MODEL_SDC=tests/cases/handoff/bounded_spectra.sdc \
   MODEL_LIBS="$(VIEW_LIBS_slow)" MODEL_LIB=build/flow/cdm_rx/views/cdm_rx_slow.lib \
   MODEL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef build/flow/cdm_rx/views/cdm_rx.lef" MODEL_NETLIST=build/flow/cdm_rx/views/cdm_rx.v \
   MODEL_ODB=$(call results,cdm_rx)/6_final.odb MODEL_SPEF=$(call results,cdm_rx)/6_final.spef MODEL_DIR=$(NEGATIVE_DIR))
+MODEL_TOP = $(call model_compare,cdm_top,$(call results,cdm_top),build/flow/cdm_top/views,func,slow,$(1),$(2),$(NEGATIVE_DIR))
 .PHONY: handoff-check-negative
-handoff-check-negative: build/flow/cdm_rx/stamps/views.done
+handoff-check-negative: build/flow/cdm_rx/stamps/views.done build/flow/cdm_top/stamps/views.done
 	@mkdir -p $(NEGATIVE_DIR)
 	@if $(call layout_script,scripts/handoff_sdc.tcl,HANDOFF_LEVEL=cdm_rx HANDOFF_MODE=func \
 	  HANDOFF_CHECK=tests/cases/handoff/copied_func.sdc) > $(NEGATIVE_DIR)/portable.log 2>&1; \
@@ -196,6 +222,10 @@ handoff-check-negative: build/flow/cdm_rx/stamps/views.done
 	@if $(call MODEL_RX,model) > $(NEGATIVE_DIR)/model_model.log 2>&1; \
 	  then echo "model comparison passed on bounded_spectra.sdc"; exit 1; fi
 	@grep '^MODEL.*optimistic by' $(NEGATIVE_DIR)/model_model.log
+	@$(call MODEL_TOP,block,) > $(NEGATIVE_DIR)/model_top_block.log 2>&1
+	@if $(call MODEL_TOP,model,build/flow/cdm_top/views/raw/cdm_top_slow.lib) > $(NEGATIVE_DIR)/model_top_raw.log 2>&1; \
+	  then echo "model comparison passed on the top's uncorrected model"; exit 1; fi
+	@grep '^MODEL.*optimistic by' $(NEGATIVE_DIR)/model_top_raw.log
 
 # ECO 1
 # Release 1.0's sources stay frozen. The ECO's sources are a copy of the

@@ -36,9 +36,14 @@ Hand-off views
      - abstract for placement and routing
    * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - ``flow/LEVEL/views.tcl``, one corner a session, from the parasitics
-       scaled to the sign-off's corner capacitance
+       scaled to the sign-off's corner capacitance; the top's corrected by
+       ``scripts/model_correct.py``
      - both
-     - timing model (see Timing models below)
+     - timing model of the ``func`` mode (see Timing models below)
+   * - ``cdm_top_shift_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - as above, with the ``shift`` constraints
+     - ``cdm_top``
+     - timing model of the ``shift`` mode
    * - ``cdm_rx_budget_slow.lib``, ``_fast.lib``
      - ``scripts/budget_model.py``
      - ``cdm_rx``
@@ -91,23 +96,91 @@ use it as the partition's timing. Before the views carried the corner
 capacitance (run R12's views), the slow model was optimistic by up to 156 ps
 on clock-to-output and 81 ps on hold.
 
-The top's Liberty cannot carry its reset and crossing bounds, which are
-``set_max_delay`` constraints that ignore the clock latency. These arcs are
-affected in run R13, all of them optimistic in the model:
+The top has a model of each mode, ``cdm_top_CORNER.lib`` for ``func`` and
+``cdm_top_shift_CORNER.lib`` for ``shift``, written from the routed top with
+that mode's constraints. The timing tool writes them into ``views/raw/``.
+``scripts/model_correct.py`` then times every port check of the routed top and
+of the written model in the same context, and moves each arc that is
+optimistic by its gain plus 1 ps: a setup or hold constraint up, a late
+clock-to-output up, an early one down. The first line of each corrected file
+says so. ``make handoff-check`` compares every port check of each model, the
+reset pins included, with the routed top at all three corners and fails on an
+arc that is optimistic by more than 5 ps. On release 1.3's models it failed in
+four port groups at every corner (run R26).
 
-- ``rst_n`` setup (recovery) against ``clk``, by 3.63 ns at slow, 2.25 ns at
-  typical and 1.49 ns at fast
-- ``hresetn``, ``rst_n`` and ``scan_en`` setup against ``hclk``, by up to
-  0.75 ns at slow
-- ``rst_n`` and ``hresetn`` hold (removal), which has no arc, because the block
-  drops hold from those ports
-- ``scan_en`` hold against ``hclk``, an arc that the block never times
+Most corrections are those of bounds that a timing model cannot carry. The
+top bounds its resets and clock crossings by ``set_max_delay`` with the clock
+latency ignored, while a model's arcs count from the clock pin and so give the
+top's clock insertion delay back as margin. The corrected arcs carry the
+bound itself, which makes them pessimistic by that latency when the chip times
+them against a propagated clock. In run R26 the arcs moved by:
 
-Elsewhere the top's model is within 13.2 ps of the block (``hwdata`` and
-``scan_in`` setup, optimistic). ``test_mode`` has no arc (held at 0), and there
-is no model of the ``shift`` mode. Chip integration must therefore apply the
-top's reset and crossing constraints from ``cdm_top_func.sdc`` and time those
-pins flat, not through the model.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Check
+     - Mode
+     - Slow
+     - Typical
+     - Fast
+   * - ``rst_n`` setup (recovery) against ``clk``
+     - func
+     - 3.630 ns
+     - 2.254 ns
+     - 1.492 ns
+   * - ``hresetn``, ``rst_n``, ``scan_en`` setup against ``hclk``
+     - func
+     - up to 0.749 ns
+     - up to 0.481 ns
+     - up to 0.327 ns
+   * - ``hwdata`` and ``scan_in`` setup
+     - func
+     - up to 14.2 ps
+     - up to 14.2 ps
+     - up to 14.2 ps
+   * - ``rst_n`` setup against ``clk``
+     - shift
+     - 3.594 ns
+     - 2.246 ns
+     - 1.502 ns
+   * - ``hresetn`` setup against ``hclk``
+     - shift
+     - 0.724 ns
+     - 0.464 ns
+     - 0.320 ns
+
+The other moved checks, 44 to 46 per mode and corner, were optimistic by
+less than 1 ps (the upper data bits of ``sp2`` and ``sp3``, a few ``hwdata``
+bits and ``scan_out`` clock-to-output). After the correction every check of
+both modes lies between 0 and 9.5 ps pessimistic, except the reset pins'
+bounds above, and ``rst_n`` against ``hclk`` in ``shift``, which the written
+model already makes 5.57 ns pessimistic at slow.
+
+Three kinds of pin have no arc, and integration applies the top's own
+constraint to them:
+
+- ``rst_n`` and ``hresetn`` have no hold (removal) arc in either mode, because
+  the top makes no removal check on them. In ``func`` both pass a reset
+  synchronizer, and in ``shift`` the tester changes them only while both
+  clocks are stopped. At the chip level they need no hold constraint.
+- ``test_mode`` has no arc, because each mode holds it constant. Integration
+  applies ``set_case_analysis 0`` to it in ``func`` and
+  ``set_case_analysis 1`` in ``shift``.
+- ``scan_en`` is held constant in ``shift`` (``set_case_analysis 1``), so it
+  has no arc in the shift model. In the ``func`` model it is timed as a free
+  input against both clocks, so the same model serves a chip that toggles it
+  in capture.
+
+The context of the comparison is the hand-off constraints' port budgets,
+counted from the clock edge at the port, with a 0.1 ns input transition, the
+constraint files' loads (10 fF, 20 fF on ``os_*``), 5% OCV and the corner's
+capacitance (1.12, 1.0 and 0.88 of nominal). Each correction is a constant
+offset over its whole table, so at other input transitions and loads it is as
+large as at the compared point. The ECO's top (``build/eco1/views/``) is
+written, corrected and checked the same way. Its bounds moved by slightly
+more, ``rst_n`` against ``clk`` by 3.692 ns at slow in ``func``, since its
+clock insertion delay is larger.
 
 Outline and reservation
 =======================
@@ -1005,7 +1078,10 @@ Changed:
   nets of the core clock: one copied leaf buffer of the ECO is fed from
   another branch of the tree. Release 1.3 has release 1.2's layout byte for
   byte, so its views are the same; it differs only in the sign-off, which
-  now judges the ECO's cell count and leaves it open (run R25).
+  now judges the ECO's cell count and leaves it open (run R25). Release 1.4
+  has the same layout again. Its timing models are corrected where the
+  written ones were optimistic, and the ``shift`` mode has models of its own
+  (see Timing models).
 - The Liberty views carry the new timing. The hand-off constraints hold the
   same constraints; the register whose clock pin serves as a port group's
   reference can be another one, since the pick follows the mean clock
@@ -1022,9 +1098,11 @@ Known weaknesses
 
 These affect integration, each with the run that showed it.
 
-- The top's Liberty cannot carry its reset and crossing bounds, so chip
-  integration must time those pins flat with the top's ``func`` constraints
-  (run R13, see Timing models).
+- The top's Liberty carries its reset and crossing bounds as arcs that
+  ignore the clock latency, so those arcs are pessimistic by the top's clock
+  insertion delay, up to 3.63 ns at slow on ``rst_n`` (run R26, see Timing
+  models). A chip whose reset timing is tight can time those pins flat with
+  the top's constraints instead.
 - The box of 14.004 mm² with an L of 8.555 mm² exceeds the plan's 7 mm²
   reservation (run R13, see Outline and reservation).
 - Global routing at the mouth of the top margin beside ``u_rx1``'s pins (x

@@ -13,53 +13,7 @@ set tag ${level}_${mode}_[join $corners _]
 set tolerance 0.001
 
 # PORT GROUPS
-# Each [[timing.port]] entry with a budget in this mode, read from the level's
-# configuration and the files it includes.
-proc toml_strings {value} {
-  regexp -all -inline {"[^"]*"} $value
-}
-
-proc port_entries {path} {
-  if {![file readable $path]} { error "compare: missing configuration $path" }
-  set channel [open $path]
-  set lines [split [read $channel] \n]
-  close $channel
-  set entries {}
-  set table ""
-  set entry {}
-  foreach line [concat $lines {{[end]}}] {
-    set line [string trim [regsub {\s+#.*$} $line ""]]
-    if {[regexp {^\[\[?([^\]]+)\]\]?$} $line -> name]} {
-      if {$table eq "timing.port"} { lappend entries $entry }
-      set table $name
-      set entry {}
-      continue
-    }
-    if {![regexp {^([A-Za-z_.]+)\s*=\s*(.*)$} $line -> key value]} continue
-    if {$table eq "" && $key eq "include"} {
-      foreach file [toml_strings $value] {
-        lappend entries {*}[port_entries [string trim $file \"]]
-      }
-    }
-    if {$table ne "timing.port"} continue
-    if {[string index $value 0] eq "\[" && [string index $value end] ne "\]"} {
-      error "compare: $path: a list over several lines is not read ($key)"
-    }
-    dict set entry $key [lmap item [toml_strings $value] { string trim $item \" }]
-    if {$key in {input_ns output_ns}} {
-      dict set entry $key [string map {\[ "" \] "" , " "} $value]
-    }
-  }
-  return $entries
-}
-
-proc matches {patterns name} {
-  regsub {\[[0-9]+\]$} $name "" base
-  foreach pattern $patterns {
-    if {[string match $pattern $name] || [string match $pattern $base]} { return 1 }
-  }
-  return 0
-}
+source [file join [file dirname [info script]] port_figures.tcl]
 
 # DESIGN
 define_corners {*}$corners
@@ -110,8 +64,7 @@ proc group_slack {direction ports delay corner} {
 
 set figures {}
 set grouped {}
-foreach entry [port_entries signoff/$level.toml] {
-  if {[dict exists $entry modes] && $mode ni [dict get $entry modes]} continue
+foreach entry [mode_entries signoff/$level.toml $mode] {
   set patterns [dict get $entry name]
   foreach direction {input output} {
     if {![dict exists $entry ${direction}_ns]} continue
@@ -148,20 +101,14 @@ foreach direction {input output} {
   }
 }
 
-set channel [open $out/${tag}_$side.txt w]
-foreach row $figures { puts $channel $row }
-close $channel
+write_figures $out/${tag}_$side.txt $figures
 if {$side eq "own"} {
   puts "COMPARE $level $mode: own figures of [llength $figures] groups and corners written"
   exit 0
 }
 
 # COMPARISON
-set own_path $out/${tag}_own.txt
-if {![file readable $own_path]} { error "compare: no figures under the own constraint file ($own_path)" }
-set channel [open $own_path]
-set own [lsearch -all -inline -not -exact [split [read $channel] \n] ""]
-close $channel
+set own [read_figures $out/${tag}_own.txt]
 if {[llength $own] != [llength $figures]} { error "compare: [llength $own] groups timed with the own file, [llength $figures] with the hand-off" }
 
 proc show {value} {

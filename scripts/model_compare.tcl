@@ -6,11 +6,13 @@
 
 set level $::env(MODEL_LEVEL)
 set side $::env(MODEL_SIDE)
+set mode $::env(MODEL_MODE)
 set corner $::env(MODEL_CORNER)
 set slew $::env(MODEL_SLEW)
 set out $::env(MODEL_DIR)
 file mkdir $out
-set tag ${level}_$corner
+set tag ${level}_${mode}_$corner
+source [file join [file dirname [info script]] port_figures.tcl]
 
 # DESIGN
 if {$side eq "block"} {
@@ -58,7 +60,7 @@ if {$side eq "block"} {
 }
 
 # CONTEXT
-# The level's functional constraints as the views were written from them,
+# The level's constraints of the mode as the views were written from them,
 # with the port budgets counted from the clock edge at the port, so that both
 # sessions hold exactly the same port delays. Uncertainty is taken out, so
 # that the figures are the pure requirements at the pins. Every input gets
@@ -66,7 +68,7 @@ if {$side eq "block"} {
 set ::env(SCAN_EN_FREE) 1
 set ::env(NO_PORT_DRIVERS) 1
 set ::clock_tree_built 0
-set context constraints/$level/func.sdc
+set context constraints/$level/$mode.sdc
 if {[info exists ::env(MODEL_SDC)]} { set context $::env(MODEL_SDC) }
 read_sdc $context
 set ::clock_tree_built 1
@@ -129,70 +131,21 @@ foreach direction {input output} {
   }
 }
 
-set channel [open $out/${tag}_$side.txt w]
-foreach row $figures { puts $channel $row }
-close $channel
-if {$side eq "block"} {
-  puts "MODEL $level $corner: [llength $figures] port checks of the block written"
+if {![llength $figures]} { error "model: no port of $level is timed on the $side side" }
+write_figures $out/${tag}_$side.txt $figures
+if {$side eq "block" || [info exists ::env(MODEL_FIGURES_ONLY)]} {
+  puts "MODEL $level $mode $corner: [llength $figures] port checks of the $side written"
   exit 0
 }
 
 # COMPARISON
-set block_path $out/${tag}_block.txt
-if {![file readable $block_path]} { error "model: no figures of the block ($block_path)" }
-set channel [open $block_path]
 set block {}
-foreach row [split [read $channel] \n] {
-  if {$row ne ""} { dict set block [lrange $row 0 3] [lrange $row 4 5] }
-}
-close $channel
-if {![dict size $block]} { error "model: the block has no timed port" }
+foreach row [read_figures $out/${tag}_block.txt] { dict set block [lrange $row 0 3] [lrange $row 4 5] }
 set model {}
 foreach row $figures { dict set model [lrange $row 0 3] [lrange $row 4 5] }
 
-# Port groups of the functional mode, from the level's sign-off configuration
-proc toml_strings {value} {
-  lmap item [regexp -all -inline {"[^"]*"} $value] { string trim $item \" }
-}
-
-proc port_groups {path} {
-  if {![file readable $path]} { error "model: missing configuration $path" }
-  set channel [open $path]
-  set lines [split [read $channel] \n]
-  close $channel
-  set groups {}
-  set table ""
-  set entry {}
-  foreach line [concat $lines {{[end]}}] {
-    set line [string trim [regsub {\s+#.*$} $line ""]]
-    if {[regexp {^\[\[?([^\]]+)\]\]?$} $line -> name]} {
-      if {$table eq "timing.port" && [dict exists $entry name] && ([dict exists $entry input_ns] || [dict exists $entry output_ns])
-          && (![dict exists $entry modes] || "func" in [dict get $entry modes])} {
-        lappend groups [dict get $entry name]
-      }
-      set table $name
-      set entry {}
-      continue
-    }
-    if {![regexp {^([A-Za-z_.]+)\s*=\s*(.*)$} $line -> key value]} continue
-    if {$table eq "" && $key eq "include"} {
-      foreach file [toml_strings $value] { lappend groups {*}[port_groups $file] }
-    }
-    if {$table eq "timing.port"} { dict set entry $key [toml_strings $value] }
-  }
-  return $groups
-}
-
-proc matches {patterns name} {
-  regsub {\[[0-9]+\]$} $name "" base
-  foreach pattern $patterns {
-    if {[string match $pattern $name] || [string match $pattern $base]} { return 1 }
-  }
-  return 0
-}
-
 # A port counts in the last group that names it, as the later budget wins.
-set groups [concat {{*}} [lsearch -all -inline -not -exact [port_groups signoff/$level.toml] "*"]]
+set groups [concat {{*}} [lsearch -all -inline -not -exact [lmap entry [mode_entries signoff/$level.toml $mode] { dict get $entry name }] "*"]]
 proc group_of {name} {
   set found "(other)"
   foreach patterns $::groups {
@@ -247,7 +200,7 @@ proc range_text {low high} {
   format "%.3f..%.3f" $low $high
 }
 
-puts "\nMODEL $level $corner, [file tail $context], input transition $slew ns, derates $::env(MODEL_DERATE), block capacitance x$cap_scale: model against block (ps; + optimistic for the top)"
+puts "\nMODEL $level $mode $corner, [file tail $context], input transition $slew ns, derates $::env(MODEL_DERATE), block capacitance x$cap_scale: model against block (ps; + optimistic for the top)"
 puts [format "%-24s %-6s %-5s %-22s %5s %16s %8s %-26s %8s %s" group dir clock figure ports "block (ns)" optim port pessim port]
 set tolerance 0.005
 set faults 0
@@ -259,16 +212,16 @@ dict for {group_key values} [lsort -stride 2 -index 0 $summary] {
   puts [format "%-24s %-6s %-5s %-22s %5d %16s %8.1f %-26s %8.1f %s" $group $direction $clock $kind $count [range_text $low $high] \
     [expr {$most_optimistic * 1000}] $optimistic_port [expr {$most_pessimistic * 1000}] $pessimistic_port]
 }
-puts "MODEL $level $corner: [llength $missing] port checks of the block have no arc in the model"
+puts "MODEL $level $mode $corner: [llength $missing] port checks of the block have no arc in the model"
 foreach item $missing { puts "MODEL missing $item" }
-puts "MODEL $level $corner: [llength $extra] arcs of the model have no path in the block"
+puts "MODEL $level $mode $corner: [llength $extra] arcs of the model have no path in the block"
 foreach item $extra { puts "MODEL extra $item" }
 
 # VERDICT
 # A pessimistic model costs the top margin only. An optimistic one, or a
 # check that it leaves out, hides a miss from the top's timing.
-puts "MODEL $level $corner: $faults groups optimistic by more than [expr {$tolerance * 1000}] ps"
+puts "MODEL $level $mode $corner: $faults groups optimistic by more than [expr {$tolerance * 1000}] ps"
 if {$faults || [llength $missing]} {
-  error "model: the model of $level at $corner is optimistic in $faults groups and misses [llength $missing] checks"
+  error "model: the model of $level in $mode at $corner is optimistic in $faults groups and misses [llength $missing] checks"
 }
-puts "MODEL PASS $level $corner"
+puts "MODEL PASS $level $mode $corner"

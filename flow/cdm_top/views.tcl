@@ -1,6 +1,7 @@
-# Timing and abstract views of the routed top for chip integration, one corner
-# a session. The partitions are timed through their own views.
+# Timing and abstract views of the routed top for chip integration, one mode
+# and corner a session. The partitions are timed through their own views.
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
 read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
@@ -10,13 +11,14 @@ source $::env(SCALED_SPEF_TCL)
 set scaled [scaled_spef $::env(RESULTS_DIR)/6_final.spef $::env(VIEW_CAP_SCALE) $::env(VIEW_DIR)/${corner}_scaled.spef]
 read_spef $scaled
 file delete $scaled
-write_timing_model -library_name cdm_top_$corner $::env(VIEW_DIR)/cdm_top_$corner.lib
+set model [dict get {func cdm_top shift cdm_top_shift} $mode]_$corner
+write_timing_model -library_name $model $::env(VIEW_MODEL_DIR)/$model.lib
 
 # ABSTRACT
 # Every layer is blocked over the L. The abstract writer blocks the whole box,
 # notch included, so each layer's box is replaced by the L's two arms and the
 # notch stays free for the range-FFT block.
-if {$corner eq "typ"} {
+if {$corner eq "typ" && $mode eq "func"} {
   set lef_path $::env(VIEW_DIR)/cdm_top.lef
   write_abstract_lef -bloat_occupied_layers $lef_path
 
