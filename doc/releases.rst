@@ -228,6 +228,35 @@ reach about 2,400 at best, so the target is out of reach for the change as
 specified, and it stays open. Every other check of the ECO's sign-off
 passes.
 
+Release 1.4 (ECO 1, size plan corrected, safe top models)
+---------------------------------------------------------
+
+Release 1.4 has release 1.3's layout, byte for byte (run R26). What changed:
+
+- The specification's section ECO 1 holds the ECO's size plan as a table from
+  the measured breakdown of run R21's layout (2,876 cells). The first plan's
+  800 to 1,200 cells, at most 2,000, left out the missing full adder, Psum's
+  own adder and the new flip-flops' clock, reset and scan-enable buffers, and
+  three layouts missed it (design review, E3). The sign-off goal on
+  ``cells_added`` is the corrected plan plus 10% (at most 3,163), and
+  ``signoff/pending`` is empty.
+- ``signoff/cdm_top_eco1.toml`` includes the locked limits of the top, which
+  its own limits file repeated, and that file is gone.
+- The top's timing models are corrected by ``scripts/model_correct.py``
+  wherever the written model is optimistic against the routed top, and the
+  ``shift`` mode has models of its own. ``make handoff-check`` fails on any
+  model arc optimistic by more than 5 ps; it failed on release 1.3's top
+  models in four port groups at every corner (integration notes, section
+  Timing models).
+- The README is short, and the release history moved here.
+
+Release 1.4 is the commit that adds this section; its build inputs are those
+of commit 3573ddf, on which run R26 ran ``make signoff`` from a clean checkout
+with the lock beside it. It gave SIGNOFF PASS with ``--release`` for
+``cdm_rx`` (30 passed), ``cdm_top`` (31) and ``cdm_top_eco1`` (32), and all 12
+project checks passed (15 of 15 steps). CI passed on the same commit in a
+fresh clone with an empty environment (27 steps, 35 minutes).
+
 Known weaknesses
 ----------------
 

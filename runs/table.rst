@@ -255,3 +255,14 @@ from ``signoff run`` with extracted parasitics and 5% OCV.
      - SIGNOFF PASS cdm_rx and cdm_top; SIGNOFF FAIL cdm_top_eco1 on its
        open cell goal alone (2,876 cells added, at most 2,000); 12 of 12
        project checks; about 64 minutes
+   * - R26
+     - all three
+     - make signoff, clean checkout of 3573ddf, release bars; the ECO's size
+       plan corrected (goal at most 3,163), corrected top timing models
+     - +0.293 / +0.101 / +0.131
+     - 0 / 0 / 0
+     - +0.073 / +0.101 / +0.090
+     - none left
+     - 0
+     - SIGNOFF PASS cdm_rx, cdm_top and cdm_top_eco1; 12 of 12 project
+       checks; databases byte for byte release 1.3's; about 69 minutes
