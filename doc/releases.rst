@@ -250,7 +250,7 @@ Release 1.4 has release 1.3's layout, byte for byte (run R26). What changed:
   Timing models).
 - The README is short, and the release history moved here.
 
-Release 1.4 is the commit that adds this section; its build inputs are those
+Release 1.4 is commit 3233280; its build inputs are those
 of commit 3573ddf, on which run R26 ran ``make signoff`` from a clean checkout
 with the lock beside it. It gave SIGNOFF PASS with ``--release`` for
 ``cdm_rx`` (30 passed), ``cdm_top`` (31) and ``cdm_top_eco1`` (32), and all 12
