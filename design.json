@@ -32,6 +32,7 @@
     "rtl/top_estimator.sv",
     "rtl/top_estimator_power.sv",
     "rtl/top_estimator_scale.sv",
+    "rtl/top_estimator_step.sv",
     "rtl/top_packer.sv",
     "rtl/top_packer_stream.sv",
     "rtl/top_regs.sv",

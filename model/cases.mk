@@ -1,4 +1,4 @@
-CASE_NAMES := workload commit1 commit2 incomplete edges collision
+CASE_NAMES := workload commit1 commit2 incomplete edges collision wide
 CASE_SOURCES := $(wildcard model/*.py)
 CASE_FILES := $(foreach name,$(CASE_NAMES),tests/cases/$(name)/expected.hex)
 
@@ -15,12 +15,11 @@ $(CASE_FILES) &: $(CASE_SOURCES)
 check-numerics:
 	python3 -B model/check_numerics.py
 
-# The committed cases must be what the model writes now. The size, hand-off
-# and ECO except-list folders hold bad inputs of the project's own checks, and
-# eco1 the ECO's cases, which the patched model writes and checks itself.
+# The committed cases must be what the model writes now. The size and hand-off
+# folders hold bad inputs of the project's own checks.
 .PHONY: cases-check
 cases-check:
 	rm -rf build/cases-check
 	python3 -B model/cdm_cases.py --out build/cases-check $(CASE_NAMES)
 	python3 -B model/cdm_rx_cases.py --out build/cases-check
-	diff -r -x README.rst -x size -x handoff -x eco1 -x eco1_except build/cases-check tests/cases
+	diff -r -x README.rst -x size -x handoff build/cases-check tests/cases

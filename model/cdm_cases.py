@@ -7,7 +7,7 @@ import numpy as np
 
 import cdm_numerics as fixed
 import cdm_signal as signal
-from cdm_system import System, TARGETS, ENTRY_BASE, CODE_BASE, COMMIT, SLOT_CYCLES, UPDATE_DELAY
+from cdm_system import System, TARGETS, ENTRY_BASE, CODE_BASE, COMMIT, LOOP_RESET, SLOT_CYCLES, UPDATE_DELAY
 
 # Scrambled Walsh rows: every pair of codes differs by a sequence with no energy in the
 # kept bins, so a wrong code leaks nothing there while the slope is right.
@@ -197,6 +197,18 @@ def collision():
     return case
 
 
+# Starts of 1,900 to 4,000 units, about one to two bins, with LOOP at its reset value.
+# The windows do not overlap, so every target converges as it would alone.
+def wide():
+    case = Case("wide", 10, 601)
+    case.loop = LOOP_RESET
+    entries = [0, 1, 2, 3, 8, 9, 10, 11]
+    errors = [1900, -1900, 2500, -2500, 4000, -4000, 3000, -3000]
+    for position, entry in enumerate(entries):
+        case.add_target(entry, 16 + 32 * position, int(case.rng.integers(-1000, 1000)), errors[position])
+    return case
+
+
 CASES = {
     "workload": workload,
     "commit1": lambda: commit(1),
@@ -204,6 +216,7 @@ CASES = {
     "incomplete": incomplete,
     "edges": edges,
     "collision": collision,
+    "wide": wide,
 }
 
 
@@ -290,8 +303,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--quiet", action="store_true")
+    parser.add_argument("--discriminator", choices=fixed.DISCRIMINATORS, default=fixed.DISCRIMINATOR)
     parser.add_argument("names", nargs="*", default=list(CASES))
     arguments = parser.parse_args()
+    fixed.DISCRIMINATOR = arguments.discriminator
     for name in arguments.names:
         case = CASES[name]()
         system, level = build(case, os.path.join(arguments.out, name))

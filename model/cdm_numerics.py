@@ -140,19 +140,42 @@ def kept_bins(samples, slope, codes):
 
 
 # ESTIMATOR AND LOOP FILTER
+# "power" is release 1.0's d = P(bin 2) - P(bin 0) over P(bin 1). "early_late" is
+# ECO 1's R = (A - B) / (A + B) on the halved steps between adjacent kept bins.
+DISCRIMINATORS = ("power", "early_late")
+DISCRIMINATOR = "early_late"
+
 
 def power(v):
     return v[0] * v[0] + v[1] * v[1]
 
 
-def residual(peaks):
-    """Error word e from peaks[rx][tx][k] of all four receivers."""
+def half_step(x, previous):
+    """(x - previous) / 2 rounded up; only +32768 needs the clip."""
+    return min(32767, (x - previous + 1) >> 1)
+
+
+def step_power(v, previous):
+    return power((half_step(v[0], previous[0]), half_step(v[1], previous[1])))
+
+
+def discriminator_sums(peaks, discriminator):
     dsum = 0
     psum = 0
     for per_rx in peaks:
         for bins in per_rx:
-            dsum += power(bins[2]) - power(bins[0])
-            psum += power(bins[1])
+            if discriminator == "power":
+                dsum += power(bins[2]) - power(bins[0])
+                psum += power(bins[1])
+            else:
+                early = step_power(bins[1], bins[0])
+                late = step_power(bins[2], bins[1])
+                dsum += late - early
+                psum += late + early
+    return dsum, psum
+
+
+def normalize(dsum, psum, extra_shift):
     if psum == 0:
         return 0
     lead = psum.bit_length() - 1
@@ -160,7 +183,19 @@ def residual(peaks):
         mant = (psum >> (lead - 5)) & 31
     else:
         mant = (psum << (5 - lead)) & 31
-    return clamp16((dsum * RECIP[mant]) >> (lead + 4))
+    return clamp16((dsum * RECIP[mant]) >> (lead + extra_shift))
+
+
+def residual(peaks, discriminator=None):
+    """Error word e from peaks[rx][tx][k] of all four receivers."""
+    discriminator = discriminator or DISCRIMINATOR
+    dsum, psum = discriminator_sums(peaks, discriminator)
+    if discriminator == "power":
+        return normalize(dsum, psum, 4)
+
+    # Psum of eight squared halved steps stays below 2^36.
+    assert psum < 1 << 36
+    return normalize(dsum, psum, 5)
 
 
 def loop_filter(e, e_prev, slope, kp_shift, ki_shift):

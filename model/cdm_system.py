@@ -260,3 +260,87 @@ class System:
 
     def dropped_bins(self):
         return sum(r.dropped for r in self.receivers) + 4 * self.case.pre_strobe_words
+
+
+# ESTIMATOR INPUT
+# The top's estimator at the level of its input words, for streams that the partitions
+# never produce in normal operation. A word is (marked, lane, index, tx, bin, value), and
+# a cycle holds one word or None from each partition.
+def estimate_words(cycles, discriminator=None):
+    """Finishes (lane, index, clean, e) and the count of misaligned cycles."""
+    discriminator = discriminator or fixed.DISCRIMINATOR
+    lanes = [{"open": False, "clean": False, "words": 0, "index": 0, "dsum": 0, "psum": 0}
+             for _ in range(LANES)]
+    previous_aligned = False
+    previous_position = None
+    previous_values = [(0, 0)] * 4
+    finishes = []
+    misaligned = 0
+
+    for words in cycles:
+        tags = [None if w is None else w[1:5] for w in words]
+        aligned = None not in tags and tags.count(tags[0]) == 4
+        bad = any(tags) and not aligned
+        misaligned += bad
+
+        # A step is only taken from the word of the bin before, in the cycle before.
+        broken = False
+        if aligned and discriminator == "early_late":
+            lane, _, tx, k = tags[0]
+            broken = k in (1, 2) and not (previous_aligned and previous_position == (lane, tx, k - 1))
+
+        # per lane, as the cycle finds it
+        now = []
+        for lane, state in enumerate(lanes):
+            mine = [w for w in words if w is not None and w[1] == lane]
+            first = mine[0] if mine else None
+            faulty = any(w[0] for w in mine) or (broken and tags[0][0] == lane)
+            opening = not state["open"] and first is not None and first[3] == 0
+            finish = state["open"] and any(w[3] == 3 and w[4] == 3 for w in mine)
+            clean_now = not bad and not faulty and first is not None
+            if state["open"]:
+                clean_now = clean_now and state["clean"] and first[2] == state["index"]
+            words_now = (state["words"] if state["open"] else 0) + aligned
+            now.append((first, faulty, opening, finish, clean_now and words_now == 16))
+
+        # sums of the lane that receiver 0 names
+        if aligned:
+            lane, _, tx, k = tags[0]
+            state = lanes[lane]
+            values = [w[5] for w in words]
+            if k != 3 and (state["open"] or now[lane][2]):
+                if now[lane][2]:
+                    state["dsum"] = 0
+                    state["psum"] = 0
+                if discriminator == "power":
+                    total = sum(fixed.power(v) for v in values)
+                    state["dsum"] += {0: -total, 1: 0, 2: total}[k]
+                    state["psum"] += total if k == 1 else 0
+                elif k in (1, 2):
+                    total = sum(fixed.step_power(v, p) for v, p in zip(values, previous_values))
+                    state["dsum"] += total if k == 2 else -total
+                    state["psum"] += total
+
+        # lane registers
+        for lane, state in enumerate(lanes):
+            first, faulty, opening, finish, finish_clean = now[lane]
+            if finish:
+                shift = 4 if discriminator == "power" else 5
+                finishes.append((lane, state["index"], finish_clean,
+                                 fixed.normalize(state["dsum"], state["psum"], shift)
+                                 if finish_clean else None))
+            if opening:
+                state.update(open=True, clean=not bad and not faulty, words=int(aligned),
+                             index=first[2])
+            elif finish:
+                state["open"] = False
+            elif state["open"] and first is not None:
+                state["clean"] = state["clean"] and not bad and not faulty \
+                    and first[2] == state["index"]
+                state["words"] += aligned
+
+        previous_aligned = aligned
+        if tags[0] is not None:
+            previous_position = (tags[0][0], tags[0][2], tags[0][3])
+        previous_values = [(0, 0) if w is None else w[5] for w in words]
+    return finishes, misaligned

@@ -93,8 +93,15 @@
     run_full_case("collision");
   endtask
 
+  // Starts of one to two bins at the reset gains follow the edges case, after a core reset.
   task automatic test_edges();
     run_full_case("edges");
+    reset_pulse(1'b1, 1'b0, RESET_NS);
+    wait_fabric_release();
+    repeat (2) @(posedge hclk);
+    clear_status_bit(STATUS_CORE_RESET, "core_reset");
+    clear_stream_record();
+    run_full_case("wide");
   endtask
 
   // After the case, chirp A gets rx3's spectrum so late that the next strobe cuts it, and
@@ -868,17 +875,24 @@
     return 16'(int'(value));
   endfunction
 
-  function automatic longint power_of(input logic [31:0] word);
-    longint re;
-    longint im;
-    re = longint'(signed'(word[31:16]));
-    im = longint'(signed'(word[15:0]));
-    return re * re + im * im;
+  // Power of the halved step from the previous kept bin, each part rounded up and clipped.
+  function automatic longint step_power(input logic [31:0] word, input logic [31:0] previous);
+    longint total;
+    total = 0;
+    for (int part = 0; part < 2; part++) begin
+      longint step;
+      step = longint'(signed'(word[16 * part +: 16])) - longint'(signed'(previous[16 * part +: 16]));
+      step = (step + 1) >>> 1;
+      if (step > 32767) step = 32767;
+      total += step * step;
+    end
+    return total;
   endfunction
 
-  // Lane 0 windows hold one peak each, 6 dB apart, so that Psum sweeps its leading
-  // one from about bit 24 down. Lane 1 windows lie on a tone clipped at full scale, whose
-  // inverse transform reaches -32768 in the imaginary part before the output conjugate.
+  // Lane 0 windows hold one peak each, 3 dB apart, between neighbours in antiphase, so
+  // that Psum's leading one steps bit by bit from 25 down. Lane 1 windows lie on a tone
+  // clipped at full scale, whose inverse transform reaches -32768 in the imaginary part
+  // before the output conjugate.
   task automatic make_synthetic(output logic [7:0] range_bin [TARGETS]);
     for (int b = 0; b < 128; b++)
       synthetic[b] = {16'(random_below(129) - 64), 16'(random_below(129) - 64)};
@@ -891,10 +905,10 @@
       int bin;
       logic [15:0] level;
       bin = 16 + 14 * k;
-      level = 16'(32767 >> k);
+      level = 16'(((k % 2 == 0) ? 32767 : 23170) >> (k / 2));
       synthetic[bin] = {level, level};
-      synthetic[bin + 1] = {level >> 1, 16'(-(level >> 2))};
-      synthetic[bin - 1] = {level >> 2, level >> 3};
+      synthetic[bin + 1] = {16'(-level), 16'(-(level >> 1))};
+      synthetic[bin - 1] = {16'(-(level >> 1)), 16'(-level)};
       range_bin[k] = 8'(bin);
     end
     for (int e = 8; e < TARGETS; e++) range_bin[e] = 8'(144 + 8 * (e - 8));
@@ -947,6 +961,7 @@
     int ki_shift;
     int lowest;
     int highest;
+    logic [39:0] leads_seen;
     int start;
 
     reset_pulse(1'b1, 1'b0, RESET_NS);
@@ -999,6 +1014,7 @@
     // estimator and filter arithmetic on round A's peaks
     lowest = 64;
     highest = -1;
+    leads_seen = '0;
     for (int p = 0; p < TARGETS; p++) begin
       int entry;
       int lead;
@@ -1017,8 +1033,8 @@
           logic [31:0] kept [3];
           for (int b = 0; b < 3; b++)
             kept[b] = captured[0][1 + 32 * p + 8 * tx + 2 * b + r / 2][32 * (r % 2) +: 32];
-          difference_sum += power_of(kept[2]) - power_of(kept[0]);
-          power_sum += power_of(kept[1]);
+          difference_sum += step_power(kept[2], kept[1]) - step_power(kept[1], kept[0]);
+          power_sum += step_power(kept[2], kept[1]) + step_power(kept[1], kept[0]);
         end
       error = 0;
       if (power_sum != 0) begin
@@ -1029,10 +1045,11 @@
         mantissa = (lead >= 5) ? int'((power_sum >> (lead - 5)) & 31) : int'((power_sum << (5 - lead)) & 31);
         reciprocal = (2 * 2097152 + longint'(32 + mantissa)) / longint'(2 * (32 + mantissa));
         if (reciprocal > 65535) reciprocal = 65535;
-        product = (difference_sum * reciprocal) >>> (lead + 4);
+        product = (difference_sum * reciprocal) >>> (lead + 5);
         error = (product > 32767) ? 32767 : (product < -32768) ? -32768 : int'(product);
         if (lead < lowest) lowest = lead;
         if (lead > highest) highest = lead;
+        leads_seen[lead] = 1'b1;
       end
       delta = ((error - int'(signed'(state[entry][15:0]))) >>> kp_shift) + (error >>> ki_shift);
       new_slope = 16'(int'(slope[entry]) + delta);
@@ -1046,6 +1063,6 @@
     check_block_words(1, range_bin, corrected, code);
     $display("loop filter: %0d updates checked, Psum leading one %0d to %0d, kp_shift %0d, ki_shift %0d, %0d words in lockstep",
              TARGETS, lowest, highest, kp_shift, ki_shift, lockstep_words);
-    if (highest < 24) fail("no Psum reached bit 24");
+    if (!(&leads_seen[25:18])) fail($sformatf("Psum leading ones %b, not every bit from 18 to 25", leads_seen[36:0]));
     reg_check(ADDR_CNT_SKIPPED, 32'h0, '1, "CNT_SKIPPED after the checked updates");
   endtask
