@@ -227,50 +227,6 @@ handoff-check-negative: build/flow/cdm_rx/stamps/views.done build/flow/cdm_top/s
 	  then echo "model comparison passed on the top's uncorrected model"; exit 1; fi
 	@grep '^MODEL.*optimistic by' $(NEGATIVE_DIR)/model_top_raw.log
 
-# ECO 1
-# Release 1.0's sources stay frozen. The ECO's sources are a copy of the
-# checkout's tracked files in build/eco1/src with the patches of eco/ applied.
-ECO1_SRC := build/eco1/src
-ECO1_TRACKED := $(shell git ls-files 2>/dev/null)
-$(call update_key,build/eco1/keys/src.key,$(sort $(ECO1_TRACKED) $(wildcard eco/*.patch)))
-
-$(ECO1_SRC)/.done: build/eco1/keys/src.key
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	git ls-files -z | tar --null -T - -cf - | tar -C $(ECO1_SRC) -xf -
-	for patch in $(sort $(wildcard eco/*.patch)); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
-	touch $@
-
-.PHONY: eco1-src
-eco1-src: $(ECO1_SRC)/.done
-
-# The ECO's testbench cases: those whose expected results follow the new
-# discriminator, and the wide starts. The check holds every case that the
-# patched model writes to the committed one, the ECO's where it has one and
-# release 1.0's elsewhere.
-ECO1_CASE_NAMES := workload commit1 commit2 incomplete collision wide
-ECO1_CASES_CHECK ?= build/eco1/cases-check
-
-.PHONY: eco1-cases eco1-cases-check
-eco1-cases: $(ECO1_SRC)/.done
-	python3 -B $(ECO1_SRC)/model/cdm_cases.py --out tests/cases/eco1 $(ECO1_CASE_NAMES)
-
-eco1-cases-check: $(ECO1_SRC)/.done
-	rm -rf $(ECO1_CASES_CHECK)
-	python3 -B $(ECO1_SRC)/model/cdm_cases.py --quiet --out $(ECO1_CASES_CHECK)
-	for name in $$(ls $(ECO1_CASES_CHECK)); do \
-	  committed=tests/cases/eco1/$$name; [ -d $$committed ] || committed=tests/cases/$$name; \
-	  diff -r $(ECO1_CASES_CHECK)/$$name $$committed || exit 1; \
-	done
-	for name in $$(ls tests/cases/eco1); do \
-	  [ -d $(ECO1_CASES_CHECK)/$$name ] || { echo "tests/cases/eco1/$$name is not a case of the model"; exit 1; }; \
-	done
-
-# The copy's numerics check holds both discriminators to floating point and
-# the loop to the ECO's targets.
-.PHONY: eco1-numerics
-eco1-numerics: $(ECO1_SRC)/.done
-	python3 -B $(ECO1_SRC)/model/check_numerics.py
-
 # Stage targets that stop cleanly: cdm_rx-synth, cdm_rx-place, ...
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(level)-$(stage): $(call stamp,$(level),$(stage)))))
 .PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
@@ -320,15 +276,10 @@ EARLY_cdm_top := place build/flow/cdm_top/placed.def
 early-%: build/flow/%/stamps/$$(word 1,$$(EARLY_$$*)).done
 	signoff run signoff/$*.toml --early $(word 2,$(EARLY_$*)) --out build/signoff/$*.early
 
-# The ECO's top on its routed DEF
-.PHONY: early-cdm_top_eco1
-early-cdm_top_eco1: build/eco1/stamps/gds.done
-	signoff run signoff/cdm_top_eco1.toml --early build/eco1/final.def --out build/signoff/cdm_top_eco1.early
-
 # Whole sign-off of both levels and the project's own checks; the sign-off
 # writes its figures to runs/signoff.csv.
 .PHONY: signoff
-signoff: $(foreach level,$(LEVELS),$(level)-views) build/eco1/stamps/views.done
+signoff: $(foreach level,$(LEVELS),$(level)-views)
 	scripts/signoff.sh
 
 clean-flow-%:
@@ -352,133 +303,3 @@ floorplan-check-cdm_top: build/flow/cdm_top/stamps/place.done
 .PHONY: ci
 ci:
 	scripts/ci.sh
-
-# ECO 1 STAGES
-# Synthesis of the patched sources with the release's script, and the step
-# module alone for the copies that the ECO inserts.
-ECO1_RTL = $(addprefix $(ECO1_SRC)/,rtl/cdm_pkg.sv $(WRAPPERS) rtl/cdm_rx.sv rtl/cdm_top.sv) \
-  $(sort $(wildcard $(ECO1_SRC)/rtl/rx_*.sv $(ECO1_SRC)/rtl/top_*.sv))
-ECO1_STEP_SDC := constraints/cdm_top_eco1/step.sdc
-$(call update_key,build/eco1/keys/synth.key,$(RTL_cdm_top) $(wildcard eco/*.patch) $(SDC_cdm_top) $(ECO1_STEP_SDC) \
-  tools/synth.tcl tools/flow.mk tools/eco1.mk)
-
-# The copy of the sources is made again after any commit, but the synthesis
-# runs again only when its key, which holds the release's RTL, the patches and
-# the scripts, changes.
-build/eco1/stamps/synth.done: build/eco1/keys/synth.key build/flow/cdm_rx/stamps/views.done | $(ECO1_SRC)/.done
-	@mkdir -p $(@D)
-	$(call eco1_synthesize,cdm_top,$(ECO1_RTL),$(SDC_cdm_top),$(BLACKBOXES_cdm_top),$(EXTRA_LIBS_cdm_top),build/eco1/synth/1_2_yosys.v,build/eco1/synth)
-	$(call eco1_synthesize_step,$(ECO1_SRC)/rtl/top_estimator_step.sv,$(ECO1_STEP_SDC),build/eco1/step/top_estimator_step.v,build/eco1/step)
-	touch $@
-
-# The ECO's netlist patch and placement on the release's routed top. Every
-# estimator register reads the input stage in place of the response
-# register: the valid bits, whose peak qualifier is the kind bit, the tags,
-# and for the squarers the step register in place of the data. The changed
-# registers' fan-in is copied from the new synthesis, reusing nets of the
-# patched netlist that simulation finds equal, except for lane_clean, where
-# that picked a net that differs in rare states. The loop filter's registers
-# read update_cycle in place of stage_valid[6], and a gate that they share with
-# the busy logic is copied.
-ECO1_DELAYED := slope_valid update_skip slope_value* slope_lane* slope_index* table_state_new*
-ECO1_PLAN_ARGS = --targets 'u_estimator.*' --stage-from 'u_estimator.input_tag*' \
-  $(foreach r,0 1 2 3,--stage 'u_rsp.valid_q[$(r)]' 'u_estimator.input_valid[$(r)]' \
-    --stage 'u_rsp.kind_q[$(r)]' '!u_estimator.input_valid[$(r)]') \
-  --previous 'u_estimator.previous_data[%d][%d]' --step-register 'u_estimator.step_data[%d][%d]' \
-  --copy 'u_estimator.word_info[0][0]' --copy 'u_estimator.word_info[0][1]' --copy 'u_estimator.power_total*' \
-  --copy 'u_estimator.lane_clean*' --no-reuse 'u_estimator.lane_clean*' --copy 'u_estimator.loop_max*' \
-  --reset-like 'u_estimator.lane_clean[0]' \
-  $(foreach r,$(ECO1_DELAYED),--delayed 'u_estimator.$(r)') \
-  --delayed-read 'u_estimator.stage_valid[6]' 'u_estimator.update_cycle'
-# The step copies and the power_total cone are packed into boxes of free
-# rows, one each, that flow/cdm_top_eco1/clusters.txt gives in um.
-ECO1_CLUSTERS := flow/cdm_top_eco1/clusters.txt
-# The plan's arguments are part of the stage's inputs too.
-ECO1_PLAN_ARGS_FILE := build/eco1/keys/plan.args
-$(shell mkdir -p $(dir $(ECO1_PLAN_ARGS_FILE)))
-$(file >$(ECO1_PLAN_ARGS_FILE),$(ECO1_PLAN_ARGS))
-$(call update_key,build/eco1/keys/place.key,$(ECO1_PLAN_ARGS_FILE) scripts/eco_plan.py scripts/eco_netlist.py scripts/eco1_place.tcl scripts/eco1_measure.tcl scripts/eco1_size.tcl \
-  tools/eco1.mk $(ECO1_CLUSTERS))
-
-build/eco1/stamps/place.done: build/eco1/keys/place.key build/eco1/stamps/synth.done build/flow/cdm_top/stamps/views.done
-	@mkdir -p build/eco1/layout
-	python3 scripts/eco_plan.py --patched build/eco1/synth/1_2_yosys.v --routed $(call results,cdm_top)/6_final.v \
-	  --step build/eco1/step/top_estimator_step.v $(addprefix --liberty ,$(ECO1_PLAN_LIBS)) $(ECO1_PLAN_ARGS) \
-	  --out build/eco1/layout/plan.txt | tee build/eco1/layout/plan.log
-	$(call eco1_layout_script,scripts/eco1_place.tcl,$(ECO1_ENV) SDC=$(abspath $(SDC_cdm_top)) \
-	  ROUTE_LAYERS=flow/cdm_top/route_layers.tcl ECO_IN=$(call results,cdm_top)/6_final.odb \
-	  ECO_PLAN=build/eco1/layout/plan.txt ECO_CLUSTERS=$(ECO1_CLUSTERS) ECO_DIR=build/eco1/layout ECO_PLACED=build/eco1/layout/placed.odb) \
-	  > build/eco1/layout/place.log 2>&1 || { tail -20 build/eco1/layout/place.log; exit 1; }
-	grep '^ECO1' build/eco1/layout/place.log
-	touch $@
-
-# Detailed routing of the changed nets, repair on extracted parasitics while
-# the margins are missed, and fill.
-$(call update_key,build/eco1/keys/route.key,scripts/eco1_route.tcl scripts/eco1_measure.tcl scripts/eco1_size.tcl scripts/scaled_spef.tcl tools/eco1.mk tools/eco1_hooks.tcl)
-
-build/eco1/stamps/route.done: build/eco1/keys/route.key build/eco1/stamps/place.done
-	$(call eco1_layout_script,scripts/eco1_route.tcl,$(ECO1_ENV) SDC=$(abspath $(SDC_cdm_top)) \
-	  ROUTE_LAYERS=flow/cdm_top/route_layers.tcl ECO_IN=build/eco1/layout/placed.odb \
-	  ECO_START=$(call results,cdm_top)/6_final.odb ECO_DIR=build/eco1/layout \
-	  ECO_OUT=build/eco1/layout/6_1_fill.odb RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2") \
-	  > build/eco1/layout/route.log 2>&1 || { tail -20 build/eco1/layout/route.log; exit 1; }
-	grep '^ECO1' build/eco1/layout/route.log
-	touch $@
-
-# The flow's final report and GDS merge on the routed and filled ECO, and
-# its DEF. The release's routed constraints come along unchanged.
-build/eco1/stamps/gds.done: build/eco1/stamps/route.done
-	rm -rf $(ECO1_WORK) && mkdir -p $(ECO1_RESULTS)
-	cp build/eco1/layout/6_1_fill.odb $(ECO1_RESULTS)/5_route.odb
-	cp $(call results,cdm_top)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
-	$(call eco1_flow,do-finish do-gds) > build/eco1/finish.log 2>&1 || { tail -20 build/eco1/finish.log; exit 1; }
-	$(call eco1_layout_script,scripts/write_def.tcl,ODB=$(ECO1_RESULTS)/6_final.odb DEF=build/eco1/final.def) > build/eco1/write_def.log
-	touch $@
-
-# The release cells that the ECO removes, in the [frozen] except list of its
-# sign-off configuration; the check must fail on the bad list in
-# tests/cases/eco1_except.
-.PHONY: eco1-except eco1-except-check
-eco1-except: build/eco1/stamps/place.done
-	python3 scripts/eco1_except.py build/eco1/layout/removed.txt signoff/cdm_top_eco1.toml
-
-eco1-except-check: build/eco1/stamps/place.done
-	python3 scripts/eco1_except.py build/eco1/layout/removed.txt signoff/cdm_top_eco1.toml --check
-	@if python3 scripts/eco1_except.py tests/cases/eco1_except/removed.txt signoff/cdm_top_eco1.toml --check; \
-	  then echo "except check passed on tests/cases/eco1_except/removed.txt"; exit 1; fi
-
-# The picture of the elbow after the ECO, the release's cells in grey and the
-# ECO's in red, for the run record
-ECO1_PICTURE ?= build/eco1/elbow.png
-.PHONY: eco1-picture
-eco1-picture: build/eco1/stamps/gds.done
-	$(call eco1_layout_script,scripts/eco1_cell_boxes.tcl,ODB=$(ECO1_RESULTS)/6_final.odb \
-	  BOX="3800 1920 4760 2950" OUT=build/eco1/elbow_cells.txt) > build/eco1/picture.log 2>&1
-	klayout -zz -r scripts/eco1_picture.py -rd cells=build/eco1/elbow_cells.txt -rd png=$(ECO1_PICTURE) -rd width=500
-
-# Hand-off views of the ECO's top, built and checked as the release top's are
-build/eco1/stamps/views.done: build/eco1/stamps/gds.done
-	rm -rf build/eco1/views
-	$(call views,cdm_top,$(ECO1_RESULTS),build/eco1/views,build/eco1/final.def)
-	touch $@
-
-# Flat timing of the ECO's top after placement, before routing, on the
-# global-route estimates of the placement stage (the review's E4)
-.PHONY: flat-timing-cdm_top_eco1-placed
-flat-timing-cdm_top_eco1-placed: build/eco1/stamps/place.done build/flow/cdm_rx/stamps/views.done
-	mkdir -p build/eco1/placed_view
-	ln -sfn ../layout/placed.v build/eco1/placed_view/6_final.v
-	ln -sfn ../layout/placed_slow.spef build/eco1/placed_view/6_final.spef
-	$(call flat_timing,build/eco1/flat_placed,build/eco1/placed_view,build/eco1/placed_view)
-
-.PHONY: handoff-check-cdm_top_eco1
-handoff-check-cdm_top_eco1: build/eco1/stamps/views.done
-	$(call handoff_check,cdm_top,$(ECO1_RESULTS),build/eco1/views)
-
-.PHONY: eco1-synth eco1-place eco1-route eco1-gds eco1-views
-eco1-synth: build/eco1/stamps/synth.done
-eco1-place: build/eco1/stamps/place.done
-eco1-route: build/eco1/stamps/route.done
-eco1-gds: build/eco1/stamps/gds.done
-eco1-views: build/eco1/stamps/views.done

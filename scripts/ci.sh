@@ -23,25 +23,10 @@ step size-negative make size-check-negative
 step early-cdm_rx make early-cdm_rx
 step early-cdm_top make early-cdm_top
 
-# FUNCTION: LOCK, DESIGN, BENCH, MUTANTS
+# FUNCTION: LOCK, DESIGN, BENCH, COVERAGE, MUTANTS
 step function-cdm_rx signoff run signoff/cdm_rx.toml --only lock,design,bench,mutants --out build/ci/so-function-cdm_rx
-step function-cdm_top signoff run signoff/cdm_top.toml --only lock,design,bench,mutants --out build/ci/so-function-cdm_top
+step function-cdm_top signoff run signoff/cdm_top.toml --only lock,design,bench,coverage,mutants --out build/ci/so-function-cdm_top
 step fourstate-rtl make fourstate-cdm_rx-rtl fourstate-cdm_top-rtl
-
-# ECO 1: THE PATCHED COPY
-# The model's numerics and cases, and the lock, design, bench, coverage and mutant
-# checks of the patched top.
-step eco1-numerics make eco1-numerics
-step eco1-cases make eco1-cases-check
-step function-cdm_top_eco1 signoff run signoff/cdm_top_eco1.toml --only lock,design,bench,coverage,mutants --out build/ci/so-function-cdm_top_eco1
-
-# ECO 1: THE LAYOUT
-# The ECO's stages on the release's routed top through routing and the GDS,
-# its except list, its early sign-off and its netlist against the patched RTL.
-step eco1-layout make eco1-gds
-step eco1-except make eco1-except-check
-step early-cdm_top_eco1 make early-cdm_top_eco1
-step eq-cdm_top_eco1 make eq-cdm_top_eco1
 
 # NETLISTS
 step eq-cdm_rx make eq-cdm_rx

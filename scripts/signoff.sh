@@ -1,7 +1,6 @@
 #!/bin/bash
-# Whole sign-off of both levels and of ECO 1's top with the release bars, which
-# compare the figures with runs/signoff.csv, then the project's own checks, with
-# a count.
+# Whole sign-off of both levels with the release bars, which compare the figures
+# with runs/signoff.csv, then the project's own checks, with a count.
 set -u
 cd "$(dirname "$0")/.."
 STEP_LOGS=build/signoff-steps
@@ -11,8 +10,7 @@ jobs=${SIGNOFF_JOBS:-8}
 # SIGN-OFF
 step signoff-cdm_rx signoff run signoff/cdm_rx.toml --release -j "$jobs"
 step signoff-cdm_top signoff run signoff/cdm_top.toml --release -j "$jobs"
-step signoff-cdm_top_eco1 signoff run signoff/cdm_top_eco1.toml --release -j "$jobs"
-grep -h '^SIGNOFF' "$STEP_LOGS"/signoff-cdm_rx.log "$STEP_LOGS"/signoff-cdm_top.log "$STEP_LOGS"/signoff-cdm_top_eco1.log
+grep -h '^SIGNOFF' "$STEP_LOGS"/signoff-cdm_rx.log "$STEP_LOGS"/signoff-cdm_top.log
 
 # PROJECT CHECKS
 step size make size-cdm_rx size-cdm_top
@@ -22,12 +20,5 @@ step scan make scan-cdm_rx scan-cdm_top
 step fourstate make fourstate
 step flat-timing make flat-timing
 step handoff make handoff-check
-
-# PROJECT CHECKS OF ECO 1
-step eco1-except make eco1-except-check
-step eq-cdm_top_eco1 make eq-cdm_top_eco1
-step scan-cdm_top_eco1 make scan-cdm_top_eco1
-step flat-timing-cdm_top_eco1 make flat-timing-cdm_top_eco1
-step handoff-cdm_top_eco1 make handoff-check-cdm_top_eco1
 
 summary
