@@ -29,10 +29,6 @@ define flat_timing
 	exit $$status
 endef
 
-.PHONY: flat-timing flat-timing-cdm_top_eco1
+.PHONY: flat-timing
 flat-timing: build/flow/cdm_rx/stamps/views.done build/flow/cdm_top/stamps/gds.done
 	$(call flat_timing,$(FLAT_DIR),build/flow/cdm_top/results/ihp-sg13g2/cdm_top/base,build/flow/cdm_top/views)
-
-# The same on the ECO's top
-flat-timing-cdm_top_eco1: build/flow/cdm_rx/stamps/views.done build/eco1/stamps/views.done
-	$(call flat_timing,build/eco1/flat,$(ECO1_RESULTS),build/eco1/views)

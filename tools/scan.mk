@@ -19,12 +19,8 @@ SCAN_RX_NETLIST := build/flow/cdm_rx/results/ihp-sg13g2/cdm_rx/base/6_final.v
 SCAN_TOP_NETLIST := build/flow/cdm_top/results/ihp-sg13g2/cdm_top/base/6_final.v
 SCAN_PARTITION_NETLIST := build/flow/cdm_rx/views/cdm_rx.v
 
-SCAN_ECO1_NETLIST := build/eco1/flow/results/ihp-sg13g2/cdm_top/base/6_final.v
 
 SCAN_NETLISTS_cdm_rx := $(SCAN_RX_NETLIST)
-SCAN_NETLISTS_cdm_top_eco1 := $(SCAN_PARTITION_NETLIST) $(SCAN_ECO1_NETLIST)
-SCAN_TRACE_cdm_top_eco1 := --top cdm_top --partition cdm_rx --clocks 16=hclk
-SCAN_BENCH_cdm_top_eco1 := scan_top
 SCAN_NETLISTS_cdm_top := $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST)
 SCAN_TRACE_cdm_rx := --top cdm_rx
 SCAN_TRACE_cdm_top := --top cdm_top --partition cdm_rx --clocks 16=hclk
@@ -64,8 +60,3 @@ scan-cdm_rx: build/flow/cdm_rx/stamps/gds.done
 
 scan-cdm_top: build/flow/cdm_top/stamps/gds.done build/flow/cdm_rx/stamps/views.done
 	$(call scan_run,cdm_top)
-
-# The ECO's top: its chains hold the new flops
-.PHONY: scan-cdm_top_eco1
-scan-cdm_top_eco1: build/eco1/stamps/gds.done build/flow/cdm_rx/stamps/views.done
-	$(call scan_run,cdm_top_eco1)
