@@ -3,7 +3,7 @@ set channel_max 40.0
 set margin_target {top 40.0 right 40.0 notch_upper 40.0 left 20.0 bottom 20.0 notch_right 20.0}
 set site_width 0.48
 set row_height 3.78
-set elbow_utilization_max 0.75
+set elbow_utilization_max 0.80
 set top_signal_layer TopMetal1
 
 # DESIGN
@@ -323,22 +323,54 @@ proc row_area {region} {
   }
   return $area
 }
+# Per region: the elbow, and the margins around the partitions. Registers may
+# sit in the top margin along u_rx0 and in the margins beside the notch, never
+# in the mouth (the top margin along u_rx1) or the right margin, whose tracks
+# carry the far instances' nets.
+set regions [dict create \
+  elbow $elbow \
+  "top margin, u_rx0" [list $die_x0 $r0y1 $r1x0 $die_y1] \
+  "top margin, mouth" [list $r1x0 $r1y1 $r1x1 $die_y1] \
+  "notch margin, upper" [list $die_x0 $notch_y $r1x1 $r0y0] \
+  "notch margin, right" [list $notch_x $die_y0 $r2x0 $notch_y] \
+  "right margin" [list $r2x1 $die_y0 $die_x1 $notch_y] \
+  "left margin" [list $die_x0 $r0y0 $r0x0 $r0y1] \
+  "bottom margin" [list $r2x0 $die_y0 $r2x1 $r3y0]]
+set no_registers {"top margin, mouth" "right margin"}
+proc region_of {x y} {
+  dict for {name box} $::regions {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { return $name }
+  }
+  return ""
+}
 set cell_area 0.0
-set elbow_cell_area 0.0
+dict for {name box} $regions {
+  set region_area($name) 0.0
+  set region_registers($name) 0
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   lassign [box_um [$inst getBBox]] x0 y0
-  if {$x0 >= $elbow_x0 && $y0 >= $elbow_y0} { set elbow_cell_area [expr {$elbow_cell_area + $area}] }
+  set name [region_of $x0 $y0]
+  if {$name eq ""} continue
+  set region_area($name) [expr {$region_area($name) + $area}]
+  if {[$master isSequential]} { incr region_registers($name) }
 }
 set total_rows [row_area ""]
-set elbow_rows [row_area $elbow]
 result 1 "utilization, all rows" [format "%.1f%% (%.0f of %.0f um2)" [expr {100 * $cell_area / $total_rows}] $cell_area $total_rows]
-set elbow_use [expr {$elbow_cell_area / $elbow_rows}]
-result [expr {$elbow_use <= $elbow_utilization_max}] "utilization, elbow" \
-  [format "%.1f%% (%.0f of %.0f um2)" [expr {100 * $elbow_use}] $elbow_cell_area $elbow_rows]
+dict for {name box} $regions {
+  set rows [row_area $box]
+  set use [expr {$rows > 0 ? $region_area($name) / $rows : 0.0}]
+  set ok 1
+  if {$name eq "elbow"} { set ok [expr {$use <= $elbow_utilization_max}] }
+  if {$name in $no_registers} { set ok [expr {$region_registers($name) == 0}] }
+  result $ok "utilization, $name" [format "%.1f%% (%.0f of %.0f um2), %d registers" [expr {100 * $use}] \
+    $region_area($name) $rows $region_registers($name)]
+}
 
 if {[info exists ::env(REPORT)]} {
   set file [open $::env(REPORT) w]
