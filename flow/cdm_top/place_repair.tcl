@@ -59,4 +59,36 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
+
+# REGISTERS OUT OF THE MOUTH
+# Legalizing next to the full edge of the elbow can shift a register a few
+# sites left, into the top margin above u_rx1, whose tracks carry u_rx0's nets.
+# Such a register goes back into the elbow and is legalized again with the
+# mouth blocked. The mouth's buffers on the far nets stay where they are.
+source [file join [file dirname [info script]] geometry.tcl]
+set left [dbu [lindex [dict get $origin u_rx1] 0]]
+set bottom [dbu [expr {$top_arm_y + $rx_height}]]
+set right [dbu $elbow_x]
+set returned 0
+set held {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed]} continue
+  lassign [$inst getLocation] x y
+  if {$x < $left || $x >= $right || $y < $bottom} continue
+  if {[$master isSequential]} {
+    $inst setLocation $right $y
+    incr returned
+  } else {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+puts "registers returned from the mouth: $returned"
+if {$returned} {
+  set blockage [odb::dbBlockage_create $block $left $bottom $right [$die yMax]]
+  detailed_placement
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
