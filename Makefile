@@ -41,9 +41,9 @@ key = build/flow/$(1)/keys/$(2).key
 INPUTS_synth = $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl tools/flow.mk
 INPUTS_floorplan = $(SDC_$(1)) $(wildcard $(addprefix flow/$(1)/,config.mk tracks.tcl route_layers.tcl macros.tcl pdn.tcl scan_swap.tcl))
 INPUTS_place = $(wildcard $(addprefix flow/$(1)/,pins.tcl elbow.tcl scan_stitch.tcl place_repair.tcl))
-INPUTS_cts = $(wildcard flow/$(1)/post_cts.tcl flow/$(1)/clock_trunk.tcl)
+INPUTS_cts = $(wildcard flow/$(1)/post_cts.tcl flow/$(1)/clock_trunk.tcl flow/$(1)/clock_cells.tcl flow/$(1)/clock_trim.tcl)
 INPUTS_route = $(wildcard flow/$(1)/route_layers.tcl)
-INPUTS_eco = scripts/eco.tcl tools/flow.mk
+INPUTS_eco = scripts/eco.tcl tools/flow.mk $(wildcard flow/$(1)/clock_trim.tcl flow/$(1)/clock_cells.tcl)
 INPUTS_gds = scripts/write_def.tcl
 INPUTS_views = $(wildcard flow/$(1)/views.tcl) scripts/scaled_spef.tcl scripts/handoff_sdc.tcl constraints/$(1)/shift.sdc $(BUDGET_INPUTS_$(1)) \
   $(MODEL_INPUTS_$(1))
@@ -82,10 +82,14 @@ build/flow/%/stamps/route.done: build/flow/%/keys/route.key build/flow/%/stamps/
 	touch $@
 
 # The ECO repairs what extraction shows on the routed and filled database and
-# routes the touched nets again. It always starts from the router's result.
+# routes the touched nets again. It always starts from the router's result. The
+# top first trims its designed clock's taps against the partitions' mean
+# register latency.
+TRIM_cdm_top = CLOCK_TRIM=flow/cdm_top/clock_trim.tcl CLOCK_TRIM_ARRIVAL=build/flow/cdm_rx/views/cdm_rx_slow.arrival \
+  ECO_HOLD_TARGET=0.15
 build/flow/%/stamps/eco.done: build/flow/%/keys/eco.key build/flow/%/stamps/route.done
 	@mkdir -p build/flow/$*/eco
-	$(call layout_script,scripts/eco.tcl,$(REPAIR_ENV) SDC=$(abspath $(SDC_$*)) \
+	$(call layout_script,scripts/eco.tcl,$(REPAIR_ENV) $(TRIM_$*) SDC=$(abspath $(SDC_$*)) \
 	  ECO_IN=$(call results,$*)/5_3_fillcell.odb ECO_OUT=$(call results,$*)/5_route.odb \
 	  ECO_DIR=build/flow/$*/eco RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  ROUTE_LAYERS=flow/$*/route_layers.tcl FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \

@@ -20,6 +20,7 @@ source [file join [file dirname [info script]] scaled_spef.tcl]
 
 proc extract {name} {
   set out $::out
+  set ::extraction $name
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $out/$name.spef
   read_spef -corner slow [scaled_spef $out/$name.spef 1.12 $out/${name}_slow.spef]
@@ -39,30 +40,22 @@ slacks "round 0"
 report_checks -path_delay max -corner slow -format end -group_path_count 10
 report_checks -path_delay min -corner fast -format end -group_path_count 10
 
-# REPAIR
-# A round repairs with the parasitics of the last extraction, places the
-# changed cells, routes the nets of every cell that was added, resized or
-# moved, and extracts again. Rounds stop once both corners keep their targets.
-# The margins cover the sign-off's own extraction and via resistance.
-proc round {number} {
-  set block [ord::get_db_block]
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# ROUTING OF CHANGES
+# The nets of every cell that was added, resized or moved since the placement
+# was taken are routed again, and the level is extracted again.
+proc placement {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
+  return $state
+}
 
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 0.12
-  repair_timing -hold -hold_margin 0.07
-  detailed_placement
-  check_placement
-
+proc route_changes {before name label} {
   set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
+  foreach inst [[ord::get_db_block] getInsts] {
     set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -72,19 +65,42 @@ proc round {number} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  puts "ECO round $number routes [dict size $touched] nets again"
+  puts "ECO $label routes [dict size $touched] nets again"
   global_route -end_incremental
 
   detailed_route -output_drc $::out/eco_drc.rpt -verbose 0
   filler_placement $::env(FILL_CELLS)
   global_connect
-  extract round$number
-  slacks "round $number"
+  extract $name
+  slacks $label
+}
+
+# REPAIR
+# A round repairs with the parasitics of the last extraction, places the
+# changed cells, routes them again and extracts again. Rounds stop once both
+# corners keep their targets. The margins cover the sign-off's own extraction
+# and via resistance.
+proc round {number} {
+  set before [placement]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.12
+  repair_timing -hold -hold_margin [expr {$::hold_target + 0.02}]
+  detailed_placement
+  check_placement
+  route_changes $before round$number "round $number"
 }
 
 file copy -force $::env(ROUTE_DRC) $out/eco_drc.rpt
+
+# A level with a designed clock trims its taps on the routed clock first.
+if {[info exists ::env(CLOCK_TRIM)]} { source $::env(CLOCK_TRIM) }
+
 set setup_target 0.08
+# A level repaired on budget models may ask for more hold margin, because its
+# sign-off times the port paths against the partitions' own views.
 set hold_target 0.05
+if {[info exists ::env(ECO_HOLD_TARGET)]} { set hold_target $::env(ECO_HOLD_TARGET) }
 for {set number 1} {$number <= 3} {incr number} {
   if {[worst_slack -max -corner slow] >= $setup_target && [worst_slack -min -corner fast] >= $hold_target
       && [worst_slack -min -corner slow] >= $hold_target} break
@@ -94,9 +110,9 @@ for {set number 1} {$number <= 3} {incr number} {
 check_antennas -report_file $out/antennas.log
 if {![design_is_routed]} { error "nets left unrouted by the ECO" }
 write_db $::env(ECO_OUT)
-file copy -force $out/round[expr {$number - 1}].spef $out/after.spef
-file copy -force $out/round[expr {$number - 1}]_slow.spef $out/after_slow.spef
-file copy -force $out/round[expr {$number - 1}]_fast.spef $out/after_fast.spef
+file copy -force $out/$::extraction.spef $out/after.spef
+file copy -force $out/${::extraction}_slow.spef $out/after_slow.spef
+file copy -force $out/${::extraction}_fast.spef $out/after_fast.spef
 slacks after
 report_checks -path_delay max -corner slow -format end -group_path_count 10
 report_checks -path_delay min -corner fast -format end -group_path_count 10

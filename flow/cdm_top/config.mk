@@ -2,7 +2,7 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
-PARTITION_VIEWS ?= $(PROJECT_DIR)/build/flow/cdm_rx/views
+export PARTITION_VIEWS ?= $(PROJECT_DIR)/build/flow/cdm_rx/views
 
 # DESIGN
 export DESIGN_NAME = cdm_top
@@ -79,7 +79,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # takes only the elbow's nets. It is off: without a trim after routing its
 # taps came out up to 0.7 ns apart, against 0.49 ns of skew with the bounded
 # stock tree (run R10).
-CLOCK_TRUNK ?= 0
+CLOCK_TRUNK ?= 1
 ifeq ($(CLOCK_TRUNK),1)
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export CTS_ARGS = -clk_nets {clk_elbow hclk} -sink_clustering_size $(CTS_CLUSTER_SIZE) \

@@ -30,6 +30,8 @@ foreach bank {0 1} {
   while {[clock_lead $macro $flop] < 0.45} {
     set driver [net_driver [$clock_pin getNet]]
     if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    # A designed tap is balanced for the bank already and stays
+    if {[[$driver getInst] isDoNotTouch]} break
     set upstream [[[$driver getInst] findITerm A] getNet]
     set left [$clock_pin getNet]
     $clock_pin disconnect
@@ -45,5 +47,9 @@ foreach bank {0 1} {
   }
   puts [format "bank %d clock moved up %d levels, leads its capture flops by %.3f ns" $bank $levels [clock_lead $macro $flop]]
 }
+
+# DESIGNED CLOCK
+set ::env(CLOCK_TRIM_ARRIVAL) $::env(PARTITION_VIEWS)/cdm_rx_slow.arrival
+source [file join [file dirname [info script]] clock_trim.tcl]
 
 source [file join [file dirname [info script]] ../cdm_rx/post_cts.tcl]
