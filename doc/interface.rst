@@ -319,19 +319,28 @@ is unmapped, including 0x10C + 16e.
      - ENTRY_STATE(e)
      - RO
      - 0
-     - [15:0] loop-filter state (the previous error)
+     - [15:0] loop-filter state, the previous error e ≈ 2048 (A - B) /
+       (A + B)
 
 Counters are 32 bits, count from the core reset and wrap. A loop that is
-disabled neither updates nor counts. LOOP_MAX is the estimator's cycles plus 5,
-the maximum over every update since the core reset.
+disabled neither updates nor counts.
 
-Release 1.1 (ECO 1) changes the estimator's discriminator and the scale of the
-loop's error, as the specification's section ECO 1 gives them. ENTRY_STATE then
-holds e ≈ 2048 (A - B) / (A + B) instead of 4096 d / P(kept bin 1), and the
-corrected slopes differ from release 1.0's. The estimator takes the peaks
-through one more register stage and takes the error one stage later, so the
-loop and LOOP_MAX grow from 13 to 15 cycles. LOOP, its reset value, every
-other reset value and the register map are unchanged.
+LOOP_MAX is the longest correction loop, in cycles, over every corrected slope
+sent since the core reset. For each one the estimator counts the 8 cycles
+from the target's last peak (kept bin 3 of transmitter 3) in its input stage to
+the corrected slope in the top's command register. It adds one for
+the top's input register and 5 for the cycles outside the top at s = 0 (the
+specification's section Correction loop), so LOOP_MAX reads 14 once a slope has
+been sent. The 5 cycles are a constant, so repeater stations would not show in
+it.
+
+ENTRY_STATE holds the early-late error e of the specification's section
+Estimator and loop filter, A and B being the squared halved steps into kept
+bins 2 and 1. Release 1.0 held e ≈ 4096 d / P(kept bin 1) there, with
+d = P(kept bin 2) - P(kept bin 0), and its loop was 13 cycles. Release 1.x's
+ECO 1 had release 2.0's error and a loop of 15 cycles. The corrected slopes of
+release 2.0 therefore differ from release 1.0's. LOOP, its reset value, every
+other reset value and the register map are release 1.0's.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -527,9 +536,9 @@ One word per cycle while ``rsp_valid`` is high.
      - the bin, in the sample format
 
 A peak that the bin selector presents in cycle s is in the partition's output
-register in cycle s+2, never later. From release 1.1 the estimator takes steps
-between neighbouring kept bins, so kept bins 1 and 2 of a transmitter must each
-follow the bin before in the cycle before. A group that breaks this has its
+register in cycle s+2, never later. The estimator takes steps between
+neighbouring kept bins, so kept bins 1 and 2 of a transmitter must each follow
+the bin before in the cycle before. A group that breaks this has its
 update skipped and counted in CNT_SKIPPED. The bin selector always presents the
 four kept bins in consecutive cycles. Results wait in a queue of two words per
 lane (four at LANES = 3). A lane presents its kept bins in bursts of four every 32

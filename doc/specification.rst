@@ -161,9 +161,9 @@ we derive here, and the lane parameters must keep P inside it.
   159 + P. It must finish before the reorder buffer is read again at cycle 288,
   so P ≤ 128.
 - The last first-pass peak of target n+1 is presented at about 131 + P. Its
-  corrected slope reaches the pending register 13 cycles later (see Correction
+  corrected slope reaches the pending register 14 cycles later (see Correction
   loop). The pending register is reloaded at cycle 160, so the corrected slope
-  must arrive after it: 131 + P + 13 > 160, which needs P ≥ 17.
+  must arrive after it: 131 + P + 14 > 160, which needs P ≥ 16.
 
 At LANES = 2 the peak and result bursts of the two lanes never meet. Each
 transform yields four kept bins in four consecutive cycles, every 32 cycles, and
@@ -264,17 +264,55 @@ Lane arithmetic
 Estimator and loop filter
 -------------------------
 
-With P(x) = I² + Q² as an unsigned 32-bit value, for every receiver r and
-transmitter k:
+The estimator measures how far a target's peak lies from the window centre,
+kept bin 1, with an early-late ratio. The kept bins are complex, and two
+neighbouring bins of a tone are in antiphase when the tone lies between them,
+so X2 - X1 and X1 - X0 act as filters centred half a bin above and below the
+centre. With P(x) = I² + Q² as an unsigned value, for every receiver r and
+transmitter k, with kept bins X0, X1 and X2:
 
-- d = P(kept bin 2) - P(kept bin 0) and p = P(kept bin 1).
-- Dsum is the sum of the 16 values of d (signed, 38 bits) and Psum the sum of the
-  16 values of p (unsigned, 37 bits).
-- If Psum = 0, e = 0. Otherwise m is the position of the leading one of Psum and
-  mant the five bits below it, filled with zeros when m < 5. With
+- step(x, p) = min(32767, (x - p + 1) >>> 1), applied to I and to Q. This is
+  the difference halved and rounded up. Only x - p = 65,535 needs the clip.
+- B = P(step(X1, X0)) and A = P(step(X2, X1)).
+- Dsum is the sum of the 16 values of A - B (signed, 38 bits) and Psum the sum
+  of the 16 values of 2(A + B) (unsigned, 37 bits).
+- If Psum = 0, e = 0. Otherwise m is the position of the leading one of Psum
+  and mant the five bits below it, filled with zeros when m < 5. With
   RECIP[mant] = min(65535, round(65536 × 32 / (32 + mant))),
-  e = clamp16((Dsum × RECIP[mant]) >>> (m + 4)). This approximates
-  4096 Dsum / Psum.
+  e = clamp16((Dsum × RECIP[mant]) >>> (m + 4)).
+
+This approximates 4096 Dsum / Psum, and because of the factor of two in Psum,
+e ≈ 2048 R with the early-late ratio R = (A - B) / (A + B) over the sums. The
+factor of two is one more right shift of e than the plain sum would give, which
+the loop's gains need (section Loop gains). ENTRY_STATE holds e.
+
+For a tone δ bins above the window centre, the model's numerics check
+(``check_numerics.py``) gives R as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - δ (bins)
+     - 0.02
+     - 0.05
+     - 0.15
+     - 0.3
+     - 0.5
+     - 0.9
+   * - R
+     - 0.040
+     - 0.099
+     - 0.293
+     - 0.549
+     - 0.799
+     - 0.994
+
+R is linear in δ near zero, bounded by ±1, and keeps the sign of δ over the
+whole window, checked every 0.027 bin from 0.027 to 15.9 bins. One bin is
+2,048 slope units, and the lane removes the slope it is given, so a slope error
+E leaves the tone E / 2048 bins below the centre, and near lock e ≈ -2E. The
+denominator is about twice the centre power there, so it does not vanish where
+the loop settles.
 
 The filter is an incremental proportional and integral filter on 17-bit signed
 values. It reads the entry's state e_prev and slope s from the target table when
@@ -285,6 +323,187 @@ it finishes:
 
 kp_shift and ki_shift come from the active LOOP register at the cycle of the
 update (reset values 2 and 3).
+
+Widths
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - Value
+     - Range
+     - Bits
+   * - Step, I or Q
+     - -32,767 to 32,767 (in operation the kept bins stay within about ±8,200)
+     - 16, signed
+   * - Square of one step part
+     - below 2^30
+     - 30
+   * - Power of one word, four receivers, I and Q
+     - below 2^33
+     - 34
+   * - Psum, 2(A + B) over 16 pairs
+     - below 2^37
+     - 37
+   * - Dsum
+     - at most Psum / 2 in magnitude
+     - 38, signed
+   * - Dsum shifted left by 36 - m
+     - below 2^36 in magnitude
+     - 42, signed
+
+Loop gains
+----------
+
+With e ≈ -2E, the filter's increment gives E(n+1) = (1 - a - b) E(n) + a E(n-1),
+with a = 2^(1 - kp_shift) and b = 2^(1 - ki_shift). The loop is stable when
+a < 1 and 2a + b < 2. The roots are 0.84 and -0.59 with the reset gains
+(kp_shift 2, ki_shift 3) and 0.53 and -0.06 with the gains that the cases
+program (kp_shift 6, ki_shift 2). Without the extra shift of e the reset gains
+would give a root at -1.28 and the loop would ring, so the shift is in the
+estimator and LOOP and its reset value stay as release 1.0 had them.
+
+The bit-accurate model confirms the stable range on a noise-free tone. The
+table gives the chirps after which the slope error stays within 60 units, from
++1,200 and from -4,000, over 60 chirps (``python3 -B model/check_numerics.py
+--gains``, release 2.0's model).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kp_shift
+     - ki_shift 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6 to 15
+   * - 0
+     - never
+     - never
+     - never
+     - never
+     - never
+     - never
+     - never
+   * - 1
+     - never
+     - never
+     - never
+     - never
+     - never, 60
+     - never
+     - never
+   * - 2
+     - never
+     - never
+     - 7, 14
+     - 15, 28
+     - 29, 56
+     - 58, never
+     - never
+   * - 3
+     - never
+     - 3, 6
+     - 6, 13
+     - 13, 26
+     - 27, 53
+     - 52, never
+     - never
+   * - 6
+     - never
+     - 2, 5
+     - 5, 12
+     - 12, 24
+     - 24, 49
+     - 47, never
+     - never
+   * - 7 to 15
+     - never
+     - 2, 5
+     - 5, 12
+     - 11, 24
+     - 24, 49
+     - 47, never
+     - never
+
+- kp_shift 0 or 1, every ki_shift 0, and kp_shift 2 with ki_shift 1 ring
+  without settling.
+- The loop is stable and settles for kp_shift 2 to 15 with ki_shift 2 to 5,
+  and for kp_shift 3 to 15 with ki_shift 1. Within 60 chirps it settles from
+  both starts up to ki_shift 4, and at ki_shift 5 from +1,200 only. kp_shift 4
+  and 5 lie between the rows for 3 and 6.
+- From ki_shift 6 on the loop stays stable but is slow, and neither start
+  settles within the table's 60 chirps. From ki_shift 11 on, e >>> ki_shift is
+  0 or -1 for any error below half a bin, so the integral no longer removes the
+  error.
+
+Loop targets
+------------
+
+The model holds the loop to the targets below. The figures come from
+``python3 -B model/check_numerics.py`` on release 2.0's model, on a single
+target of the cases' amplitude (500) at a true slope of 400 units. "Cases'
+noise" is the cases' 150 LSB rms per bin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 24 32
+
+   * - Figure
+     - Target
+     - Model
+   * - Cases' gains, from ±300, ±600 and ±1,200, cases' noise
+     - within 60 after 6 chirps
+     - within 60 from chirp 3 to 6
+   * - Cases' gains, from ±1,900, ±2,500 and ±4,000, cases' noise
+     - within 60 after 20 chirps
+     - within 60 from chirp 7 to 12
+   * - Reset gains, every start above, cases' noise
+     - within 60 within 40 chirps
+     - within 60 from chirp 7 to 28
+   * - Any start, cases' noise, up to 60 chirps
+     - never past 60 again
+     - never past 60 again
+   * - Spread at twice the cases' noise, chirps 41 to 60
+     - reported
+     - rms 4.3 and largest 13 (cases' gains), rms 7.4 and largest 18 (reset
+       gains)
+   * - Noise free, cases' gains, after 6 chirps from 1,200
+     - reported
+     - 29 (32 in floating point)
+   * - Noise free, cases' gains, after 6 chirps from 4,000
+     - reported
+     - 1,103 (1,131 in floating point)
+   * - Noise free, reset gains, after 40 chirps from 4,000
+     - reported
+     - 2 (6 in floating point)
+   * - e against floating point, from the model's kept bins
+     - within \|e\|/32 + 2
+     - within \|e\|/32 + 1.04
+   * - e against a floating-point lane, 100 targets
+     - within \|e\|/32 + 4
+     - within \|e\|/32 + 2.85
+
+Release 1.0's discriminator
+---------------------------
+
+Release 1.0's estimator used d = P(kept bin 2) - P(kept bin 0), with Dsum the
+sum of d, Psum the sum of P(kept bin 1) and the same normalization, so that
+e ≈ 4096 d / P(kept bin 1). d grows with the cube of the peak's offset near
+zero, so the correction fades as the loop converges. The model keeps it only as
+the numerics check's baseline. At the cases' gains its slope error from ±300,
+±600 and ±1,200 units is still 235 to 315 units (0.11 to 0.15 bin) after six
+chirps (``check_numerics.py``, the power loop).
+
+The estimator's RTL changed after the RTL freeze because of that result of the
+model's numerics check and because of design review E1 (design review record,
+section Review of ECO 1). The first replacement, Re(conj(X1) (X0 - X2)),
+changes sign beyond one bin and lets the loop run away, so the early-late ratio
+was taken. Release 1.x carried it as ECO 1 (section ECO 1), and release 2.0
+puts it into the top's RTL.
 
 Correction loop
 ===============
@@ -304,19 +523,125 @@ lane's pending-slope register in all four partitions. The limit is 16 cycles.
    * - Partition output register to top input register
      - 1 + s
    * - Estimator, top input register of the last peak to top command register
-     - at most 8
+     - 9
    * - Top command register to partition command register
      - 1 + s
    * - Partition command register to pending-slope register
      - 1
    * - Total
-     - at most 13 + 2s
+     - 14 + 2s
 
 s is the number of repeater stations between the top and each partition. We
-plan s = 0, which gives 13 cycles and 3 cycles of margin. If flat timing needs
-stations, s = 1 gives 15 cycles. s must be equal on all four arms, because the
-estimator needs the four receivers' peaks in one cycle. LOOP_MAX reports the
-longest loop seen, counted as the estimator's cycles plus 5.
+plan s = 0, which gives 14 cycles and 2 cycles of margin. If flat timing needs
+stations, s = 1 gives 16 cycles, exactly the limit, with no cycle to spare. s
+must be equal on all four arms, because the estimator needs the four receivers'
+peaks in one cycle. LOOP_MAX reports the longest loop seen, as the interface
+document, section Registers, defines it. In every run of ``make sim`` on
+release 2.0's RTL it reads 14. Release 1.0's estimator took 8 cycles (loop 13),
+and release 1.x's ECO 1 took 10 (loop 15).
+
+Estimator pipeline
+------------------
+
+The kept bins of one transmitter arrive in four consecutive cycles, bin 0
+first, one word from each partition in each cycle. The estimator's input stage
+registers the halved step between the word in the top's input register and the
+word of the cycle before, which a 128-bit previous-word register holds, for each
+of the eight 16-bit parts (``top_estimator_step``). It registers the words'
+valid bits and tags with them, and the rest of the estimator works on this
+stage. The power unit's eight squarers and three register stages square the
+step, and each word's take code follows it down the stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept bin
+     - Square of the step from
+     - Dsum
+     - Psum
+   * - 0
+     - the word before the group
+     - unchanged
+     - unchanged
+   * - 1
+     - kept bin 0 (B)
+     - minus B
+     - plus 2B
+   * - 2
+     - kept bin 1 (A)
+     - plus A
+     - plus 2A
+   * - 3
+     - not squared
+     - unchanged
+     - unchanged
+
+A step is taken only from two words of one lane and transmitter in adjacent
+cycles with consecutive bins. A word of kept bin 1 or 2 that does not follow,
+in the cycle before, the aligned word of the bin before makes its target
+unclean, so the target is skipped and counted in CNT_SKIPPED, as a marked or
+misaligned one is. The partitions never present kept bins in any other order,
+so this happens only after a fault. The model's numerics check drives a marked
+word, two swapped bins on one receiver and a gap before bin 1 through these
+rules. No testbench run drives them, because the partitions cannot present such
+a group.
+
+Cycles below count from the target's last peak (kept bin 3 of transmitter 3) in
+the top's input register. A of transmitter 3 is the last term of both sums and
+is one cycle ahead of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Cycle
+     - Control stage
+     - Estimator
+   * - 0
+     -
+     - last peak in the input register, the step into kept bin 2 of
+       transmitter 3 (its A) in the input stage
+   * - 1
+     -
+     - last peak in the input stage, where the target's finish is accepted.
+       A in the power unit's first register stage (the partial squares)
+   * - 2
+     - 1
+     - A in the second stage (one sum per receiver)
+   * - 3
+     - 2
+     - A in the third stage (the sum of the four receivers), added to Dsum
+       and Psum, which are written at the cycle's end. The scale's
+       leading-one search takes Psum's next value
+   * - 4
+     - 3
+     - Dsum shifted left by 36 - m, RECIP[mant] looked up
+   * - 5
+     - 4
+     - product halves, the entry's slope read from the table
+   * - 6
+     - 5
+     - product summed and clamped to e
+   * - 7
+     - 6
+     - loop filter, s_new
+   * - 8
+     -
+     - corrected slope and table write
+   * - 9
+     -
+     - corrected slope in the top's command register
+
+The scale needs Psum one cycle ahead of Dsum. In release 1.0 Psum's last term
+(kept bin 1) came a cycle before Dsum's (kept bin 2). With the early-late ratio
+both last terms come with A of transmitter 3, so the scale takes Psum's next
+value, the accumulator's input, in the cycle in which the lane's sum is
+written, and the update stays at control stage 6. The estimator takes one cycle
+more than release 1.0's, for the input stage. This puts Psum's adder in front of
+the leading-one search. ECO 1 tried the same on its own placement, where the
+path through the adder into the scale's first stage missed by 5.6 ns (run R18),
+so it waited a cycle instead (section ECO 1). Release 2.0's timing of the path
+has not been measured on a layout yet.
 
 Each lane holds three slopes:
 
@@ -327,18 +652,19 @@ Each lane holds three slopes:
 At slot cycle 160 the second-pass slope is loaded from the pending slope, and in
 the same cycle the pending slope is loaded with the first-pass slope of the
 target whose first pass just ended (target n+1). A corrected slope for that
-target then replaces it about 13 cycles later. A target whose update is skipped
+target replaces it 14 cycles after the target's last first-pass peak (section
+Latency windows). A target whose update is skipped
 runs its second pass with its own first-pass slope. A corrected slope whose
 target index does not match target n+1 is ignored and reported on
 ``st_error[2]``.
 
 The estimator makes no update, and sends nothing, when the loop is disabled. It
 counts a skipped update when any peak is marked (its descriptor named an
-incomplete chirp) or when the four partitions' peaks are not aligned (every peak
-word present from all four partitions in one cycle with equal tags). When only
-the entry's host-written flag blocks the update, the corrected slope is still sent
-to the partitions, because the target in flight uses it, but the table is not
-written.
+incomplete chirp), when the four partitions' peaks are not aligned (every peak
+word present from all four partitions in one cycle with equal tags), or when a
+step is not taken from the word of the bin before. When only the entry's
+host-written flag blocks the update, the corrected slope is still sent to the
+partitions, because the target in flight uses it, but the table is not written.
 
 Configuration sets and commit
 =============================
@@ -477,6 +803,11 @@ read.
 
 Floorplan and clocking
 ======================
+
+The partition does not change in release 2.0. The top's layout figures in this
+section (placement, utilization, routing and clock) are release 1.x's, those of
+release 1.0's top without the ECO (run R13), until release 2.0's top is laid
+out.
 
 Outline
 -------
@@ -1018,6 +1349,17 @@ two area recoveries of run R02 (three real products per complex multiply, and
 result queues of two words per lane). The estimates are therefore corrected to
 the design, and the design is neither padded nor cut to meet them.
 
+The top's figures in this section are release 1.x's, those of release 1.0's top
+without the ECO (run R13). Release 2.0 changes the estimator, and the top's size
+plan is corrected once, at the first synthesis of the new estimator, with the
+estimator's cells beside release 1.0's. Until then the plan and band below
+stay. ECO 1's layout gives an estimate of the change: its halved steps took
+1,096 cells, its new flip-flops 308 and Psum's own adder 481 (run R21, counted
+in run R23). That is about 1,900 cells before repair, about 300 of them
+flip-flops (256 in the previous-word register and the registered steps), and a
+top of about 28,400 cells, inside the present band. The ECO's copied fan-in,
+clock leaf copies and buffers do not recur in a synthesized top.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -1231,10 +1573,11 @@ and two packer SRAMs are left out.
      - 3,444
      - 432,936
 
-The top is 6,478 cells over the estimate, and the estimator alone is 14,967
-cells, 57% of the top. Its bin powers square the I and Q parts of the four
-receivers' bins, eight 16-bit squares per peak word, each built from three
-8 × 8 products and summed in three register stages. Its normalization finds the
+In release 1.x the top is 6,478 cells over the estimate, and the estimator
+alone is 14,967 cells, 57% of the top. Its bin powers square the I and Q parts
+of the four receivers' bins, eight 16-bit squares per peak word, each built
+from three 8 × 8 products and summed in three register stages. In release 2.0
+the same squarers take the halved steps instead. Its normalization finds the
 leading one of the 37-bit power sum, shifts the 38-bit discriminator sum and
 multiplies it by a 16-bit reciprocal in two 8-bit halves.
 
@@ -1251,9 +1594,10 @@ Lanes
 the partition finishes 8 targets per chirp. At LANES = 3 the lane offset is 96
 cycles, a multiple of the 32-cycle transform, so two lanes present their
 first-pass peaks in the same cycles: lane L's transmitter 3 and lane L+1's
-transmitter 0 meet. The response bus carries one word per cycle and peaks may not
-wait without lengthening the loop past 16 cycles, so LANES = 3 needs a second
-peak path or a different offset before it can be used.
+transmitter 0 meet. The response bus carries one word per cycle, and a burst of
+peaks that waits its four cycles would make the loop 18 cycles, past the limit
+of 16, so LANES = 3 needs a second peak path or a different offset before it
+can be used.
 
 Results
 =======
@@ -1263,6 +1607,12 @@ testbench ("bench"). Run R13 is the redrawn layout of both levels with its flat
 timing. The whole sign-off of the partition (run R14) and of the top (run R15)
 gives the figures that only it measures. Figures that rest on the kit's SRAM
 Liberty are as good as that model.
+
+Release 2.0 changes only the top's estimator. The partition is release 1.0's,
+so its figures stand. The layout, timing, size and power figures of the top and
+of the assembled design are release 1.x's (release 1.0's top without the ECO)
+until release 2.0's top is laid out and signed off. The bench figures are
+release 2.0's, from ``make sim`` on its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1328,19 +1678,19 @@ Liberty are as good as that model.
      - R13
    * - Correction loop
      - 16 cycles
-     - 13 cycles in every run
-     - R15 (bench)
+     - 14 cycles in every run (13 in release 1.0, 15 with ECO 1)
+     - bench, 12 of 12 runs
    * - Cycles per target per lane
      - 288
      - 288
-     - bench
+     - bench, workload
    * - Static IR drop, partition and top
      - 1.0% and 1.5%
      - 0.220% and 0.439%, 0.66% together, the top fed at its 137 feed points
      - R15
 
-Both levels give SIGNOFF PASS in one ``make signoff`` from a clean checkout
-(run R15), with the locked goals on ``die_area_um2`` met (1.758 mm² against
+In release 1.0 both levels gave SIGNOFF PASS in one ``make signoff`` from a
+clean checkout (run R15), with the locked goals on ``die_area_um2`` met (1.758 mm² against
 1.77 mm², and a box of 14.004 mm² against 14.1 mm²).
 
 We build LANES = 2. The first synthesis gave 43,200 cells per partition, cut to
@@ -1353,238 +1703,30 @@ estimate and the reservation.
 ECO 1
 =====
 
-Release 1.1 changes the estimator's discriminator. Release 1.0's
-d = P(kept bin 2) - P(kept bin 0) grows with the cube of the peak's offset from
-the window centre near zero, so the correction fades as the loop converges and
-the slope error settles near 0.12 bin. The early-late ratio that replaces it is
-linear near zero and bounded by ±1.
+From release 1.1 on, release 1.x carried the early-late discriminator as ECO 1,
+an ECO of release 1.0's routed top. Release 1.0's RTL, model, testbench and
+scripts stayed as they were, so that make still rebuilt release 1.0. Patches in
+``eco/`` changed ``top_estimator``, added ``top_estimator_step`` and changed the
+model, the testbench and the cases in a copy of the sources. A scripted stage
+then replaced the estimator's logic in the routed database, placed the new
+cells in free rows of the elbow without moving any other cell, hung the new
+flip-flops on leaf nets of the existing clock tree, routed incrementally and
+repaired timing. The ECO had its own sign-off configuration, ``cdm_top_eco1``.
+Release 2.0 has none of these, and release 1.x is built from its own release
+commit (Surdo-CDM releases).
 
-We deliver the change as an ECO of the top. The release's RTL, model, testbench
-and scripts stay as they are, so that make still rebuilds release 1.0. The
-patches in ``eco/`` are applied by ``make eco1-src`` to a copy of the sources in
-``build/eco1/src``: the RTL patch changes ``top_estimator`` and adds
-``top_estimator_step``, and the test patch changes the model, the testbench and
-the copy's design file. The ECO's testbench cases are in ``tests/cases/eco1``.
-LOOP and its reset value, every register outside the estimator, the ports, the
-partitions, their views and the port budget set stay as they are.
-
-Discriminator
--------------
-
-The kept bins of one transmitter are complex, and two neighbouring bins of a
-tone are in antiphase when the tone lies between them. X2 - X1 and X1 - X0 are
-therefore filters centred half a bin on either side of the centre. For every
-receiver r and transmitter k, with kept bins X0, X1 and X2:
-
-- step(x, p) = min(32767, (x - p + 1) >>> 1), applied to I and to Q. This is
-  the difference halved and rounded up. Only x - p = 65,535 needs the clip.
-- B = P(step(X1, X0)) and A = P(step(X2, X1)).
-- Dsum is the sum of the 16 values of A - B (signed, 38 bits) and Psum the sum
-  of the 16 values of 2(A + B) (unsigned, 37 bits).
-- If Psum = 0, e = 0. Otherwise, with m, mant and RECIP as in section Estimator
-  and loop filter, e = clamp16((Dsum × RECIP[mant]) >>> (m + 4)). The factor
-  of two in Psum gives e one more right shift than the plain sum would, so e
-  approximates 2048 R, with R = (A - B) / (A + B) over the sums.
-
-The loop filter and its reading of the table are unchanged. ENTRY_STATE holds
-the new e, so its scale is 2048 R instead of 4096 d / P(kept bin 1).
-
-For a tone δ bins above the window centre, R is:
-
-.. list-table::
-   :header-rows: 1
-
-   * - δ (bins)
-     - 0.02
-     - 0.05
-     - 0.15
-     - 0.3
-     - 0.5
-     - 0.9
-   * - R
-     - 0.040
-     - 0.099
-     - 0.293
-     - 0.549
-     - 0.799
-     - 0.994
-
-R keeps the sign of δ over the whole window, checked every 0.027 bin from 0.027
-to 15.9 bins. One bin is 2,048 slope units, and the lane removes the slope it is
-given, so a slope error E leaves the tone E / 2048 bins below the centre and
-near lock e ≈ -2E. The denominator is about twice the centre power there, so it
-does not vanish where the loop settles.
-
-Hardware
---------
-
-The kept bins of one transmitter arrive in four consecutive cycles, bin 0
-first, one word from each partition in each cycle. A new input stage registers
-the halved step between the word in the top's input register and the word of
-the cycle before (a 128-bit previous-word register), together with the valid
-bits and tags, and the estimator works on this stage. The power unit keeps its
-eight squarers and its three register stages, and squares the step. Each word's
-take code follows it down the stages:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Kept bin
-     - Square of the step from
-     - Dsum
-     - Psum
-   * - 0
-     - the word before the group
-     - unchanged
-     - unchanged
-   * - 1
-     - kept bin 0 (B)
-     - minus B
-     - plus 2B
-   * - 2
-     - kept bin 1 (A)
-     - plus A
-     - plus 2A
-   * - 3
-     - not squared
-     - unchanged
-     - unchanged
-
-A step is taken only from two words of one lane and transmitter in adjacent
-cycles with consecutive bins. A word of kept bin 1 or 2 that does not follow,
-in the cycle before, the aligned word of the bin before makes its target
-unclean, so the target is skipped and counted in CNT_SKIPPED, as a marked or
-misaligned one is. The partitions never present kept bins in any other order,
-so this happens only after a fault.
-
-The last term enters in the bin 2 cycle, as in release 1.0. The input stage
-adds one cycle. Psum's last term (A of transmitter 3) now enters with Dsum's,
-while the normalization reads Psum one cycle ahead of Dsum, so the error is
-complete one cycle after the sixth control stage, when the scale has stopped
-loading and holds it, and the update waits for that cycle. The estimator takes 10
-cycles and the loop 15 with s = 0. Stations (s = 1) would make 17, over the
-limit, so the ECO leaves no room for them. We chose the later stage over
-handing the scale Psum's next value, which closes the same gap in 14 cycles
-but puts the accumulator's adder in front of the leading-one search and makes
-the scale's first stage part of the ECO (run R18).
-
-.. list-table:: Widths
-   :header-rows: 1
-
-   * - Value
-     - Range
-     - Bits
-   * - Step, I or Q
-     - -32,767 to 32,767 (in operation the kept bins stay within about ±8,200)
-     - 16, signed
-   * - Square of one step part
-     - below 2^30
-     - 30
-   * - Power of one word, four receivers, I and Q
-     - below 2^33
-     - 34
-   * - Psum, 2(A + B) over 16 pairs
-     - below 2^37
-     - 37
-   * - Dsum
-     - at most Psum / 2 in magnitude
-     - 38, signed
-   * - Dsum shifted left by 36 - m
-     - below 2^36 in magnitude
-     - 42, signed
-
-Loop
-----
-
-With e ≈ -2E, the filter's increment ((e - e_prev) >>> kp_shift) +
-(e >>> ki_shift) gives E(n+1) = (1 - a - b) E(n) + a E(n-1), with
-a = 2^(1 - kp_shift) and b = 2^(1 - ki_shift). The roots are 0.84 and -0.59
-with the reset gains (kp_shift 2, ki_shift 3) and 0.53 and -0.06 with the gains
-that the cases program (kp_shift 6, ki_shift 2). Release 1.0's scale of e, one
-shift less, would give a root at 1.28 with the reset gains. The loop is stable
-when a < 1 and 2a + b < 2.
-
-The bit-accurate model confirms the stable range on a noise-free tone. The
-table gives the chirps after which the slope error stays within 60 units, from
-+1,200 and from -4,000, over 60 chirps.
-
-.. list-table::
-   :header-rows: 1
-
-   * - kp_shift
-     - ki_shift 0
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6 to 15
-   * - 0
-     - never
-     - never
-     - never
-     - never
-     - never
-     - never
-     - never
-   * - 1
-     - never
-     - never
-     - never
-     - never
-     - never, 60
-     - never
-     - never
-   * - 2
-     - never
-     - never
-     - 7, 14
-     - 15, 28
-     - 29, 56
-     - 58, never
-     - never
-   * - 3
-     - never
-     - 3, 6
-     - 6, 13
-     - 13, 26
-     - 27, 53
-     - 52, never
-     - never
-   * - 6
-     - never
-     - 2, 5
-     - 5, 12
-     - 12, 24
-     - 24, 49
-     - 47, never
-     - never
-   * - 7 to 15
-     - never
-     - 2, 5
-     - 5, 12
-     - 11, 24
-     - 24, 49
-     - 47, never
-     - never
-
-- kp_shift 0 or 1, ki_shift 0, and kp_shift 2 with ki_shift 1 ring without
-  settling (limit cycles of 300 to 3,000 units).
-- The loop is stable and settles for kp_shift 2 to 15 with ki_shift 2 to 5,
-  and for kp_shift 3 to 15 with ki_shift 1. Within 60 chirps it settles from
-  both starts up to ki_shift 4, and at ki_shift 5 from +1,200 only. kp_shift 4
-  and 5 lie between the rows for 3 and 6.
-- From ki_shift 6 on the loop stays stable but is slow (about 100 chirps from
-  1,200 at ki_shift 6). From ki_shift 11 on, e >>> ki_shift is 0 or -1 near
-  lock, so the integral no longer removes the error.
+The ECO's arithmetic, widths, scale, gains and input stage are those of the
+sections Estimator and loop filter and Estimator pipeline. One thing differed.
+The ECO could not change the scale, which read Psum one cycle ahead of Dsum and
+so missed A of transmitter 3, and the update waited one more cycle for it
+instead. The ECO's estimator took 10 cycles and its loop 15 at s = 0, and
+stations (s = 1) would have made 17, over the limit. Handing the scale Psum's
+next value closes the same gap in 14 cycles, but in the ECO it put the
+accumulator's adder in front of the leading-one search and made the scale's
+first stage part of the ECO (run R18).
 
 Expected figures
 ----------------
-
-The layout targets are those of the top (SIGNOFF PASS of ``cdm_top_eco1``,
-flat timing and skew in all four contexts, the loop at most 16 cycles) and the
-ECO's netlist proved equal to the patched RTL. The ECO is held within 10% of its
-size plan, as each level is held to its own.
 
 The first plan expected about 800 to 1,200 cells added to a top of 26,478 (the
 previous-word register, eight 16-bit subtractors and the accumulators' new
@@ -1595,9 +1737,9 @@ needs an adder of its own, because release 1.0's synthesis shares one adder
 between Dsum and Psum, which the early-late ratio adds to in the same cycle.
 The new flip-flops need their own clock, reset and scan-enable buffers. The
 three layouts added 3,055, 2,869 and 2,876 cells, and the cuts weighed in run
-R23 reach about 2,400 at best. The size plan is therefore corrected to the
-measured design, as the levels' plans were in release 1.0, with neither a cut
-of the function nor padding. The breakdown is that of run R21 (run t, release
+R23 reach about 2,400 at best. Release 1.4 therefore corrected the ECO's size
+plan to the measured design, as the levels' plans were in release 1.0, with
+neither a cut of the function nor padding. The breakdown is that of run R21 (run t, release
 1.1's layout, unchanged since), counted from its stage logs in run R23.
 
 .. list-table:: Corrected size plan of ECO 1
@@ -1643,49 +1785,11 @@ of the function nor padding. The breakdown is that of run R21 (run t, release
      - 3,163
      -
 
-The model's figures come from ``python3 -B build/eco1/src/model/check_numerics.py``
-(the gain table with ``--gains``), on a single target of the cases' amplitude
-(500) at a true slope of 400 units. "Cases' noise" is the cases' 150 LSB rms per
-bin.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 44 24 32
-
-   * - Figure
-     - Target
-     - Model
-   * - Cases' gains, from ±300, ±600 and ±1,200, cases' noise
-     - within 60 after 6 chirps
-     - within 60 from chirp 3 to 6
-   * - Cases' gains, from ±1,900, ±2,500 and ±4,000, cases' noise
-     - within 60 after 20 chirps
-     - within 60 from chirp 7 to 12
-   * - Reset gains, every start above, cases' noise
-     - within 60 within 40 chirps
-     - within 60 from chirp 7 to 28
-   * - Any start, cases' noise, up to 60 chirps
-     - never past 60 again
-     - never past 60 again
-   * - Spread at twice the cases' noise, chirps 41 to 60
-     - reported
-     - rms 4.3 and largest 13 (cases' gains), rms 7.4 and largest 18 (reset
-       gains)
-   * - Noise free, cases' gains, after 6 chirps from 1,200
-     - about 35 (plan)
-     - 29 (32 in floating point)
-   * - Noise free, cases' gains, after 6 chirps from 4,000
-     - about 1,145 (plan)
-     - 1,103 (1,131 in floating point)
-   * - Noise free, reset gains, after 40 chirps from 4,000
-     - about 10 (plan)
-     - 2 (6 in floating point)
-
 Layout figures
 --------------
 
-The ECO's layout (run R21, run t, the stages of commit f1ba5a7) adds 2,876
-cells by the sign-off's count and removes 239: the step copies 1,096, the
+The ECO's layout (run R21, run t, the stages of commit f1ba5a7) added 2,876
+cells by the sign-off's count and removed 239: the step copies 1,096, the
 copied fan-in of the changed registers 629 (the ``power_total`` cone 481 of
 them), the new flip-flops 308, copies of gates that the estimator shares with
 other logic 189, inverters 27, copied clock leaf buffers 64 (two of them
@@ -1693,16 +1797,17 @@ merged into a third after routing), buffers beside release drivers for the
 input stage 40, scan-enable buffers of the ECO's own 67 and repair buffers
 (195 at placement, 225 at global route, a few in the rounds after routing).
 107 cells changed size, release cells among them each in its own place. The
-top then has about 29,100 cells (26,478 + 2,876 - 239), 0.3% over its plan of
+top then had about 29,100 cells (26,478 + 2,876 - 239), 0.3% over its plan of
 26,400 corrected by the ECO's size plan (29,037). Against the first estimate
 it was 2.5% over the plan corrected by 2,000 and 5.5% over it corrected by
-1,200. Elbow
-utilization is 76.0% before the ECO and 82.7% after its repair at global
-route; the tightest global-route gcell is 148% in the release and 156% after
-the ECO's incremental global route, 144% after its repair there. The loop is
-15 cycles. Flat timing of the ECO's top is clean in setup and hold in all
-four contexts; its clock skew is 0.704 ns at the slow corner against the
-specification's 0.7 ns (design review, E4), with insertion 4.228 ns, in
+1,200.
+
+Elbow utilization was 76.0% before the ECO and 82.7% after its repair at
+global route. The tightest global-route gcell was 148% in the release, 156%
+after the ECO's incremental global route and 144% after its repair there. The
+loop was 15 cycles. Flat timing of the ECO's top was clean in setup and hold
+in all four contexts. Its clock skew at the slow corner was 0.704 ns against
+the specification's 0.7 ns (design review, E4), with insertion 4.228 ns, in
 release 1.1 (run R21), and 0.691 ns with insertion 4.215 ns in release 1.2,
 whose clock step feeds the last copied leaf buffer on the packer's parent
 from another branch (run R23).
