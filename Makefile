@@ -85,8 +85,7 @@ build/flow/%/stamps/route.done: build/flow/%/keys/route.key build/flow/%/stamps/
 # routes the touched nets again. It always starts from the router's result. The
 # top first trims its designed clock's taps against the partitions' mean
 # register latency.
-TRIM_cdm_top = CLOCK_TRIM=flow/cdm_top/clock_trim.tcl CLOCK_TRIM_ARRIVAL=build/flow/cdm_rx/views/cdm_rx_slow.arrival \
-  ECO_HOLD_TARGET=0.15
+TRIM_cdm_top = CLOCK_TRIM=flow/cdm_top/clock_trim.tcl CLOCK_TRIM_ARRIVAL=build/flow/cdm_rx/views/cdm_rx_slow.arrival
 build/flow/%/stamps/eco.done: build/flow/%/keys/eco.key build/flow/%/stamps/route.done
 	@mkdir -p build/flow/$*/eco
 	$(call layout_script,scripts/eco.tcl,$(REPAIR_ENV) $(TRIM_$*) SDC=$(abspath $(SDC_$*)) \

@@ -10,15 +10,20 @@ set stage $::env(STAGE)
 if {$stage ne "place"} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(SDC)
-if {$stage ne "place"} {
-  set_propagated_clock [all_clocks]
-}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read, so extracted parasitics are
+# read first, as the sign-off times them.
 source $::env(RC_SCRIPT)
 if {[info exists ::env(SPEF_SLOW)]} {
   read_spef -corner slow $::env(SPEF_SLOW)
   read_spef -corner fast $::env(SPEF_FAST)
-} else {
+}
+read_sdc $::env(SDC)
+if {$stage ne "place"} {
+  set_propagated_clock [all_clocks]
+}
+if {![info exists ::env(SPEF_SLOW)]} {
   estimate_parasitics -placement
 }
 

@@ -85,7 +85,7 @@ proc round {number} {
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.12
-  repair_timing -hold -hold_margin [expr {$::hold_target + 0.02}]
+  repair_timing -hold -hold_margin 0.07
   detailed_placement
   check_placement
   route_changes $before round$number "round $number"
@@ -97,10 +97,7 @@ file copy -force $::env(ROUTE_DRC) $out/eco_drc.rpt
 if {[info exists ::env(CLOCK_TRIM)]} { source $::env(CLOCK_TRIM) }
 
 set setup_target 0.08
-# A level repaired on budget models may ask for more hold margin, because its
-# sign-off times the port paths against the partitions' own views.
 set hold_target 0.05
-if {[info exists ::env(ECO_HOLD_TARGET)]} { set hold_target $::env(ECO_HOLD_TARGET) }
 for {set number 1} {$number <= 3} {incr number} {
   if {[worst_slack -max -corner slow] >= $setup_target && [worst_slack -min -corner fast] >= $hold_target
       && [worst_slack -min -corner slow] >= $hold_target} break

@@ -231,3 +231,13 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   lassign [trim_report "pass $pass"] spread lead
 }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. After a trim on the routed
+# clock they are read again, so that the repair counts from the register that
+# the sign-off will pick.
+if {$routed} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  slacks "trimmed, constraints read again"
+}
