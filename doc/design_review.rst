@@ -499,3 +499,61 @@ patched RTL with the ECO's cases.
        skipped, lane 1 updated, misaligned cycles as expected). The partitions
        cannot present such a group, so no bench run drives it. Bench: every
        loop run is bit exact with CNT_SKIPPED as the model's (passes)
+
+Review of release 2.0
+=====================
+
+Release 2.0 folds ECO 1 into the top's RTL, keeps the partition, and lays the
+top out again with a designed clock and a relieved mouth. One reviewer, with
+the requirements and the plan only, worked the mouth, the elbow, the clock and
+the rebuild through it. Run R27 is the work of that revision so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - About 110 nets of ``u_rx0``, about 64 of ``u_rx1`` and the top arm's
+       clock branch cross the 40 µm cut at ``u_rx1``'s right end (148% at
+       its tightest gcell). TopMetal1 over ``u_rx1`` runs in y only, and
+       neither the partition's pins nor the outline may change
+     - high
+     - ``u_rx0``'s own outputs and scan inputs run along ``u_rx1``'s lower
+       side into the elbow's lower-left corner, through two held buffers
+       each (``flow/cdm_top/elbow.tcl``); the broadcast nets stay on top
+     - the tightest global-route gcell, 166% with release 2.0's RTL before
+       the split and 126% after it (run R27). Not met: the global route
+       still ends with 410 gcell edges over their adjusted capacity, most
+       of them in the right margin beside the packer SRAMs, listed in
+       ``signoff/pending``
+   * - F2
+     - 1,500 to 2,000 cells with 256 scan flip-flops bring the elbow to 76
+       to 78%, not 75%, and the margins beside it carry far nets
+     - medium
+     - the per-region check holds the elbow to at most 80% and keeps
+       registers out of the mouth and the right margin
+       (``scripts/top_floorplan_check.tcl``)
+     - ``make floorplan-check-cdm_top``: elbow 77.5%, no register in the
+       mouth or the right margin after legalization returns three that it
+       had shifted into the mouth (run R27)
+   * - F3
+     - With 0.5 ns as the release's skew limit, a trunk whose trim does not
+       converge would leave the release unable to close although it meets
+       the requirements' 0.7 ns
+     - medium
+     - 0.7 ns stays the limit, 0.5 ns is the designed structure's goal
+     - flat skew per part before and after the trim at both corners: 0.627
+       ns untrimmed, 0.497 ns trimmed at slow, 0.248 ns at fast (run R27)
+   * - F4
+     - The GDS writer stamps the date, so a partition rebuilt on another day
+       differs in those records
+     - low
+     - database, DEF, netlist, LEF and Liberty are compared byte for byte,
+       the GDS but for its date stamps
+     - the partition's rebuild comparison in run R27 (database, DEF, LEF,
+       netlist and Liberty equal to release 1.4's)

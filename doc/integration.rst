@@ -424,9 +424,14 @@ the drop from the chip's pads to those strap ends out of the 2.5%.
 Clocks
 ======
 
-- ``clk`` (130 MHz) enters on the top edge at the elbow and feeds one tree,
-  bounded to 0.2 ns of skew at the top, with each partition's clock pin
-  balanced against the partition's own tree latency. Insertion delay is at
+- ``clk`` (130 MHz) enters on the top edge at the elbow. From release 2.0 on
+  it feeds a designed trunk, one branch along each arm with a tap beside each
+  partition's clock pin and taps for the elbow's registers, its clock gates and
+  the packer SRAMs. The taps are trimmed after the tree on estimates and after
+  routing on extracted parasitics, so that the mean latency of each
+  partition's registers and of the top's meet (run R27, table below). Release
+  1.x fed one tree, bounded to 0.2 ns of skew at the top, with each
+  partition's clock pin balanced against the partition's own tree latency. Insertion delay is at
   most 5.1 ns and skew at most 0.7 ns over every register of the four
   partitions and the top. Run R13 measured 4.153 ns and 0.657 ns at the slow
   corner and 1.648 ns and 0.216 ns at the fast corner. The packer SRAMs are
@@ -461,6 +466,38 @@ Clocks
      - 3.496
      - 3.626
      - 3.814
+
+.. list-table:: Clock latency at each part, release 2.0's designed clock, run R27 (ns)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Part
+     - Minimum, slow (fast)
+     - Mean, slow (fast)
+     - Maximum, slow (fast)
+   * - the top
+     - 3.280 (1.308)
+     - 3.464 (1.425)
+     - 3.555 (1.474)
+   * - ``u_rx0``
+     - 3.460 (1.454)
+     - 3.589 (1.496)
+     - 3.778 (1.556)
+   * - ``u_rx1``
+     - 3.427 (1.419)
+     - 3.557 (1.461)
+     - 3.745 (1.521)
+   * - ``u_rx2``
+     - 3.436 (1.431)
+     - 3.566 (1.473)
+     - 3.754 (1.534)
+   * - ``u_rx3``
+     - 3.458 (1.441)
+     - 3.588 (1.483)
+     - 3.776 (1.543)
+
+Flat insertion delay is 3.778 ns and skew 0.497 ns at slow, 1.556 ns and
+0.248 ns at fast. The packer banks lead their capture flip-flops by 0.62 ns.
 
 - ``hclk`` (50 MHz) enters on the top edge and is asynchronous to ``clk``. The
   only crossing between them is the register handshake inside the top.
@@ -1093,6 +1130,28 @@ Changed:
 - Function: ENTRY_STATE's scale and LOOP_MAX (15 instead of 13 cycles), as the
   interface document gives them.
 
+Release 2.0 (work on main)
+==========================
+
+The checkout's main line carries release 2.0 work since release 1.4 (commit
+3233280, which ``git checkout 3233280 && make`` rebuilds with its ECO). For
+integration it differs from release 1.4 in:
+
+- Function: the early-late discriminator is part of the top's RTL, the
+  correction loop takes 14 cycles and LOOP_MAX reads 14 (15 in release 1.x),
+  as the interface document gives it. There is no ECO and no
+  ``build/eco1/views/``.
+- Clock: the designed trunk with trimmed taps (section Clocks). The chip's
+  clock is balanced against 3.78 ns of insertion at slow instead of 4.22 ns.
+- Layout: the top is laid out again from its RTL; the partition, the
+  outline, the placements, channels, pins, supplies, feed points and scan
+  architecture are release 1.0's. ``u_rx0``'s own outputs and scan inputs run
+  along ``u_rx1``'s lower side. Test patterns must be generated again.
+- The views are built and checked as release 1.4's (section Timing models).
+
+Release 2.0 is not declared: the top's global route still ends over its
+adjusted capacity (``signoff/pending``).
+
 Known weaknesses
 ================
 
@@ -1113,12 +1172,10 @@ These affect integration, each with the run that showed it.
   whose only change was the partition's views, passed. A request that adds nets
   along the top margin, or moves the top edge's pins toward the top arm, needs
   a new route of the top before it is accepted.
-- The designed clock trunk is built but switched off (run R10), because its
-  taps, balanced before routing, came out 0.7 ns apart and the flat skew was
-  1.205 ns. The top uses the tree builder's bounded tree. For integration this
-  changes only the latency that the chip's clock must be balanced against
-  (4.153 ns at slow, 1.648 ns at fast, run R13). The flat skew of 0.657 ns
-  leaves 43 ps below its 0.7 ns limit.
+- In release 1.x the designed clock trunk is built but switched off (run
+  R10), and the top uses the tree builder's bounded tree (flat skew 0.657 ns
+  against 0.7 ns, run R13). Release 2.0's work switches it on with a trim
+  after the tree and after routing (flat skew 0.497 ns, run R27).
 - The estimator's discriminator grows with the cube of the slope error near
   zero, so the loop settles at about 0.12 bin of residual error
   (``make check-numerics`` gives 235 to 315 slope units after six chirps). It
@@ -1127,7 +1184,7 @@ These affect integration, each with the run that showed it.
   concerns the radar's processing. A fix would change the top's estimator
   only.
 - LANES = 3 cannot be used as built, because two lanes' first-pass peaks meet
-  on the response bus and the delayed one would make a 17-cycle loop (Surdo-CDM
+  on the response bus and the delayed one would make an 18-cycle loop (Surdo-CDM
   specification, section Lanes). The block is delivered at LANES = 2 (ID reads
   0xCD40_0201), with 16 targets per chirp per partition, so this does not
   affect its integration. A chip that needs more targets cannot get them by the

@@ -266,7 +266,8 @@ Known weaknesses
   ``model/check_numerics.py`` shows it (errors of 235 to 315 slope units after
   six chirps). Release 1.1 (ECO 1) replaces it (section Release 1.1).
 - LANES = 3 cannot be used as built: two lanes' first-pass peaks meet on the
-  response bus, and the delayed one would make a 17-cycle loop.
+  response bus, and the delayed one would make a 17-cycle loop in release
+  1.x and an 18-cycle loop in release 2.0's work.
 - Four drawn partition mutants survive every bench (a tag queue count bit, a
   butterfly stage's active flag, an inverse flag in the tag data and a product
   register's reset), because the lanes run without a break from reset and the
