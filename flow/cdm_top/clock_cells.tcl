@@ -58,23 +58,3 @@ proc trunk_delay {tap probe target masters {estimate 1}} {
   }
   return [get_property $probe arrival_max_rise]
 }
-
-
-# The delay cells ahead of a tap's buffer are taken out again.
-proc trunk_undelay {tap} {
-  set input [$tap findITerm A]
-  while {1} {
-    set driver NULL
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq "NULL" || ![string match [$tap getName]_delay_* [[$driver getInst] getName]]} break
-    set cell [$driver getInst]
-    set net [$input getNet]
-    set upstream [[$cell findITerm A] getNet]
-    $input disconnect
-    $input connect $upstream
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $net
-  }
-}
