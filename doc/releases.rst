@@ -257,6 +257,28 @@ with the lock beside it. It gave SIGNOFF PASS with ``--release`` for
 project checks passed (15 of 15 steps). CI passed on the same commit in a
 fresh clone with an empty environment (27 steps, 35 minutes).
 
+Work toward release 2.0
+-----------------------
+
+Since release 1.4 the main line carries the top's second revision. ECO 1's
+early-late discriminator is part of ``top_estimator``'s RTL, its scale reads
+Psum's next value, and the loop takes 14 cycles in every bench run. The model,
+the testbench and the cases take ECO 1's versions, and ECO 1's patches,
+stages, configuration and CI steps are gone; release 1.4 is rebuilt from its
+own commit. The top is laid out again from its RTL with the designed clock
+trunk switched on and trimmed after the tree and after routing (flat skew
+0.497 ns at slow against the structure's goal of 0.5 ns), ``u_rx0``'s own
+outputs and scan inputs along ``u_rx1``'s lower side (the mouth's tightest
+gcell 166% to 126%), and a per-region utilization check (elbow 77.5%). The
+layout checks now read extracted parasitics before the constraints, as the
+sign-off does (run R27).
+
+Release 2.0 is not declared. Its global route still ends with 410 gcell
+edges over their adjusted capacity, listed in ``signoff/pending``. The top's
+size plan is corrected once for the new estimator, from 26,400 to 28,470
+cells (release 1.0's top synthesized to 26,478 cells, release 2.0's to
+28,547), so the top is at 100.3% of it.
+
 Known weaknesses
 ----------------
 

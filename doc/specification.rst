@@ -1627,9 +1627,11 @@ release 2.0's, from ``make sim`` on its RTL.
      - 37,229 (8,110 flip-flops)
      - R13
    * - Cells in the top
-     - 26,400 ± 10% (estimate 20,000)
-     - 26,478 (3,444 flip-flops)
-     - R13
+     - 26,400 ± 10% (estimate 20,000); 28,470 ± 10% from release 2.0, the
+       plan corrected once by the 2,069 cells that the new estimator added at
+       its first synthesis
+     - 26,478 (3,444 flip-flops); 28,547 in release 2.0's work
+     - R13, R27
    * - Partition area
      - about 1.3 mm² (estimate), at most 1.77 mm² (goal)
      - 1.758 mm² (1,875.36 × 937.44 µm, 2.0:1), over the estimate, inside

@@ -124,9 +124,9 @@ Checks on the last layout
 Every stage check of both levels, the floorplan check, the flat timing in
 four contexts (worst setup +0.118 ns, hold +0.071 ns), equivalence of the top
 (EQUIVALENT), the scan shift, the four-state benches, the size report (28,547
-cells, 108.1% of the top's plan of 26,400) and the hand-off checks passed.
+cells, 108.1% of the top's plan of 26,400, then 100.3% of the plan corrected
+to 28,470) and the hand-off checks passed.
 The partition's database, DEF, LEF, netlist and Liberty rebuilt byte for
 byte equal to release 1.4's; its GDS was not compared.
 
-Not done: the top's size plan is not yet corrected for the new estimator, and
-the global route's overflow stands open.
+Not done: the global route's overflow stands open.

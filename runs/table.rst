@@ -266,3 +266,15 @@ from ``signoff run`` with extracted parasitics and 5% OCV.
      - 0
      - SIGNOFF PASS cdm_rx, cdm_top and cdm_top_eco1; 12 of 12 project
        checks; databases byte for byte release 1.3's; about 69 minutes
+   * - R27
+     - top
+     - release 2.0's first layouts: RTL estimator, designed clock trimmed
+       after the tree and after routing, u_rx0's nets along u_rx1's lower
+       side
+     - +0.038 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - 410 gcell edges over adjusted capacity
+     - 0
+     - 28,547 cells in the top; flat skew 0.497 ns, insertion 3.778 ns at
+       slow; every stage check passes

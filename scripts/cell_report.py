@@ -3,7 +3,9 @@ import argparse
 import re
 import sys
 
-PLAN = {"cdm_rx": 37200, "cdm_top": 26400}
+# The top's plan of 26,400 is corrected once for release 2.0's estimator, by
+# the 2,069 cells that its first synthesis added to release 1.0's 26,478.
+PLAN = {"cdm_rx": 37200, "cdm_top": 28470}
 BAND = 0.10
 
 # Scan twin areas less the plain flop's, as the scan swap after the floorplan makes them
