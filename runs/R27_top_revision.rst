@@ -130,3 +130,28 @@ The partition's database, DEF, LEF, netlist and Liberty rebuilt byte for
 byte equal to release 1.4's; its GDS was not compared.
 
 Not done: the global route's overflow stands open.
+
+make signoff and CI
+-------------------
+
+One ``make signoff`` in a fresh clone of commit 2ffd996, with ``build/`` a
+link to an empty folder, an empty environment and the locked limits beside
+the clone, took 40 minutes:
+
+::
+
+    SIGNOFF PASS cdm_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cdm_top: 31 passed; not applicable: frozen, rebuilt, faults
+    9 passed, 0 failed
+
+The top's record (written by a ``--record`` run on the working build before
+that commit) was compared and passed, and its routed database is byte for
+byte the working build's. The partition's database, DEF, LEF, netlist and
+three Liberty files are byte for byte release 1.4's (run R26); its GDS
+differs in the date stamps of its library and structure headers alone (275
+structure records and one library record), as design review F4 expects. The
+sign-off's rtl check notes that 402 of 12,251 compare points, all in the
+estimator's squarers, rest on 20,000 random cycles rather than a proof.
+Flat timing, global route and trim figures are those above. The two commits
+after 2ffd996 correct the top's size plan (the size report's plan only) and
+the tools notes; they change no build input of a database.
