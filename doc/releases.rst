@@ -286,7 +286,8 @@ Known weaknesses
   15, grows with the cube of the slope error near zero, so the loop settles at
   about 0.12 bin of residual error instead of near zero.
   ``model/check_numerics.py`` shows it (errors of 235 to 315 slope units after
-  six chirps). Release 1.1 (ECO 1) replaces it (section Release 1.1).
+  six chirps). Release 1.1 (ECO 1) replaces it (section Release 1.1), and
+  the main line's RTL since release 1.4.
 - LANES = 3 cannot be used as built: two lanes' first-pass peaks meet on the
   response bus, and the delayed one would make a 17-cycle loop in release
   1.x and an 18-cycle loop in release 2.0's work.
@@ -295,10 +296,13 @@ Known weaknesses
   register's reset), because the lanes run without a break from reset and the
   changed values are never read (run R16). The partition's own bench, which
   signs it off, catches 26 of 30; the top-level bench reaches none of the four.
-- The top's clock is the tree builder's, bounded to 0.2 ns of skew, not the
-  planned designed trunk. The trunk is in the flow, switched off, because its
-  taps, balanced before routing, came out 0.7 ns apart (run R10). The flat skew
-  leaves 0.043 ns to its limit at the slow corner (run R13).
+- In release 1.x the top's clock is the tree builder's, bounded to 0.2 ns of
+  skew, not the planned designed trunk, which is switched off because its
+  taps, balanced before routing, came out 0.7 ns apart (run R10); the flat
+  skew leaves 0.043 ns to its limit (run R13). The main line switches the
+  trunk on with a trim after the tree and after routing (0.497 ns, run R27).
+  The trim's shortest delay step is about 0.13 ns, so group means stay up to
+  0.1 ns apart.
 - The top's timing models carry its reset and crossing bounds, which ignore
   the clock latency, as arcs moved by ``scripts/model_correct.py``, so those
   arcs of ``rst_n``, ``hresetn`` and ``scan_en`` are pessimistic by the
@@ -309,18 +313,23 @@ Known weaknesses
 - The box exceeds the 7 mm² reserved by the plan (14.004 mm² box, 8.555 mm² L).
 - The top margin at the mouth beside ``u_rx1``'s pins is close to its routing
   capacity: one build of run R13 failed global routing there with 599 tracks of
-  overflow, and the final one passes with its tightest gcell at 148%.
+  overflow, and the final one passes with its tightest gcell at 148%. On the
+  main line the tightest gcell is 126% after the split of ``u_rx0``'s nets,
+  and the global route still ends with 410 gcell edges over their adjusted
+  capacity, most in the right margin beside the packer SRAMs (run R27,
+  ``signoff/pending``).
 - ``tools/size_units.tcl`` repeats the settings of ``tools/synth.tcl``, which
-  must be kept in step by hand. ``scripts/eco1_route.tcl`` repeats the
-  parasitics and repair steps of the release's ``scripts/eco.tcl``, which stays
-  frozen, and ``scripts/eco1_place.tcl`` repeats its own parasitics setup.
-- The ECO's route stage calls the layout tool's own commands (trials, the
+  must be kept in step by hand. In release 1.4, ``scripts/eco1_route.tcl``
+  repeats the parasitics and repair steps of the release's
+  ``scripts/eco.tcl``, which stays frozen, and ``scripts/eco1_place.tcl``
+  repeats its own parasitics setup.
+- In release 1.4, the ECO's route stage calls the layout tool's own commands (trials, the
   repair's price, hold repair of missing ends) through
   ``tools/eco1_hooks.tcl``, which OpenROAD would need its own version of.
-- The ECO's equivalence (``make eq-cdm_top_eco1``) and the sign-off's equiv and
-  rtl checks hold ``scan_en`` at 0; the scan shift simulation on the ECO's
+- In release 1.4, the ECO's equivalence (``make eq-cdm_top_eco1``) and the
+  sign-off's equiv and rtl checks hold ``scan_en`` at 0; the scan shift simulation on the ECO's
   netlist covers the chains (``make scan-cdm_top_eco1``).
-- ECO 1's layout: the misses of section Release 1.1, and the ways they arise.
+- ECO 1's layout (release 1.x): the misses of section Release 1.1, and the ways they arise.
   The detailed router takes release nets near the ECO on detours and the new
   wires couple onto release wires, so release paths that the ECO does not
   touch lose up to 0.35 ns (run R19); the repair may size release cells only
@@ -350,7 +359,12 @@ Known weaknesses
   first.
 - ECO 1's control survivor 93 (the lane's clean flag stuck at 1) survives the
   bench: it shows only when the finish cycle alone is misaligned or faulty,
-  which the partitions cannot produce.
+  which the partitions cannot produce. The same estimator is in the main
+  line's RTL; its sign-off mutants check passed in run R27, which does not
+  show whether that mutant was drawn.
+- On the main line the sign-off's rtl check proves all but 402 of 12,251
+  compare points; those, in the estimator's squarers, rest on 20,000 random
+  cycles (run R27).
 
 Status history
 --------------
