@@ -360,8 +360,10 @@ Known weaknesses
 - ECO 1's control survivor 93 (the lane's clean flag stuck at 1) survives the
   bench: it shows only when the finish cycle alone is misaligned or faulty,
   which the partitions cannot produce. The same estimator is in the main
-  line's RTL; its sign-off mutants check passed in run R27, which does not
-  show whether that mutant was drawn.
+  line's RTL, where the same mutant survived again, with the partition's
+  control survivors 92 (``rx_fft`` ``start_0`` never reset) and 105
+  (``rx_lane_schedule`` ``take`` inverted), inside the sign-off's allowance
+  (run R27).
 - On the main line the sign-off's rtl check proves all but 402 of 12,251
   compare points; those, in the estimator's squarers, rest on 20,000 random
   cycles (run R27).
