@@ -49,9 +49,16 @@ margin.
      - 410 (453)
 
 The split relieves the mouth, but the global route still ends over its
-adjusted capacity, mostly on vertical edges in the right margin beside the
-packer SRAMs (x 4,700 to 4,756 µm) and in the elbow's left columns. That is
-listed in ``signoff/pending``; release 2.0 needs none.
+adjusted capacity, mostly on vertical edges. Binned by 200 µm, the largest
+excesses lie at x 4,600 to 4,800 µm beside the packer SRAMs (95 and 37
+tracks at y 2,400 and 2,200 µm) and below them in the right margin (up to 26
+tracks per bin from y 1,000 to 1,800 µm), and at x 3,800 to 4,000 µm, left
+of the SRAMs (84 and 59 tracks). The two banks fill x 3,921 to 4,706 µm of
+the elbow's 946 µm at y 2,389 to 2,894 µm, so the vertical traffic into the
+elbow's upper part from ``u_rx2`` and ``u_rx3`` passes through the 111 µm
+strip left of them or the 50 µm gap right of them, and ``u_rx3``'s nets come
+up the 40 µm right margin. No attempt has addressed that yet; it is listed
+in ``signoff/pending``, and release 2.0 needs no overflow.
 
 Clock
 -----
