@@ -177,8 +177,8 @@ counted from the clock edge at the port, with a 0.1 ns input transition, the
 constraint files' loads (10 fF, 20 fF on ``os_*``), 5% OCV and the corner's
 capacitance (1.12, 1.0 and 0.88 of nominal). Each correction is a constant
 offset over its whole table, so at other input transitions and loads it is as
-large as at the compared point. The ECO's top (``build/eco1/views/``) is
-written, corrected and checked the same way. Its bounds moved by slightly
+large as at the compared point. In release 1.4 the ECO's top
+(``build/eco1/views/``) is written, corrected and checked the same way. Its bounds moved by slightly
 more, ``rst_n`` against ``clk`` by 3.692 ns at slow in ``func``, since its
 clock insertion delay is larger.
 
