@@ -138,6 +138,9 @@ module top_targets
 
   assign loop_slope = slope[loop_slot];
   assign loop_state = state[loop_slot];
-  assign loop_host_written = host_written[loop_slot];
+  // A host write to the entry in the update's own cycle discards the update too, so it
+  // counts as host-written for the skip.
+  assign loop_host_written = host_written[loop_slot]
+                          || (host_write && host_entry == loop_entry && host_field[1] == 1'b0);
 
 endmodule
