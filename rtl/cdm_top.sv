@@ -257,6 +257,7 @@ module cdm_top
   logic        round_start;
   logic [31:0] round_chirp;
   logic [7:0]  round_targets;
+  logic [TARGETS-1:0] stale;
 
   top_seq u_seq (
     .clk            (clk),
@@ -279,6 +280,7 @@ module cdm_top
     .desc_lane      (desc_lane),
     .desc_addr      (desc_addr),
     .desc_data      (desc_data),
+    .stale          (stale),
     .round_start    (round_start),
     .round_chirp    (round_chirp),
     .round_targets  (round_targets)
@@ -439,6 +441,7 @@ module cdm_top
     .rsp_tag      (rsp_tag),
     .rsp_data     (rsp_data),
     .bin_error    ({st_error[3][0], st_error[2][0], st_error[1][0], st_error[0][0]}),
+    .stale        (stale),
     .peak_valid   (peak_valid),
     .result_valid (result_valid),
     .tag          (response_tag),

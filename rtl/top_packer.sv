@@ -181,8 +181,10 @@ module top_packer (
   logic        bank_write_enable [2];
   logic [8:0]  bank_address [2];
   logic [63:0] bank_wdata [2];
+  logic [63:0] bank_data [2];
   logic [63:0] bank_rdata [2];
   logic [1:0]  bank_writing;
+  logic [1:0]  header_writing;
   logic        read_issue;
 
   logic [8:0]  write_row [2];
@@ -197,11 +199,55 @@ module top_packer (
     end
   end
 
+  // HEADER HOLD
+  // A header's mask must cover every result of its block, and a later target can be
+  // flagged when a new chirp overwrites the round's slot. The stream therefore stops at
+  // the header until the block's last result, and the final header is then written
+  // over it in a cycle that the ring leaves its bank free.
+  logic        header_hold;
+  logic        header_rewrite;
+  logic [10:0] header_pointer;
+  logic [3:0]  block_mask;
+  logic [63:0] header_final;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_hold <= 1'b0;
+      header_rewrite <= 1'b0;
+      header_pointer <= '0;
+      block_mask <= '0;
+      header_final <= '0;
+    end else begin
+      if (first_result && admit) begin
+        header_hold <= 1'b1;
+        header_pointer <= write_pointer + 11'(ring_count);
+        block_mask <= incomplete_mask;
+      end else if (take_result) begin
+        block_mask <= block_mask | incomplete_mask;
+      end
+      if (round_done && round_admitted) begin
+        header_rewrite <= 1'b1;
+        header_final <= {HEADER_MARK, block_mask | incomplete_mask, 4'd0, queue_targets[0], 8'd0, queue_chirp[0]};
+      end else if (header_writing != 2'd0) begin
+        header_rewrite <= 1'b0;
+        header_hold <= 1'b0;
+      end
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_write_enable[b] = bank_writing[b];
-      bank_enable[b] = bank_writing[b] || (read_issue && read_pointer[0] == 1'(b));
-      bank_address[b] = bank_writing[b] ? write_row[b] : read_pointer[9:1];
+      header_writing[b] = header_rewrite && header_pointer[0] == 1'(b) && !bank_writing[b];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_write_enable[b] = bank_writing[b] || header_writing[b];
+      bank_enable[b] = bank_writing[b] || header_writing[b] || (read_issue && read_pointer[0] == 1'(b));
+      bank_address[b] = bank_writing[b] ? write_row[b]
+                      : header_writing[b] ? header_pointer[9:1] : read_pointer[9:1];
+      bank_data[b] = header_writing[b] ? header_final : bank_wdata[b];
     end
   end
 
@@ -210,7 +256,7 @@ module top_packer (
     .en    (bank_enable[0]),
     .we    (bank_write_enable[0]),
     .addr  (bank_address[0]),
-    .wdata (bank_wdata[0]),
+    .wdata (bank_data[0]),
     .rdata (bank_rdata[0])
   );
 
@@ -219,7 +265,7 @@ module top_packer (
     .en    (bank_enable[1]),
     .we    (bank_write_enable[1]),
     .addr  (bank_address[1]),
-    .wdata (bank_wdata[1]),
+    .wdata (bank_data[1]),
     .rdata (bank_rdata[1])
   );
 
@@ -243,8 +289,8 @@ module top_packer (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .words_ready  (write_pointer != read_pointer),
-    .bank_writing (bank_writing),
+    .words_ready  (write_pointer != read_pointer && !(header_hold && read_pointer == header_pointer)),
+    .bank_writing (bank_writing | header_writing),
     .read_issue   (read_issue),
     .read_bank    (read_pointer[0]),
     .bank_rdata   (bank_rdata),

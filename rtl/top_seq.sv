@@ -30,6 +30,7 @@ module top_seq
   output logic [1:0]  desc_lane,
   output logic [5:0]  desc_addr,
   output logic [31:0] desc_data,
+  output logic [TARGETS-1:0] stale,
 
   // ROUNDS FOR THE PACKER
   output logic        round_start,
@@ -188,6 +189,58 @@ module top_seq
   assign desc_lane = 2'(tick_lane);
   assign desc_addr = {dispatch_slot, index};
   assign desc_data = {dispatch_slope, dispatch_bin, 7'd0, dispatch_set};
+
+  // STALE TARGETS
+  // Strobe m writes chirp slot m mod 8, so it overwrites the chirp of a round that is
+  // still fetching from that slot. Every member of that round not yet dispatched, and
+  // the target in each lane's current slot, whose fetch can run until about slot cycle
+  // 160, then reads the new chirp and is flagged.
+  logic [2:0]       strobe_slot;
+  logic             overtaken;            // the active round's slot has been overwritten
+  logic [LANES-1:0] open_valid;           // the lane's current slot holds a target
+  logic [2:0]       open_index [LANES];
+  logic [2:0]       open_slot [LANES];
+
+  assign strobe_slot = chirp_count[2:0];
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      overtaken <= 1'b0;
+    end else if (start) begin
+      overtaken <= 1'b0;
+    end else if (chirp_strobe && active && strobe_slot == chirp_slot) begin
+      overtaken <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      open_valid <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        open_index[lane] <= '0;
+        open_slot[lane] <= '0;
+      end
+    end else if (tick) begin
+      open_valid[tick_lane] <= desc_valid;
+      open_index[tick_lane] <= index;
+      open_slot[tick_lane] <= dispatch_slot;
+    end
+  end
+
+  for (genvar e = 0; e < TARGETS; e++) begin : g_stale
+    localparam int LANE = e / 8;
+
+    always_ff @(posedge clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        stale[e] <= 1'b0;
+      end else if (desc_valid && dispatch_entry == 5'(e)) begin
+        stale[e] <= (overtaken && !start) || (chirp_strobe && strobe_slot == dispatch_slot);
+      end else if (chirp_strobe && open_valid[LANE] && open_index[LANE] == 3'(e % 8)
+                   && open_slot[LANE] == strobe_slot) begin
+        stale[e] <= 1'b1;
+      end
+    end
+  end
 
   // ROUNDS FOR THE PACKER
   always_comb begin
