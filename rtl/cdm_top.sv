@@ -79,8 +79,7 @@ module cdm_top
   logic        done_h;
   logic [31:0] read_data_h;
   logic        core_in_reset_h;
-  logic        irq_core_h;
-  logic        irq_reset_enable_h;
+  logic [6:1]  status_h;
 
   top_ahb u_ahb (
     .hclk               (hclk),
@@ -104,8 +103,7 @@ module cdm_top
     .done_h             (done_h),
     .read_data_h        (read_data_h),
     .core_in_reset_h    (core_in_reset_h),
-    .irq_core_h         (irq_core_h),
-    .irq_reset_enable_h (irq_reset_enable_h)
+    .status_h           (status_h)
   );
 
   // Burst type, protection and lock carry nothing for single-word registers.
@@ -120,14 +118,12 @@ module cdm_top
   logic [11:2] reg_addr;
   logic [31:0] reg_wdata;
   logic [31:0] reg_rdata;
-  logic        irq_core;
-  logic        irq_reset_enable;
+  logic [6:1]  status_levels;
 
   top_cdc u_cdc (
     .hclk               (hclk),
     .rst_fabric_n       (rst_fabric_n),
     .rst_n              (rst_n),
-    .test_mode          (test_mode),
     .start              (start),
     .start_write        (start_write),
     .start_addr         (start_addr),
@@ -136,8 +132,7 @@ module cdm_top
     .done_h             (done_h),
     .read_data_h        (read_data_h),
     .core_in_reset_h    (core_in_reset_h),
-    .irq_core_h         (irq_core_h),
-    .irq_reset_enable_h (irq_reset_enable_h),
+    .status_h           (status_h),
     .clk                (clk),
     .rst_core_n         (rst_core_n),
     .reg_access         (reg_access),
@@ -145,8 +140,7 @@ module cdm_top
     .reg_addr           (reg_addr),
     .reg_wdata          (reg_wdata),
     .reg_rdata          (reg_rdata),
-    .irq_core           (irq_core),
-    .irq_reset_enable   (irq_reset_enable)
+    .status_core        (status_levels)
   );
 
   // REGISTERS
@@ -208,8 +202,7 @@ module cdm_top
     .bins_dropped         (bins_dropped),
     .loop_max             (loop_max),
     .fifo_level           (fifo_level),
-    .irq_core             (irq_core),
-    .irq_reset_enable     (irq_reset_enable)
+    .status_levels        (status_levels)
   );
 
   // TARGET TABLE

@@ -27,11 +27,11 @@ module top_ahb
   input  logic        done_h,
   input  logic [31:0] read_data_h,
   input  logic        core_in_reset_h,
-  input  logic        irq_core_h,
-  input  logic        irq_reset_enable_h
+  input  logic [6:1]  status_h
 );
 
   localparam logic [11:2] STATUS_ADDR = 10'h002;
+  localparam logic [11:2] IRQ_EN_ADDR = 10'h003;
 
   // ADDRESS MAP
   function automatic logic mapped(input logic [15:2] address);
@@ -75,6 +75,7 @@ module top_ahb
   logic [11:2] addr_q;
   logic        clear_reset_q;            // this transfer writes 1 to STATUS.core_reset
   logic        core_reset_h;             // sticky STATUS.core_reset
+  logic [6:0]  irq_enable;
 
   assign start = phase == PHASE_WAIT && idle_h && !core_in_reset_h;
   assign start_write = write_q;
@@ -112,6 +113,9 @@ module top_ahb
             if (addr_q == STATUS_ADDR) begin
               hrdata[0] <= core_reset_h;
             end
+            if (addr_q == IRQ_EN_ADDR) begin
+              hrdata <= {25'd0, irq_enable};
+            end
           end
         end
         PHASE_ERROR1: begin
@@ -147,12 +151,22 @@ module top_ahb
     end
   end
 
-  // INTERRUPT
+  // INTERRUPT ENABLE AND INTERRUPT
+  // IRQ_EN is the host's setting, so it lives here and only the fabric reset clears
+  // it. Its access still crosses to the core, which keeps every access's timing.
+  always_ff @(posedge hclk or negedge rst_fabric_n) begin
+    if (!rst_fabric_n) begin
+      irq_enable <= '0;
+    end else if (phase == PHASE_BUSY && !core_in_reset_h && done_h && write_q && addr_q == IRQ_EN_ADDR) begin
+      irq_enable <= hwdata[6:0];
+    end
+  end
+
   always_ff @(posedge hclk or negedge rst_fabric_n) begin
     if (!rst_fabric_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= irq_core_h || (core_reset_h && irq_reset_enable_h);
+      irq <= |(status_h & irq_enable[6:1]) || ((core_reset_h || core_in_reset_h) && irq_enable[0]);
     end
   end
 

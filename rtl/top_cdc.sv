@@ -4,7 +4,6 @@ module top_cdc (
   input  logic        hclk,
   input  logic        rst_fabric_n,
   input  logic        rst_n,                // raw core reset, for the fabric's view
-  input  logic        test_mode,
   input  logic        start,
   input  logic        start_write,
   input  logic [11:2] start_addr,
@@ -13,8 +12,7 @@ module top_cdc (
   output logic        done_h,
   output logic [31:0] read_data_h,
   output logic        core_in_reset_h,
-  output logic        irq_core_h,
-  output logic        irq_reset_enable_h,
+  output logic [6:1]  status_h,
 
   // CORE SIDE
   input  logic        clk,
@@ -24,18 +22,20 @@ module top_cdc (
   output logic [11:2] reg_addr,
   output logic [31:0] reg_wdata,
   input  logic [31:0] reg_rdata,
-  input  logic        irq_core,
-  input  logic        irq_reset_enable
+  input  logic [6:1]  status_core
 );
 
   // CORE RESET AS SEEN ON HCLK
+  // The raw reset is synchronized as data, for its assertion too, so that every
+  // register of the slave sees the view change only at hclk edges. It resets to
+  // ready because the fabric side cannot know the core's state after its own reset.
   logic core_ready_h;
 
-  cdm_rst_sync u_core_view (
-    .clk       (hclk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_ready_h)
+  cdm_sync2 #(.RESET_VALUE(1'b1)) u_core_view (
+    .clk   (hclk),
+    .rst_n (rst_fabric_n),
+    .d     (rst_n),
+    .q     (core_ready_h)
   );
 
   assign core_in_reset_h = !core_ready_h;
@@ -84,20 +84,15 @@ module top_cdc (
     .q     (ack_h)
   );
 
-  // INTERRUPT LEVELS
-  cdm_sync2 u_irq_sync (
-    .clk   (hclk),
-    .rst_n (rst_fabric_n),
-    .d     (irq_core),
-    .q     (irq_core_h)
-  );
-
-  cdm_sync2 u_irq_enable_sync (
-    .clk   (hclk),
-    .rst_n (rst_fabric_n),
-    .d     (irq_reset_enable),
-    .q     (irq_reset_enable_h)
-  );
+  // STATUS LEVELS FOR THE INTERRUPT
+  for (genvar b = 1; b <= 6; b++) begin : g_status
+    cdm_sync2 u_status_sync (
+      .clk   (hclk),
+      .rst_n (rst_fabric_n),
+      .d     (status_core[b]),
+      .q     (status_h[b])
+    );
+  end
 
   // CORE SIDE HANDSHAKE
   cdm_sync2 u_req_sync (

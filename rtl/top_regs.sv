@@ -45,9 +45,8 @@ module top_regs
   input  logic [7:0]  loop_max,
   input  logic [10:0] fifo_level,
 
-  // INTERRUPT LEVELS
-  output logic        irq_core,
-  output logic        irq_reset_enable
+  // STATUS LEVELS FOR THE INTERRUPT
+  output logic [6:1]  status_levels
 );
 
   localparam logic [31:0] ID_VALUE = {16'hCD40, 8'(LANES), 8'h01};
@@ -71,14 +70,12 @@ module top_regs
 
   logic write_ctrl;
   logic write_status;
-  logic write_irq_enable;
   logic write_commit;
   logic write_loop;
   logic [TX-1:0] write_code;
 
   assign write_ctrl = host_write && !table_select && word == 6'h01;
   assign write_status = host_write && !table_select && word == 6'h02;
-  assign write_irq_enable = host_write && !table_select && word == 6'h03;
   assign write_commit = host_write && !table_select && word == 6'h04 && reg_wdata[0];
   assign write_loop = host_write && !table_select && word == 6'h05;
 
@@ -88,22 +85,14 @@ module top_regs
     end
   end
 
-  // CONTROL AND INTERRUPT ENABLE
-  logic [6:0] irq_enable;
-
+  // CONTROL
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       run <= 1'b0;
       loop_enable <= 1'b0;
-      irq_enable <= '0;
-    end else begin
-      if (write_ctrl) begin
-        run <= reg_wdata[0];
-        loop_enable <= reg_wdata[1];
-      end
-      if (write_irq_enable) begin
-        irq_enable <= reg_wdata[6:0];
-      end
+    end else if (write_ctrl) begin
+      run <= reg_wdata[0];
+      loop_enable <= reg_wdata[1];
     end
   end
 
@@ -218,16 +207,8 @@ module top_regs
 
   assign status_core = {status_sticky, commit_pending, 1'b0};
 
-  // INTERRUPT LEVELS
-  always_ff @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      irq_core <= 1'b0;
-    end else begin
-      irq_core <= |(status_core[6:1] & irq_enable[6:1]);
-    end
-  end
-
-  assign irq_reset_enable = irq_enable[0];
+  // The fabric side masks the levels with IRQ_EN.
+  assign status_levels = status_core[6:1];
 
   // COUNTERS
   logic [31:0] count_dropped_chirps;
@@ -262,7 +243,6 @@ module top_regs
         6'h00: reg_rdata = ID_VALUE;
         6'h01: reg_rdata = {30'd0, loop_enable, run};
         6'h02: reg_rdata = {23'd0, active_set, 1'b0, status_core};
-        6'h03: reg_rdata = {25'd0, irq_enable};
         6'h05: reg_rdata = {20'd0, loop_shadow};
         6'h08, 6'h09, 6'h0A, 6'h0B: reg_rdata = code_shadow[word[1:0]];
         6'h0D: reg_rdata = {20'd0, loop_active};

@@ -60,8 +60,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # HANDSHAKE CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.ack_c", "u_cdc.req_h", "u_regs.irq_core", "u_regs.irq_enable[0]"]
-reason = "the register handshake's request and acknowledge and the interrupt level each pass a two-flop synchronizer"
+from = ["u_cdc.ack_c", "u_cdc.req_h", "u_regs.status_sticky", "u_regs.commit_pending"]
+reason = "the register handshake's request and acknowledge and each STATUS level for the interrupt pass a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
