@@ -75,10 +75,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.2
 
 # A designed trunk, one branch along each arm with the near taps delayed, is
-# built ahead of the tree builder when CLOCK_TRUNK is 1, and the builder then
-# takes only the elbow's nets. It is off: without a trim after routing its
-# taps came out up to 0.7 ns apart, against 0.49 ns of skew with the bounded
-# stock tree (run R10).
+# built ahead of the tree builder, which then takes only the elbow's nets. Its
+# taps are trimmed on estimates after the tree and on extraction after routing,
+# because balanced on placement alone they came out up to 0.7 ns apart (run
+# R10). CLOCK_TRUNK = 0 leaves the whole tree to the builder.
 CLOCK_TRUNK ?= 1
 ifeq ($(CLOCK_TRUNK),1)
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
