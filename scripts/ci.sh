@@ -27,6 +27,7 @@ step early-cdm_top make early-cdm_top
 step function-cdm_rx signoff run signoff/cdm_rx.toml --only lock,design,bench,mutants --out build/ci/so-function-cdm_rx
 step function-cdm_top signoff run signoff/cdm_top.toml --only lock,design,bench,coverage,mutants --out build/ci/so-function-cdm_top
 step fourstate-rtl make fourstate-cdm_rx-rtl fourstate-cdm_top-rtl
+step reset-crossings make reset-check reset-check-negative
 
 # NETLISTS
 step eq-cdm_rx make eq-cdm_rx
