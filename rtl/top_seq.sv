@@ -58,13 +58,18 @@ module top_seq
   // A chirp strobe in the cycle of a commit records the new set, so the
   // first chirp of a frame uses the configuration committed at that frame.
   logic previous_set;                    // set recorded by the last strobe
+  logic counted;                         // chirp_count is not 0
 
+  // The count's zero test is registered with the count, because the strobe's request
+  // starts a round in the same cycle and has no time for a 32-bit compare.
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       chirp_count <= '0;
+      counted <= 1'b0;
       previous_set <= 1'b0;
     end else if (chirp_strobe) begin
       chirp_count <= chirp_count + 32'd1;
+      counted <= chirp_count != 32'hFFFF_FFFF;
       previous_set <= active_set ^ commit_take;
     end
   end
@@ -107,7 +112,7 @@ module top_seq
   logic [31:0] pending_chirp;
   logic        pending_set;
 
-  assign request = chirp_strobe && run && chirp_count != 32'd0;
+  assign request = chirp_strobe && run && counted;
 
   // ROUND START
   logic active;
@@ -273,7 +278,7 @@ module top_seq
     assign set_busy[s] = hold != 10'd0
                       || (active && round_set == 1'(s))
                       || (pending && pending_set == 1'(s))
-                      || (chirp_count != 32'd0 && previous_set == 1'(s));
+                      || (counted && previous_set == 1'(s));
   end
 
 endmodule
