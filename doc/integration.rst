@@ -500,7 +500,9 @@ Flat insertion delay is 3.778 ns and skew 0.497 ns at slow, 1.556 ns and
 0.248 ns at fast. The packer banks lead their capture flip-flops by 0.62 ns.
 
 - ``hclk`` (50 MHz) enters on the top edge and is asynchronous to ``clk``. The
-  only crossing between them is the register handshake inside the top.
+  only crossings between them are inside the top: the register handshake,
+  STATUS bits 1 to 6 for the interrupt, and the AHB slave's view of the core
+  reset, each through a two-stage synchronizer.
 - In ``shift`` both clocks run at 25 MHz.
 
 Resets
@@ -513,10 +515,14 @@ Resets
   running, alone or together. The top-level testbench applies them at that
   length (``make sim``).
 - A core reset alone loses the configuration and the target table, which the
-  host must write again, together with CTRL. STATUS.core_reset tells the host
-  that this happened, and reads 1 after power-up.
-- A fabric reset alone clears the AHB slave and the ``hclk`` side of the
-  crossing, and sets STATUS.core_reset. The core runs on.
+  host must write again, together with CTRL. IRQ_EN keeps its value.
+  STATUS.core_reset tells the host that this happened, raises ``irq`` when
+  IRQ_EN[0] is set, and reads 1 after power-up. An AHB access whose
+  acknowledge is already on its way back when ``rst_n`` falls may still
+  complete OKAY in the first two or three ``hclk`` edges; every other one gets
+  ERROR.
+- A fabric reset alone clears the AHB slave, IRQ_EN and the ``hclk`` side of
+  the crossing, and sets STATUS.core_reset. The core runs on.
 - In test mode the synchronizers pass the reset pins straight through, so the
   tester drives every register's reset directly. It keeps both resets high
   during shift and capture, except in patterns that test the resets, and

@@ -96,11 +96,14 @@ Each receiver's range-FFT block sends one bin per cycle with no back-pressure.
 ``spN_data`` holds I in [31:16] and Q in [15:0].
 
 - ``seq_chirp`` strobe m (m = 0, 1, 2 and so on, counted from the core reset)
-  starts chirp m. Its spectrum is written to chirp slot m mod 8.
+  starts chirp m. Its spectrum is written to chirp slot m mod 8. A word in the
+  cycle of strobe m belongs to chirp m.
 - After strobe m, the first word with ``spN_valid`` and ``spN_sop`` high is bin
   0. The next 255 words with ``spN_valid`` high and ``spN_sop`` low are bins 1 to
   255. Cycles with ``spN_valid`` low may fall anywhere. A word with ``spN_sop``
-  high starts the chirp again at bin 0.
+  high starts the chirp again at bin 0. This holds after bin 255 too, and the
+  slot stays complete, so the range-FFT block must not start a chirp again once
+  it has sent bin 255.
 - The chirp slot is complete once bin 255 is written. A strobe clears its slot's
   completion, so a chirp that did not arrive whole is never taken as complete.
 - These words are dropped and counted in CNT_DROPPED_BINS: a valid word with
@@ -141,8 +144,9 @@ high.
    * - [63:56]
      - 0xA5
    * - [55:52]
-     - incomplete mask. Bit r is set when receiver r's results in this block are
-       flagged, because the chirp slot that they read was not complete
+     - incomplete mask. Bit r is set when any of receiver r's results in this
+       block is flagged, because the chirp slot that it read was not complete or
+       was overwritten by a later chirp (section Shared resources)
    * - [51:48]
      - 0
    * - [47:40]
@@ -173,12 +177,17 @@ bins 0 to 3 (window bins 15 to 18), and for each kept bin two words:
 
 Each 32-bit value is a second-pass bin in the sample format. A receiver whose
 result is missing in the cycle of the others reads as 0 and counts in
-CNT_MISALIGNED.
+CNT_MISALIGNED. A flagged result's value is free.
 
-The block is admitted when the round's first result arrives and the FIFO then
-has at least 1 + 32 × ntargets free words. Otherwise the whole block is dropped,
+The block is admitted when the round's first result arrives and the banks then
+have at least 1 + 32 × ntargets free words. Otherwise the whole block is dropped,
 CNT_DROPPED_CHIRPS counts and STATUS.chirp_dropped is set. None of its words
 appear, and the stream goes on with the next admitted block.
+
+The header's mask covers every result of its block, so the header waits in the
+FIFO until the block's last result has arrived, and the block's words wait
+behind it. A block therefore starts to stream a few cycles after its round's
+last result, which comes at most 863 cycles after the round's last descriptor.
 
 AHB-Lite slave
 ==============
@@ -194,13 +203,17 @@ The slave serves 32-bit registers on ``hclk``.
   transfer while the core is in reset gets the two-cycle ERROR response: a cycle
   with ``hreadyout`` low and ``hresp`` high, then a cycle with both high.
 - An access that is waiting or crossing when the core enters reset also ends
-  with ERROR.
+  with ERROR, unless its acknowledge is already on its way back (section
+  Resets).
 - Writes to read-only registers are ignored and complete OKAY.
 
 An access to an idle slave completes 5 or 6 ``hclk`` cycles after its address
-phase. An access that follows another at once waits for the previous handshake to
-return to zero and completes 8 or 9 cycles after its address phase. Every access
-completes within 12 ``hclk`` cycles while the core is out of reset.
+phase, and so does an access right after an ERROR response, which has no
+handshake to wait for. The first access after a fabric reset, at f0+2, completes
+6 or 7 cycles after its address phase. An access that follows another at once
+waits for the previous handshake to return to zero and completes 6 or 7 cycles
+after its address phase. Every access completes within 12 ``hclk`` cycles while
+the core is out of reset.
 
 Registers
 ---------
@@ -237,7 +250,7 @@ is unmapped, including 0x10C + 16e.
      - IRQ_EN
      - RW
      - 0
-     - [6:0], one per STATUS bit
+     - [6:0], one per STATUS bit. Only the fabric reset clears it
    * - 0x010
      - COMMIT
      - WO, reads 0
@@ -284,7 +297,7 @@ is unmapped, including 0x10C + 16e.
      - RO
      - 0
      - cycles in which peak or result words were not present from all four
-       partitions with one tag
+       partitions with one tag. Tags are compared on bits 8 to 0
    * - 0x060
      - CNT_DROPPED_BINS
      - RO
@@ -304,7 +317,8 @@ is unmapped, including 0x10C + 16e.
      - FIFO_LEVEL
      - RO
      - 0
-     - [10:0] words held in the packer FIFO
+     - [10:0] words in the packer FIFO, from their entry until they are read
+       from the banks. Up to four more wait in the stream's output stage
    * - 0x100 + 16e
      - ENTRY_CTRL(e)
      - RW
@@ -340,7 +354,8 @@ bins 2 and 1. Release 1.0 held e ≈ 4096 d / P(kept bin 1) there, with
 d = P(kept bin 2) - P(kept bin 0), and its loop was 13 cycles. Release 1.x's
 ECO 1 had release 2.0's error and a loop of 15 cycles. The corrected slopes of
 release 2.0 therefore differ from release 1.0's. LOOP, its reset value, every
-other reset value and the register map are release 1.0's.
+other reset value and the register map are release 1.0's. IRQ_EN keeps its value
+through a core reset.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -354,7 +369,7 @@ other reset value and the register map are release 1.0's.
      - core_reset
      - W1C
      - the core being in reset, as seen on ``hclk``, and a fabric reset. Held
-       on the ``hclk`` side, so it can be read during a core reset
+       on the ``hclk`` side, so it survives the core reset
    * - 1
      - commit_pending
      - RO
@@ -390,7 +405,9 @@ at the same access.
 
 ``irq`` is a level on ``hclk``, high while any STATUS bit 0 to 6 is set with its
 IRQ_EN bit. It follows STATUS and IRQ_EN within four ``hclk`` cycles, so it can
-stay high for that long after the write that clears the last enabled bit.
+stay high for that long after the write that clears the last enabled bit. With
+IRQ_EN[0] set, it rises within four ``hclk`` cycles of ``rst_n`` falling and
+stays high until the host clears STATUS.core_reset.
 
 Target table and commit
 -----------------------
@@ -401,7 +418,8 @@ Target table and commit
 - A round's members are the entries valid at its ``seq_chirp`` strobe. Each
   descriptor takes the range bin and slope that its entry holds when it is
   dispatched.
-- CTRL.run = 0 stops new rounds. A round that is dispatching finishes.
+- CTRL.run = 0 stops new rounds. A request made while run was 1 still starts.
+  A round that is dispatching finishes.
 - The shadow set (LOOP, CODE0 to CODE3) becomes active at the first registered
   ``seq_frame`` after a COMMIT write at which the inactive set is free, as the
   specification's section Configuration sets and commit describes. STATUS.1
@@ -565,9 +583,10 @@ Resets
 
 Both resets are active low and assert asynchronously. Each must stay low for at
 least 160 ns (8 ``hclk`` periods) with both clocks running, alone or together.
-That covers the longest chain that a reset must clear: a pending access ends its
-two-cycle ERROR response and the acknowledge of the crossing returns through its
-two-stage synchronizer, about 4 ``hclk`` cycles, with a margin of two.
+That covers the longest chain that a reset must clear: a pending access sees the
+core reset through the two-stage synchronizer of the slave's view and ends its
+two-cycle ERROR response, while the acknowledge of the crossing returns through
+its own synchronizer, about 5 ``hclk`` cycles, with a margin of three.
 
 .. list-table:: What each reset alone does
    :header-rows: 1
@@ -581,13 +600,15 @@ two-stage synchronizer, about 4 ``hclk`` cycles, with a margin of two.
        host-written flags, the loop, the sequencer and chirp count, the packer
        (the FIFO is emptied and ``os_valid`` is low no later than the next
        ``clk`` edge), every counter and the ``clk`` side of the crossing. Sets
-       STATUS.core_reset, which stays set until the host clears it. Every AHB
-       access, new or pending, completes with ERROR while the core is in
-       reset. A block cut by the reset has no ``os_last``, and the next block
-       starts with ``os_first``, so the host drops the unfinished one.
+       STATUS.core_reset, which stays set until the host clears it. IRQ_EN
+       keeps its value. Every AHB access, new or pending, completes with ERROR
+       while the core is in reset, except one whose acknowledge is already on
+       its way back (below). A block cut by the reset has no ``os_last``, and
+       the next block starts with ``os_first``, so the host drops the
+       unfinished one.
    * - ``hresetn``
-     - Clears the AHB slave and the ``hclk`` side of the crossing, and sets
-       STATUS.core_reset. The core runs on. A register write in progress is made
+     - Clears the AHB slave, IRQ_EN and the ``hclk`` side of the crossing, and
+       sets STATUS.core_reset. The core runs on. A register write in progress is made
        whole or not at all, and never to another register. A read in progress
        is lost.
 
@@ -616,6 +637,15 @@ two-stage synchronizer, about 4 ``hclk`` cycles, with a margin of two.
        ``clk`` edges
    * - AHB after both
      - the later of the two rules above
+
+The AHB slave sees the core reset through a two-stage synchronizer on ``hclk``,
+so its registers change state only at ``hclk`` edges. Let r1 be the first
+``hclk`` edge after ``rst_n`` falls. An access whose acknowledge had reached the
+``hclk`` side's synchronizer before the fall can still have its OKAY response
+registered at r1 or r1+1, or at r1+2 when a synchronizer's first flip-flop
+resolves late. Its read data are the register's value before the reset, and a
+write that it made is undone by the reset. From r1+2 (r1+3) on, a pending access
+ends with ERROR, and so does every new transfer until h0+2 (table above).
 
 After a core reset the host must write the configuration, the target table and
 CTRL again, and clear STATUS.core_reset. The first round is requested at strobe 1
@@ -646,6 +676,13 @@ follows.
      - target n+1's writes and target n's reads
      - never in one cycle (slot cycles 0 to 31 against 160 to 287), and on
        different words
+   * - Chirp slot
+     - strobe m and the fetches of the round for chirp m-8, which chirps
+       faster than about 370 cycles allow
+     - Chirp m overwrites the slot. Every target of that round that is not yet
+       dispatched at the strobe, or is in its dispatch slot, is stale. Its
+       peaks are marked and its results flagged, and the block's header mask
+       shows them
    * - Target-table entry
      - host write and loop update in one cycle
      - The host write wins. The update's table write is discarded and counted
@@ -695,8 +732,9 @@ follows.
        the two lanes' peaks never meet
    * - AHB slave
      - an access and a core reset
-     - ERROR, as in Resets. A write that the core side had already made is
-       undone by the reset itself
+     - ERROR, or OKAY in the first edges for an access whose acknowledge is on
+       its way back, as in Resets. A write that the core side had already made
+       is undone by the reset itself
    * - AHB slave
      - an access and a fabric reset
      - The write is made whole or not at all. A torn or changed write cannot

@@ -177,18 +177,31 @@ A round serves one chirp. The ``seq_chirp`` strobe m (counted from 0 after a cor
 reset) requests the round for chirp m-1 when CTRL.run is 1. Its members are the
 entries that are valid at the strobe. The round starts at lane 0's next slot
 start and dispatches entry 8 L + k to lane L at that lane's k-th slot, or idles
-the slot when the entry is not a member. A request that arrives while a round is
-dispatching waits. A second waiting request replaces the first and is counted as
-an overrun.
+the slot when the entry is not a member. A request waits from its strobe until
+its round starts. A second request in that time replaces it and counts as an
+overrun. A newer request replaces the waiting one if its strobe is sampled at
+least three edges before the waiting round's start; at two edges the waiting
+round starts and the newer request waits.
+
+Strobe m writes chirp m into slot m mod 8, over chirp m-8. With chirps faster
+than about 370 cycles it comes while the round for chirp m-8 still fetches,
+since that round's last window fetch can come about 2,600 cycles after its
+request. ``top_seq`` then marks as stale every target of that round that is not
+yet dispatched, and the target in each lane's current dispatch slot, whose fetch
+can run until about slot cycle 160. The response input registers flag every
+peak and result of a stale target, so its peaks leave the loop and its results
+show in the header's mask. The packer holds each header until its block's last
+result, so that the mask covers the whole block.
 
 Derived figures at the nominal chirp of 2,662 cycles:
 
 - Eight targets per lane take 8 × 288 = 2,304 cycles, 86.6% of the chirp. The
   partition finishes 16 targets per chirp.
-- A round starts at most 288 cycles after its registered strobe, and lane 1's
-  last dispatch is 7 × 288 + 144 = 2,160 cycles after the start. Dispatching
-  therefore ends at most 2,449 cycles after the strobe, 213 cycles before the next
-  one, so rounds never overrun at this period.
+- A strobe sampled at ``clk`` edge E starts its round at the first lane-0 slot
+  start at E+2 or later, at most 289 cycles after E, and lane 1's last dispatch
+  is 7 × 288 + 144 = 2,160 cycles after the start. Dispatching therefore ends at
+  most 2,449 cycles after E, 213 cycles before the next strobe, so rounds never
+  overrun at this period.
 - The last window fetch of the round for chirp m-1 ends at most about 2,610
   cycles after strobe m. Chirp m+1, which is written into the same bank, starts
   only at strobe m+1, 2,662 cycles after strobe m, so the writer and the fetches
@@ -660,9 +673,11 @@ target index does not match target n+1 is ignored and reported on
 
 The estimator makes no update, and sends nothing, when the loop is disabled. It
 counts a skipped update when any peak is marked (its descriptor named an
-incomplete chirp), when the four partitions' peaks are not aligned (every peak
-word present from all four partitions in one cycle with equal tags), or when a
-step is not taken from the word of the bin before. When only the entry's
+incomplete chirp, or its target is stale), when the four partitions' peaks are
+not aligned (every peak word present from all four partitions in one cycle with
+equal tags), or when a
+step is not taken from the word of the bin before. Tags are compared on bits 8
+to 0. When only the entry's
 host-written flag blocks the update, the corrected slope is still sent to the
 partitions, because the target in flight uses it, but the table is not written.
 
@@ -701,16 +716,18 @@ Clocks, resets and test
 =======================
 
 - ``clk`` and ``hclk`` are asynchronous. ``top_cdc`` synchronizes its request
-  and acknowledge with ``cdm_sync2``. Every other ``hclk`` signal stays in the
-  AHB slave.
+  and acknowledge, and STATUS bits 1 to 6 for the interrupt, with
+  ``cdm_sync2``. Every other ``hclk`` signal stays in the AHB slave, which also
+  holds IRQ_EN.
 - ``rst_n`` is synchronized once, in ``top_reset``, and the synchronized reset
   is one timed net to the four partitions' ``rst_n`` and every top ``clk``
   register, with the same number of register stages on every path. All ``clk``
   logic therefore leaves reset on one edge, and the partitions do not
   synchronize it again.
 - ``hresetn`` is synchronized on ``hclk`` for the AHB slave and the ``hclk``
-  side of ``top_cdc``. A third synchronizer gives the ``hclk`` side its view of
-  the core reset.
+  side of ``top_cdc``. The ``hclk`` side's view of the core reset is a
+  ``cdm_sync2`` of ``rst_n`` as data, reset to ready by the fabric reset, so it
+  asserts and releases only at ``hclk`` edges.
 - Every register has an asynchronous reset, except the data registers of the
   crossing (address, write data and write flag on the ``hclk`` side, read data
   on the ``clk`` side). Those load only while the handshake is idle in both
