@@ -47,14 +47,25 @@ module top_packer (
   logic        head_present;
   logic        first_result;
   logic        admit;
+  logic        cut;
+  logic        cut_waiting;
   logic        take_result;
   logic        round_done;
+  logic [3:0]  incomplete_mask;
+  logic [3:0]  header_mask;
 
+  // A result whose flags the header's mask does not cover cuts its block, because the
+  // header has already gone. Only a target that read a chirp slot overwritten during
+  // its round does so. The result and the rest of the round are not written, and a new
+  // block is refused until the stream has passed the cut.
   assign head_present = queue_used != 2'd0;
   assign first_result = result_any && head_present && !round_open;
-  assign admit = 14'(fifo_level) + {1'b0, queue_targets[0], 5'd0} + 14'd1 <= 14'(FIFO_WORDS);
+  assign admit = 14'(fifo_level) + {1'b0, queue_targets[0], 5'd0} + 14'd1 <= 14'(FIFO_WORDS)
+              && !cut_waiting;
+  assign cut = result_any && head_present && round_open && round_admitted
+            && (incomplete_mask & ~header_mask) != 4'd0;
   assign take_result = result_any && head_present
-                     && (round_open ? round_admitted : admit);
+                     && (round_open ? round_admitted && !cut : admit);
   assign round_done = result_any && head_present && round_open && results_left == 12'd1;
 
   // Queue occupancy after this cycle's pop and push.
@@ -73,6 +84,7 @@ module top_packer (
       queue_used <= '0;
       round_open <= 1'b0;
       round_admitted <= 1'b0;
+      header_mask <= '0;
       results_left <= '0;
       for (int n = 0; n < 2; n++) begin
         queue_chirp[n] <= '0;
@@ -85,9 +97,13 @@ module top_packer (
         if (!round_open) begin
           round_open <= 1'b1;
           round_admitted <= admit;
+          header_mask <= incomplete_mask;
           results_left <= {queue_targets[0], 4'd0} - 12'd1;
         end else begin
           results_left <= results_left - 12'd1;
+          if (cut) begin
+            round_admitted <= 1'b0;
+          end
         end
       end
 
@@ -109,7 +125,6 @@ module top_packer (
   logic [63:0] header_word;
   logic [63:0] first_word;
   logic [63:0] second_word;
-  logic [3:0]  incomplete_mask;
   logic [31:0] present_data [4];
 
   always_comb begin
@@ -181,10 +196,8 @@ module top_packer (
   logic        bank_write_enable [2];
   logic [8:0]  bank_address [2];
   logic [63:0] bank_wdata [2];
-  logic [63:0] bank_data [2];
   logic [63:0] bank_rdata [2];
   logic [1:0]  bank_writing;
-  logic [1:0]  header_writing;
   logic        read_issue;
 
   logic [8:0]  write_row [2];
@@ -199,55 +212,11 @@ module top_packer (
     end
   end
 
-  // HEADER HOLD
-  // A header's mask must cover every result of its block, and a later target can be
-  // flagged when a new chirp overwrites the round's slot. The stream therefore stops at
-  // the header until the block's last result, and the final header is then written
-  // over it in a cycle that the ring leaves its bank free.
-  logic        header_hold;
-  logic        header_rewrite;
-  logic [10:0] header_pointer;
-  logic [3:0]  block_mask;
-  logic [63:0] header_final;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      header_hold <= 1'b0;
-      header_rewrite <= 1'b0;
-      header_pointer <= '0;
-      block_mask <= '0;
-      header_final <= '0;
-    end else begin
-      if (first_result && admit) begin
-        header_hold <= 1'b1;
-        header_pointer <= write_pointer + 11'(ring_count);
-        block_mask <= incomplete_mask;
-      end else if (take_result) begin
-        block_mask <= block_mask | incomplete_mask;
-      end
-      if (round_done && round_admitted) begin
-        header_rewrite <= 1'b1;
-        header_final <= {HEADER_MARK, block_mask | incomplete_mask, 4'd0, queue_targets[0], 8'd0, queue_chirp[0]};
-      end else if (header_writing != 2'd0) begin
-        header_rewrite <= 1'b0;
-        header_hold <= 1'b0;
-      end
-    end
-  end
-
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      header_writing[b] = header_rewrite && header_pointer[0] == 1'(b) && !bank_writing[b];
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      bank_write_enable[b] = bank_writing[b] || header_writing[b];
-      bank_enable[b] = bank_writing[b] || header_writing[b] || (read_issue && read_pointer[0] == 1'(b));
-      bank_address[b] = bank_writing[b] ? write_row[b]
-                      : header_writing[b] ? header_pointer[9:1] : read_pointer[9:1];
-      bank_data[b] = header_writing[b] ? header_final : bank_wdata[b];
+      bank_write_enable[b] = bank_writing[b];
+      bank_enable[b] = bank_writing[b] || (read_issue && read_pointer[0] == 1'(b));
+      bank_address[b] = bank_writing[b] ? write_row[b] : read_pointer[9:1];
     end
   end
 
@@ -256,7 +225,7 @@ module top_packer (
     .en    (bank_enable[0]),
     .we    (bank_write_enable[0]),
     .addr  (bank_address[0]),
-    .wdata (bank_data[0]),
+    .wdata (bank_wdata[0]),
     .rdata (bank_rdata[0])
   );
 
@@ -265,7 +234,7 @@ module top_packer (
     .en    (bank_enable[1]),
     .we    (bank_write_enable[1]),
     .addr  (bank_address[1]),
-    .wdata (bank_data[1]),
+    .wdata (bank_wdata[1]),
     .rdata (bank_rdata[1])
   );
 
@@ -289,8 +258,11 @@ module top_packer (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .words_ready  (write_pointer != read_pointer && !(header_hold && read_pointer == header_pointer)),
-    .bank_writing (bank_writing | header_writing),
+    .words_ready  (write_pointer != read_pointer),
+    .cut          (cut),
+    .cut_pointer  (write_pointer + 11'(ring_count)),
+    .cut_waiting  (cut_waiting),
+    .bank_writing (bank_writing),
     .read_issue   (read_issue),
     .read_bank    (read_pointer[0]),
     .bank_rdata   (bank_rdata),
@@ -307,7 +279,7 @@ module top_packer (
       count_dropped <= 1'b0;
       count_misaligned <= 1'b0;
     end else begin
-      count_dropped <= first_result && !admit;
+      count_dropped <= (first_result && !admit) || cut;
       count_misaligned <= result_any && !result_aligned;
     end
   end

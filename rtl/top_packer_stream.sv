@@ -4,6 +4,9 @@ module top_packer_stream (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        words_ready,        // the FIFO holds a written word not yet read
+  input  logic        cut,                // the block being written ends here, cut short
+  input  logic [10:0] cut_pointer,        // FIFO word position of the next block's header
+  output logic        cut_waiting,
   input  logic [1:0]  bank_writing,       // banks taken by the writer in this cycle
   output logic        read_issue,
   input  logic        read_bank,          // bank of the next word to read
@@ -68,22 +71,41 @@ module top_packer_stream (
   end
 
   // BLOCK FRAMING
-  // The FIFO holds whole admitted blocks, so a word that follows a finished block is a
-  // header and its target count gives the block length.
+  // A word that follows a finished block is a header and its target count gives the
+  // block length. A cut block ends at the cut's position instead, with no last word.
   logic [63:0] deliver_data;
   logic [12:0] words_left;
   logic        deliver_first;
   logic        deliver_last;
+  logic [10:0] deliver_pointer;          // FIFO position of the next word delivered
+  logic [10:0] cut_position;
+  logic        restart;
 
   assign deliver_data = captured[deliver_bank];
-  assign deliver_first = (words_left == 13'd0);
+  assign restart = cut_waiting && deliver_pointer == cut_position;
+  assign deliver_first = (words_left == 13'd0) || restart;
   assign deliver_last = !deliver_first && words_left == 13'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       words_left <= '0;
-    else if (deliver)
-      words_left <= deliver_first ? {deliver_data[47:40], 5'd0} : words_left - 13'd1;
+      deliver_pointer <= '0;
+      cut_waiting <= 1'b0;
+      cut_position <= '0;
+    end else begin
+      if (deliver) begin
+        words_left <= deliver_first ? {deliver_data[47:40], 5'd0} : words_left - 13'd1;
+        deliver_pointer <= deliver_pointer + 11'd1;
+      end else if (restart) begin
+        words_left <= '0;
+      end
+      if (cut) begin
+        cut_waiting <= 1'b1;
+        cut_position <= cut_pointer;
+      end else if (restart) begin
+        cut_waiting <= 1'b0;
+      end
+    end
   end
 
   // OUTPUT AND SKID STAGES
