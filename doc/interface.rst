@@ -131,7 +131,7 @@ must not expect a block to stream without gaps. No word is lost or repeated when
 ``os_ready`` falls.
 
 Each round produces one block of 1 + 32 × ntargets words, where ntargets is the
-number of targets in the round. A round with no targets produces no block. The
+number of targets in the round, unless the block is cut (below). A round with no targets produces no block. The
 first word is the header, with ``os_first`` high. The last word has ``os_last``
 high.
 
@@ -144,9 +144,8 @@ high.
    * - [63:56]
      - 0xA5
    * - [55:52]
-     - incomplete mask. Bit r is set when any of receiver r's results in this
-       block is flagged, because the chirp slot that it read was not complete or
-       was overwritten by a later chirp (section Shared resources)
+     - incomplete mask. Bit r is set when receiver r's results in this block are
+       flagged, because the chirp slot that they read was not complete
    * - [51:48]
      - 0
    * - [47:40]
@@ -184,10 +183,13 @@ have at least 1 + 32 × ntargets free words. Otherwise the whole block is droppe
 CNT_DROPPED_CHIRPS counts and STATUS.chirp_dropped is set. None of its words
 appear, and the stream goes on with the next admitted block.
 
-The header's mask covers every result of its block, so the header waits in the
-FIFO until the block's last result has arrived, and the block's words wait
-behind it. A block therefore starts to stream a few cycles after its round's
-last result, which comes at most 863 cycles after the round's last descriptor.
+A result whose flags the header's mask does not cover cuts its block. Only a
+target that read a chirp slot overwritten during its round gives one (section
+Shared resources). That result and the rest of the round are not written,
+CNT_DROPPED_CHIRPS counts and STATUS.chirp_dropped is set. The cut block has no
+``os_last`` and the next block starts with ``os_first``, so the host drops the
+unfinished one, as after a core reset. Until the stream has passed the cut, a
+new block is refused.
 
 AHB-Lite slave
 ==============
@@ -285,7 +287,7 @@ is unmapped, including 0x10C + 16e.
      - CNT_DROPPED_CHIRPS
      - RO
      - 0
-     - blocks refused by the packer
+     - blocks refused or cut by the packer
    * - 0x058
      - CNT_SKIPPED
      - RO
@@ -377,7 +379,7 @@ through a core reset.
    * - 2
      - chirp_dropped
      - W1C
-     - a block refused by the packer
+     - a block refused or cut by the packer
    * - 3
      - overrun
      - W1C
@@ -681,8 +683,8 @@ follows.
        faster than about 370 cycles allow
      - Chirp m overwrites the slot. Every target of that round that is not yet
        dispatched at the strobe, or is in its dispatch slot, is stale. Its
-       peaks are marked and its results flagged, and the block's header mask
-       shows them
+       peaks are marked and its results flagged, so its block is cut (section
+       Output stream)
    * - Target-table entry
      - host write and loop update in one cycle
      - The host write wins. The update's table write is discarded and counted

@@ -189,9 +189,12 @@ since that round's last window fetch can come about 2,600 cycles after its
 request. ``top_seq`` then marks as stale every target of that round that is not
 yet dispatched, and the target in each lane's current dispatch slot, whose fetch
 can run until about slot cycle 160. The response input registers flag every
-peak and result of a stale target, so its peaks leave the loop and its results
-show in the header's mask. The packer holds each header until its block's last
-result, so that the mask covers the whole block.
+peak and result of a stale target, so its peaks leave the loop. Its block's
+header has already gone with the first result's mask, so the packer cuts the
+block at the first stale result and counts it as dropped (interface document,
+section Output stream). Holding every header until its block's last result
+would also cover the mask, but it would delay every block by about a round in
+normal operation.
 
 Derived figures at the nominal chirp of 2,662 cycles:
 
