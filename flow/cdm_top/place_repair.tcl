@@ -60,35 +60,43 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
 
-# REGISTERS OUT OF THE MOUTH
-# Legalizing next to the full edge of the elbow can shift a register a few
-# sites left, into the top margin above u_rx1, whose tracks carry u_rx0's nets.
-# Such a register goes back into the elbow and is legalized again with the
-# mouth blocked. The mouth's buffers on the far nets stay where they are.
+# REGISTERS OUT OF THE MOUTH AND THE RIGHT MARGIN
+# Legalizing next to a full edge of the elbow can shift a register a few sites
+# left, into the top margin above u_rx1, or a row down, into the right margin
+# beside u_rx2. The tracks of both carry the far partitions' nets. Such a
+# register goes back to the elbow's edge and is legalized again with both
+# margins blocked. Their buffers on the far nets stay where they are.
 source [file join [file dirname [info script]] geometry.tcl]
-set left [dbu [lindex [dict get $origin u_rx1] 0]]
-set bottom [dbu [expr {$top_arm_y + $rx_height}]]
-set right [dbu $elbow_x]
+set mouth [list [dbu [lindex [dict get $origin u_rx1] 0]] [dbu [expr {$top_arm_y + $rx_height}]] \
+  [dbu $elbow_x] [$die yMax]]
+set right_margin [list [dbu [expr {$right_arm_x + $rx_width}]] [$die yMin] [$die xMax] [dbu $notch_y]]
 set returned 0
 set held {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst isFixed]} continue
   lassign [$inst getLocation] x y
-  if {$x < $left || $x >= $right || $y < $bottom} continue
+  lassign $mouth mouth_x0 mouth_y0 mouth_x1
+  lassign $right_margin margin_x0 margin_y0 margin_x1 margin_y1
+  set in_mouth [expr {$x >= $mouth_x0 && $x < $mouth_x1 && $y >= $mouth_y0}]
+  set in_margin [expr {$x >= $margin_x0 && $y < $margin_y1}]
+  if {!$in_mouth && !$in_margin} continue
   if {[$master isSequential]} {
-    $inst setLocation $right $y
+    if {$in_mouth} { $inst setLocation $mouth_x1 $y } else { $inst setLocation $x $margin_y1 }
     incr returned
   } else {
     $inst setPlacementStatus FIRM
     lappend held $inst
   }
 }
-puts "registers returned from the mouth: $returned"
+puts "registers returned from the mouth and the right margin: $returned"
 if {$returned} {
-  set blockage [odb::dbBlockage_create $block $left $bottom $right [$die yMax]]
+  set blockages {}
+  foreach area [list $mouth $right_margin] {
+    lappend blockages [odb::dbBlockage_create $block {*}$area]
+  }
   detailed_placement
-  odb::dbBlockage_destroy $blockage
+  foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 }
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
