@@ -92,6 +92,51 @@ proc packer_lead {} {
   return $lead
 }
 
+# Mean late arrival of the registers behind each clock gate
+proc gate_means {} {
+  set means {}
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} continue
+    set total 0.0
+    set count 0
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      foreach iterm [registers_below $load] {
+        set total [expr {$total + [get_property [trim_pin [$iterm getInst] CLK] arrival_max_rise]}]
+        incr count
+      }
+    }
+    if {$count} { dict set means [$gate getName] [expr {$total / $count}] }
+  }
+  return $means
+}
+
+# The register clock pins that a clock pin leads to, through the tree's cells
+proc registers_below {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isSequential]} { return [list $iterm] }
+  set output [trim_driver_of $inst]
+  if {$output eq "NULL"} { return {} }
+  set found {}
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal]} { lappend found {*}[registers_below $load] }
+  }
+  return $found
+}
+
+proc trim_driver_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  return NULL
+}
+
+proc gate_spread {} {
+  set values [dict values [gate_means]]
+  if {![llength $values]} { return 0.0 }
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
 # Each group's mean latency, the partitions' from their clock pins
 proc group_means {} {
   set means [tap_means]
@@ -106,17 +151,19 @@ proc trim_report {label} {
   set line "ECO trim $label:"
   dict for {tap mean} $means { append line [format " %s %.3f" [string map {clk_trunk_tap_ ""} $tap] $mean] }
   set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
-  puts [format "%s, spread %.3f, packer lead %.3f" $line $spread [packer_lead]]
-  return [list $spread [packer_lead]]
+  set gates [gate_spread]
+  puts [format "%s, spread %.3f, gates %.3f apart, packer lead %.3f" $line $spread $gates [packer_lead]]
+  return [list [expr {max($spread, $gates)}] [packer_lead]]
 }
 
-# The delay cells ahead of a tap, from the tap back, each with its delay
-proc tap_chain {tap} {
+# The delay cells ahead of a tap's or gate's clock input, from it back, each
+# with its delay
+proc input_chain {inst pin prefix} {
   set chain {}
-  set input [$tap findITerm A]
+  set input [$inst findITerm $pin]
   while {1} {
     set driver [trim_driver [$input getNet]]
-    if {$driver eq "NULL" || ![string match [$tap getName]_delay_* [[$driver getInst] getName]]} break
+    if {$driver eq "NULL" || ![string match ${prefix}_delay_* [[$driver getInst] getName]]} break
     set cell [$driver getInst]
     set delay [expr {[get_property [trim_pin $cell X] arrival_max_rise] - [get_property [trim_pin $cell A] arrival_max_rise]}]
     lappend chain [list $cell $delay]
@@ -131,9 +178,13 @@ proc tap_chain {tap} {
 # Timing after the change is left to the next extraction, since the changed
 # nets keep stale parasitics.
 proc retime_tap {tap change} {
+  retime_input $tap A [$tap getName] $change
+}
+
+proc retime_input {inst pin prefix change} {
   set block [ord::get_db_block]
-  set input [$tap findITerm A]
-  foreach link [tap_chain $tap] {
+  set input [$inst findITerm $pin]
+  foreach link [input_chain $inst $pin $prefix] {
     lassign $link cell delay
     if {$change >= 0} break
     set net [$input getNet]
@@ -145,8 +196,8 @@ proc retime_tap {tap change} {
     set change [expr {$change + $delay}]
   }
   set index 0
-  while {[$block findInst [$tap getName]_delay_$index] ne "NULL"} { incr index }
-  lassign [trunk_centre [$tap getBBox]] x y
+  while {[$block findInst ${prefix}_delay_$index] ne "NULL"} { incr index }
+  lassign [trunk_centre [$inst getBBox]] x y
   set kinds [lsort -real -decreasing -stride 2 -index 1 $::cell_delays]
   foreach {name delay} $kinds {
     set master [[ord::get_db] findMaster $name]
@@ -155,17 +206,35 @@ proc retime_tap {tap change} {
     while {$finest ? $change > $delay / 2 : $change >= $delay} {
       set net [$input getNet]
       $input disconnect
-      $input connect [trunk_cell $master [$tap getName]_delay_$index $x $y $net]
+      $input connect [trunk_cell $master ${prefix}_delay_$index $x $y $net]
       incr index
       set change [expr {$change - $delay}]
     }
   }
 }
 
+# GATED GROUPS
+# The gates' own tree reaches the gates up to 0.3 ns apart, and the trees behind
+# them take 0.4 to 0.75 ns by their size and spread, so one tap cannot bring
+# every gated register to the others (0.79 ns apart in run R28's first build).
+# Delay cells ahead of each gate bring its registers to the latest gate's, and
+# the gates' tap then moves them all with the other groups.
+proc trim_gates {} {
+  set block [ord::get_db_block]
+  set means [gate_means]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  dict for {name mean} $means {
+    set prefix clk_trunk_gate_[regsub -all {[^A-Za-z0-9]+} $name _]
+    retime_input [$block findInst $name] CLK $prefix [expr {$latest - $mean}]
+  }
+}
+
 proc trim_taps {} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
-    if {[string match clk_trunk_tap_* [$inst getName]]} { $inst setDoNotTouch 0 }
+    if {[string match clk_trunk_tap_* [$inst getName]] || [string match clk_trunk_gate_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+    }
   }
 
   # Delay of each kind of delay cell, from its copies in the clock
@@ -182,6 +251,7 @@ proc trim_taps {} {
   }
 
   puts "ECO trim cell delays: $::cell_delays"
+  trim_gates
 
   # The latest group sets the common target. Taking delay out of the gated
   # registers' tap instead would leave them later than the reference register
@@ -203,7 +273,9 @@ proc trim_taps {} {
   retime_tap [$block findInst clk_trunk_tap_packer] [expr {$lead + $flop_shift - $::packer_lead}]
 
   foreach inst [$block getInsts] {
-    if {[string match clk_trunk_tap_* [$inst getName]]} { $inst setDoNotTouch 1 }
+    if {[string match clk_trunk_tap_* [$inst getName]] || [string match clk_trunk_gate_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
   }
   global_connect
 }
