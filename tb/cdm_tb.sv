@@ -138,6 +138,7 @@ module cdm_tb;
   real clk_half_ns = 3.846;
   real hclk_half_ns = 10.0;
   real hclk_phase_ns = 3.1;
+  real hclk_stretch_ns = 0.0;                // added once to the hclk low phase under way
   int unsigned watchdog_cycles = 400000;
 
   // ERRORS
@@ -181,7 +182,14 @@ module cdm_tb;
     if ($value$plusargs("seed=%d", seed))
       phase_ns = 0.37 + real'(seed % 53) * 0.35;
     #(phase_ns);
-    forever #(hclk_half_ns) hclk = ~hclk;
+    forever begin
+      #(hclk_half_ns);
+      if (hclk == 1'b0 && hclk_stretch_ns > 0.0) begin
+        #(hclk_stretch_ns);
+        hclk_stretch_ns = 0.0;
+      end
+      hclk = ~hclk;
+    end
   end
 
   // CYCLE COUNT AND SLOT ORIGIN
@@ -669,6 +677,76 @@ module cdm_tb;
   logic [63:0] previous_word;
   int lockstep_words = 0;
 
+  // Runs with chirps closer than a round: chirps of odd groups of eight (chirp div 8) carry
+  // full-scale noise and the others a zero spectrum, whose results are exactly 0. A result
+  // whose receiver is not flagged in the header must come from the chirp that it names.
+  bit signature_check = 1'b0;
+  int signature_targets;                     // ntargets of every block
+  int signature_blocks;
+  int signature_last_chirp;
+  logic [3:0] signature_mask;
+  int zero_words_checked;
+  int zero_words_wrong;
+  int noise_targets_checked;
+  int noise_targets_wrong;
+  bit noise_target_zero [4];
+
+  task automatic clear_signature_record();
+    signature_blocks = 0;
+    signature_last_chirp = -1;
+    zero_words_checked = 0;
+    zero_words_wrong = 0;
+    noise_targets_checked = 0;
+    noise_targets_wrong = 0;
+  endtask
+
+  task automatic signature_header(input logic [63:0] data);
+    if (int'(data[47:40]) != signature_targets)
+      fail($sformatf("block for chirp %0d holds %0d targets, expected %0d", block_chirp, data[47:40], signature_targets));
+    if (block_chirp <= signature_last_chirp)
+      fail($sformatf("block for chirp %0d after the block for chirp %0d", block_chirp, signature_last_chirp));
+    signature_last_chirp = block_chirp;
+    signature_blocks++;
+    signature_mask = data[55:52];
+  endtask
+
+  task automatic signature_word(input logic [63:0] data);
+    int index;
+    bit zero_chirp;
+    index = block_position - 1;
+    zero_chirp = ((block_chirp / 8) % 2 == 0);
+    if (index % 32 == 0) foreach (noise_target_zero[r]) noise_target_zero[r] = 1'b1;
+    for (int half = 0; half < 2; half++) begin
+      int r;
+      logic [31:0] value;
+      r = 2 * (index % 2) + half;
+      value = data[32 * half +: 32];
+      if (signature_mask[r]) continue;
+      if (zero_chirp) begin
+        zero_words_checked++;
+        if (value !== 32'h0) begin
+          zero_words_wrong++;
+          if (zero_words_wrong <= 4)
+            fail($sformatf("chirp %0d target %0d tx %0d bin %0d rx%0d: %08h from a zero spectrum, not flagged",
+                           block_chirp, index / 32, (index % 32) / 8, (index % 8) / 2, r, value));
+        end
+      end else if (value !== 32'h0) begin
+        noise_target_zero[r] = 1'b0;
+      end
+    end
+    if (index % 32 == 31 && !zero_chirp)
+      for (int r = 0; r < 4; r++)
+        if (!signature_mask[r]) begin
+          noise_targets_checked++;
+          if (noise_target_zero[r]) begin
+            noise_targets_wrong++;
+            if (noise_targets_wrong <= 4)
+              fail($sformatf("chirp %0d target %0d rx%0d: all 16 results 0 from a noise spectrum, not flagged",
+                             block_chirp, index / 32, r));
+          end
+        end
+  endtask
+
   task automatic clear_stream_record();
     foreach (block_received[c]) begin
       block_received[c] = 0;
@@ -746,6 +824,7 @@ module cdm_tb;
                          expected[block_base[block_case_chirp]]));
       end
       foreach (partition_good[p, r]) partition_good[p][r] = 1'b1;
+      if (signature_check) signature_header(data);
       in_block = 1'b1;
     end else if (!in_block) begin
       fail($sformatf("stream word %016h outside a block", data));
@@ -761,6 +840,7 @@ module cdm_tb;
                          block_chirp, block_position, data, previous_word));
         previous_word = data;
       end
+      if (signature_check) signature_word(data);
       if (block_known) begin
         logic [63:0] want;
         logic [63:0] mask;

@@ -89,8 +89,115 @@
     run_full_case(name);
   endtask
 
+  // HOST WRITE AGAINST A LOOP UPDATE
+  // Entry 0 alone, strobes nine slots apart, so that every round dispatches the entry 188
+  // cycles after its strobe. Each round writes ENTRY_SLOPE(0) once, landing one cycle later
+  // than in the round before, across the cycle of the entry's loop update. hclk is
+  // stretched before each write so that its address phase keeps one phase to clk, because
+  // a 20 ns grid alone would move the landing in steps of up to three cycles.
+  localparam int SWEEP_ROUNDS = 28;
+  localparam int SWEEP_PERIOD = 9 * 288;
+  localparam int SWEEP_FIRST_LANDING = 464;
+  localparam int CROSSING_CYCLES = 5;        // address phase to the write on clk, about
+
+  function automatic real edge_time(input real reference_time, input int reference, input int g);
+    return reference_time + real'(g - reference) * 2.0 * clk_half_ns;
+  endfunction
+
+  task automatic check_update_collision();
+    int first;
+    int last_kept;
+    int first_written;
+    real reference_time;
+    logic [31:0] skipped_before;
+    logic [31:0] state_before;
+
+    reset_pulse(1'b1, 1'b0, RESET_NS);
+    wait_fabric_release();
+    repeat (2) @(posedge hclk);
+    reg_write(ADDR_STATUS, 32'h7F);
+    clear_stream_record();
+    stream_compare = 1'b0;
+    reg_write(ADDR_LOOP, 32'h0000_0101);
+    reg_write(ADDR_COMMIT, 32'h1);
+    reg_write(entry_address(0, 0), {1'b1, 23'h0, 8'd100});
+    reg_write(entry_address(0, 1), 32'd200);
+    reg_write(ADDR_CTRL, 32'h3);
+    reg_read(ADDR_CNT_SKIPPED, skipped_before);
+    reg_read(entry_address(0, 2), state_before);
+    first = core_time() + 100;
+    first += (388 - first % 288) % 288;
+    last_kept = -1;
+    first_written = -1;
+
+    fork
+      send_strobes(first, SWEEP_PERIOD, SWEEP_ROUNDS + 1, 100);
+      begin
+        while (core_time() < first) @(negedge clk);
+        reference_time = $realtime + clk_half_ns;
+        for (int i = 0; i < SWEEP_ROUNDS; i++) begin
+          int dispatch;
+          int landing;
+          real address_at;
+          real stretch;
+          logic [15:0] slope;
+          logic [31:0] skipped;
+          logic [31:0] state;
+          logic [31:0] status;
+
+          // an hclk edge 2 ns before clk, CROSSING_CYCLES ahead of the landing
+          dispatch = first + (i + 1) * SWEEP_PERIOD + 188;
+          landing = dispatch + SWEEP_FIRST_LANDING + i;
+          address_at = edge_time(reference_time, first, landing - CROSSING_CYCLES) - 2.0;
+          while (core_time() < dispatch) @(negedge clk);
+          @(negedge hclk);
+          stretch = address_at - ($realtime + hclk_half_ns);
+          hclk_stretch_ns = stretch - 2.0 * hclk_half_ns * $floor(stretch / (2.0 * hclk_half_ns));
+          #(address_at - 3.0 * hclk_half_ns - $realtime);
+          slope = 16'(230 + 30 * i);
+          reg_write(entry_address(0, 1), {16'h0, slope});
+          if (address_time - 1.0 > address_at + 0.1 || address_time - 1.0 < address_at - 0.1)
+            fail($sformatf("sweep round %0d: address phase at %0.3f ns, planned %0.3f ns", i, address_time - 1.0, address_at));
+
+          // the update is long over 600 cycles after the dispatch
+          while (core_time() < dispatch + 600) @(negedge clk);
+          reg_read(ADDR_CNT_SKIPPED, skipped);
+          reg_read(entry_address(0, 2), state);
+          reg_read(ADDR_STATUS, status);
+          reg_check(entry_address(0, 1), {16'h0, slope}, 32'hFFFF, $sformatf("ENTRY_SLOPE(0) after sweep round %0d", i));
+          if (state[15:0] === state_before[15:0]) begin
+            if (skipped !== skipped_before + 32'd1 || status[STATUS_UPDATE_SKIPPED] !== 1'b1)
+              fail($sformatf("write %0d cycles after the dispatch kept ENTRY_STATE(0), but CNT_SKIPPED went %0d to %0d and update_skipped is %0d",
+                             landing - dispatch, skipped_before, skipped, status[STATUS_UPDATE_SKIPPED]));
+            if (first_written >= 0)
+              fail($sformatf("write %0d cycles after the dispatch kept ENTRY_STATE(0), a write %0d cycles after it did not",
+                             landing - dispatch, SWEEP_FIRST_LANDING + first_written));
+            last_kept = i;
+          end else begin
+            if (skipped !== skipped_before || status[STATUS_UPDATE_SKIPPED] !== 1'b0)
+              fail($sformatf("write %0d cycles after the dispatch, ENTRY_STATE(0) updated, but CNT_SKIPPED went %0d to %0d and update_skipped is %0d",
+                             landing - dispatch, skipped_before, skipped, status[STATUS_UPDATE_SKIPPED]));
+            if (first_written < 0) first_written = i;
+          end
+          if (status[STATUS_UPDATE_SKIPPED] === 1'b1) reg_write(ADDR_STATUS, 32'h1 << STATUS_UPDATE_SKIPPED);
+          skipped_before = skipped;
+          state_before = state;
+        end
+      end
+    join
+
+    $display("host write against the loop update: state kept up to %0d cycles after the dispatch, updated from %0d",
+             SWEEP_FIRST_LANDING + last_kept, SWEEP_FIRST_LANDING + first_written);
+    if (last_kept < 0 || first_written < 0) fail("the sweep of host writes never crossed the loop update");
+    for (int waited = 0; waited < 2000 && (chirp_seen[SWEEP_ROUNDS - 1] == 0 || in_block); waited++) @(posedge clk);
+    for (int c = 0; c < SWEEP_ROUNDS; c++)
+      if (chirp_seen[c] != 1 || header_seen[c][55:40] !== 16'h0001)
+        fail($sformatf("sweep round for chirp %0d: %0d blocks, header %016h", c, chirp_seen[c], header_seen[c]));
+  endtask
+
   task automatic test_collision();
     run_full_case("collision");
+    check_update_collision();
   endtask
 
   // Starts of one to two bins at the reset gains follow the edges case, after a core reset.
@@ -104,6 +211,64 @@
     run_full_case("wide");
   endtask
 
+  // Strobes every spacing cycles from slot time first on, a frame with the first, and every
+  // receiver's bins 0 to 255 in the 256 cycles after each strobe. With tone_bin in 0 to 255
+  // each chirp holds one tone there, otherwise chirps of odd groups of eight hold noise and
+  // the others zero.
+  task automatic send_strobes(input int first, input int spacing, input int strobes, input int tone_bin);
+    while (core_time() < first) @(negedge clk);
+    for (int m = 0; m < strobes; m++)
+      for (int t = 0; t < spacing; t++) begin
+        seq_frame = (m == 0 && t == 0);
+        seq_chirp = (t == 0);
+        for (int r = 0; r < 4; r++) begin
+          int bin;
+          bin = t - 1;
+          sp_valid[r] = (bin >= 0 && bin < 256);
+          sp_sop[r] = (bin == 0);
+          if (!sp_valid[r]) sp_data[r] = random32();
+          else if (tone_bin >= 0) sp_data[r] = (bin == tone_bin) ? 32'h7530_0000 : 32'h0;
+          else sp_data[r] = ((m / 8) % 2 == 1) ? random32() : 32'h0;
+        end
+        @(negedge clk);
+      end
+    clear_inputs();
+  endtask
+
+  // After both resets, all entries valid and the loop disabled, strobes every spacing cycles.
+  task automatic fast_chirps(input int spacing, input int strobes);
+    reset_pulse(1'b1, 1'b1, RESET_NS);
+    wait_fabric_release();
+    clear_stream_record();
+    clear_signature_record();
+    stream_compare = 1'b0;
+    signature_check = 1'b1;
+    signature_targets = TARGETS;
+    for (int k = 0; k < 4; k++) reg_write(ADDR_CODE + 16'(4 * k), random32());
+    reg_write(ADDR_COMMIT, 32'h1);
+    for (int e = 0; e < TARGETS; e++) begin
+      reg_write(entry_address(e, 0), {1'b1, 23'h0, 8'(random32())});
+      reg_write(entry_address(e, 1), random32());
+    end
+    reg_write(ADDR_CTRL, 32'h1);
+    send_strobes(core_time() + 16, spacing, strobes, -1);
+  endtask
+
+  // Chirp c+8 overwrites chirp slot c mod 8 while the round for chirp c still reads it, at
+  // spacings of 258 to 330 cycles. Dispatching a round ends at most 2,449 cycles after its
+  // strobe, so every block is out 2 x 2,449 + 1,000 cycles after the last strobe.
+  task automatic check_fast_chirps(input int spacing);
+    fast_chirps(spacing, 40);
+    repeat (2 * 2449 + 1000) @(posedge clk);
+    if (in_block) fail($sformatf("chirps every %0d cycles: block for chirp %0d not finished", spacing, block_chirp));
+    reg_check(ADDR_CNT_CHIRPS, 32'd40, '1, "CNT_CHIRPS after 40 fast chirps");
+    signature_check = 1'b0;
+    $display("chirps every %0d cycles: %0d blocks, %0d of %0d unflagged results of zero chirps not 0, %0d of %0d noise targets all 0",
+             spacing, signature_blocks, zero_words_wrong, zero_words_checked, noise_targets_wrong, noise_targets_checked);
+    if (zero_words_wrong > 4)
+      fail($sformatf("chirps every %0d cycles: %0d unflagged results of zero chirps not 0", spacing, zero_words_wrong));
+  endtask
+
   // After the case, chirp A gets rx3's spectrum so late that the next strobe cuts it, and
   // the round for the chirp before it reads a slot that was never written.
   task automatic test_incomplete();
@@ -114,6 +279,19 @@
     logic [31:0] skipped_before;
     logic [31:0] slope_before [TARGETS];
 
+    // a zero chirp alone gives 0 in every result
+    fast_chirps(300, 2);
+    wait_block(0, "zero chirp alone");
+    signature_check = 1'b0;
+    if (zero_words_checked != 4 * 16 * TARGETS || zero_words_wrong != 0)
+      fail($sformatf("zero chirp alone: %0d of %0d results not 0", zero_words_wrong, zero_words_checked));
+
+    // chirps closer than a round, then the case after both resets
+    check_fast_chirps(300);
+    check_fast_chirps(261);
+    reset_pulse(1'b1, 1'b1, RESET_NS);
+    wait_fabric_release();
+    clear_stream_record();
     run_full_case("incomplete");
 
     stream_compare = 1'b0;
@@ -156,9 +334,19 @@
   endtask
 
   // BACK-PRESSURE
+  // Blocks of case chirps 0 to count-1 that have arrived whole.
+  function automatic int blocks_whole(input int count);
+    int whole;
+    whole = 0;
+    for (int c = 0; c < count; c++)
+      if (block_received[c] > 0 && !(in_block && block_case_chirp == c)) whole++;
+    return whole;
+  endfunction
+
   task automatic test_backpressure();
     int dropped;
     int stalled_from;
+    logic [31:0] counted;
     logic [31:0] level;
     logic [31:0] previous_level;
 
@@ -187,14 +375,17 @@
     while (strobes_sent < 5) @(negedge clk);
     ready_mode = 0;
 
-    // blocks 0 to 4 are each whole or dropped, and counted
-    while (core_time() < strobe_time(6) + 800) @(negedge clk);
-    dropped = 0;
-    for (int c = 0; c < 5; c++)
-      if (block_received[c] == 0) dropped++;
+    // Blocks 0 to 4 are each whole or dropped, and counted. Every one was admitted or refused
+    // at its first result, long before strobe 6, and the admitted ones are waited for.
+    while (core_time() < strobe_time(6)) @(negedge clk);
+    reg_read(ADDR_CNT_DROPPED_CHIRPS, counted);
+    for (int waited = 0; waited < 2 * chirp_cycles && blocks_whole(5) < 5 - int'(counted); waited++)
+      @(negedge clk);
+    dropped = 5 - blocks_whole(5);
     $display("back-pressure dropped %0d of blocks 0 to 4", dropped);
     if (dropped == 0) fail("back-pressure dropped no chirp");
-    reg_check(ADDR_CNT_DROPPED_CHIRPS, 32'(dropped), '1, "CNT_DROPPED_CHIRPS");
+    if (counted !== 32'(dropped))
+      fail($sformatf("CNT_DROPPED_CHIRPS reads %0d with %0d of blocks 0 to 4 dropped", counted, dropped));
     reg_write(ADDR_IRQ_EN, 32'h1 << STATUS_CHIRP_DROPPED);
     check_irq(1'b1, "with chirp_dropped enabled");
     clear_status_bit(STATUS_CHIRP_DROPPED, "chirp_dropped");
@@ -203,7 +394,7 @@
 
     // core reset while the stream is stalled with a word waiting
     ready_mode = 2;
-    for (int waited = 0; waited < 2000 && os_valid !== 1'b1; waited++) @(negedge clk);
+    for (int waited = 0; waited < 2 * chirp_cycles && os_valid !== 1'b1; waited++) @(negedge clk);
     repeat (50) @(negedge clk);
     if (os_valid !== 1'b1) fail("no stalled stream word before the core reset");
     traffic_stop = 1'b1;
@@ -452,6 +643,8 @@
     bit aborted;
     real assert_time;
 
+    check_irq_core_reset();
+
     // an address phase at the second hclk edge after the release still gets ERROR
     rst_n = 1'b0;
     #(RESET_NS);
@@ -482,8 +675,12 @@
         traffic_stop = 1'b1;
       end
     join
-    if (!error && done_time > assert_time + hclk_period_ns)
-      fail("read completed OKAY after the core reset was asserted");
+    // The core reset reaches hclk through a synchronizer, so an access whose crossing had
+    // already returned may still end OKAY at the first three hclk edges of the reset.
+    if (!error && done_time > assert_time + 3.0 * hclk_period_ns)
+      fail($sformatf("read completed OKAY %0.1f ns after the core reset was asserted", done_time - assert_time));
+    if (!error && value !== 32'(strobes_sent) && value !== 32'(strobes_sent - 1))
+      fail($sformatf("read completed OKAY in the core reset with CNT_CHIRPS %0d, %0d strobes sent", value, strobes_sent));
 
     // no access and no port input is taken in reset
     expect_error(1'b0, ADDR_ID, 3'd2, "access during the core reset");
@@ -533,6 +730,71 @@
     reg_check(ADDR_CNT_DROPPED_CHIRPS, 32'h0, '1, "CNT_DROPPED_CHIRPS");
   endtask
 
+  // IRQ_EN is kept by a core reset, whose core_reset bit then holds irq high until the
+  // host clears it, and cleared by a fabric reset.
+  task automatic check_irq_core_reset();
+    logic [31:0] enable;
+    logic [31:0] value;
+    bit watching;
+    int low_edges;
+
+    enable = 32'h11 | (random32() & 32'h6E);
+    reg_write(ADDR_IRQ_EN, enable);
+    reg_write(ADDR_STATUS, 32'h7F);
+    check_status_bit(STATUS_CORE_RESET, 1'b0, "core_reset before the core reset");
+    check_irq(1'b0, "with every STATUS bit cleared");
+
+    @(posedge hclk);
+    #(real'(random_below(1900)) / 100.0);
+    rst_n = 1'b0;
+    watching = 1'b1;
+    low_edges = 0;
+    fork
+      begin
+        repeat (4) @(posedge hclk);
+        #1;
+        while (watching) begin
+          if (irq !== 1'b1) low_edges++;
+          @(posedge hclk);
+          #1;
+        end
+      end
+    join_none
+    #(RESET_NS);
+    rst_n = 1'b1;
+
+    // first accepted address phase, h0+2
+    @(posedge hclk);
+    reg_read(ADDR_IRQ_EN, value);
+    if ((value & 32'h7F) !== enable)
+      fail($sformatf("IRQ_EN reads %08h after a core reset, expected %08h", value, enable));
+    check_status_bit(STATUS_CORE_RESET, 1'b1, "core_reset after the core reset");
+    watching = 1'b0;
+    if (low_edges != 0)
+      fail($sformatf("irq low at %0d hclk edges between the fourth after the core reset and the clear of core_reset",
+                     low_edges));
+    reg_write(ADDR_STATUS, 32'h1 << STATUS_CORE_RESET);
+    check_irq(1'b0, "after core_reset was cleared");
+
+    // a dropped bin raises irq with the enable kept through the reset
+    @(negedge clk);
+    sp_valid[0] = 1'b1;
+    sp_sop[0] = 1'b1;
+    @(negedge clk);
+    clear_inputs();
+    check_irq(1'b1, "with bins_dropped enabled before the core reset");
+    reg_check(ADDR_CNT_DROPPED_BINS, 32'd1, '1, "CNT_DROPPED_BINS after a bin before any strobe");
+    clear_status_bit(STATUS_BINS_DROPPED, "bins_dropped");
+    check_irq(1'b0, "after bins_dropped was cleared");
+
+    // a fabric reset clears the enables
+    reset_pulse(1'b0, 1'b1, RESET_NS);
+    wait_fabric_release();
+    reg_check(ADDR_IRQ_EN, 32'h0, 32'h7F, "IRQ_EN after a fabric reset");
+    check_irq(1'b0, "after a fabric reset, with core_reset set and IRQ_EN cleared");
+    clear_status_bit(STATUS_CORE_RESET, "core_reset");
+  endtask
+
   // FABRIC RESET
   // Writes to the shadow codes are cut by fabric resets while the core streams on. A cut
   // write lands whole or not at all, and no other register changes.
@@ -559,6 +821,7 @@
       logic [31:0] value;
       logic [31:0] data;
       real delay;
+      reg_write(ADDR_IRQ_EN, 32'(1 + random_below(127)));
       repeat (60 + random_below(200)) @(negedge clk);
       k = random_below(4);
       value = random32();
@@ -661,7 +924,7 @@
             end
           end
         join
-        if (kind == 0 && !cut_aborted && !cut_error && done_time > assert_time + hclk_period_ns)
+        if (kind == 0 && !cut_aborted && !cut_error && done_time > assert_time + 3.0 * hclk_period_ns)
           fail($sformatf("write completed OKAY %0.1f ns into a core reset", done_time - assert_time));
 
         wait_fabric_release();
