@@ -782,8 +782,8 @@
     sp_sop[0] = 1'b1;
     @(negedge clk);
     clear_inputs();
-    check_irq(1'b1, "with bins_dropped enabled before the core reset");
     reg_check(ADDR_CNT_DROPPED_BINS, 32'd1, '1, "CNT_DROPPED_BINS after a bin before any strobe");
+    check_irq(1'b1, "with bins_dropped enabled before the core reset");
     clear_status_bit(STATUS_BINS_DROPPED, "bins_dropped");
     check_irq(1'b0, "after bins_dropped was cleared");
 
