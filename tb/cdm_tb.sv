@@ -680,9 +680,15 @@ module cdm_tb;
   // Runs with chirps closer than a round: chirps of odd groups of eight (chirp div 8) carry
   // full-scale noise and the others a zero spectrum, whose results are exactly 0. A result
   // whose receiver is not flagged in the header must come from the chirp that it names.
+  // A stale target cuts its block at the target's first result, so a block may end at a
+  // target boundary without os_last when the next header follows.
   bit signature_check = 1'b0;
   int signature_targets;                     // ntargets of every block
+  int signature_rounds;                      // chirps 0 to signature_rounds-1 were requested
   int signature_blocks;
+  int signature_cuts;
+  int signature_whole;
+  int signature_whole_after_cut;
   int signature_last_chirp;
   logic [3:0] signature_mask;
   int zero_words_checked;
@@ -693,6 +699,9 @@ module cdm_tb;
 
   task automatic clear_signature_record();
     signature_blocks = 0;
+    signature_cuts = 0;
+    signature_whole = 0;
+    signature_whole_after_cut = 0;
     signature_last_chirp = -1;
     zero_words_checked = 0;
     zero_words_wrong = 0;
@@ -705,6 +714,8 @@ module cdm_tb;
       fail($sformatf("block for chirp %0d holds %0d targets, expected %0d", block_chirp, data[47:40], signature_targets));
     if (block_chirp <= signature_last_chirp)
       fail($sformatf("block for chirp %0d after the block for chirp %0d", block_chirp, signature_last_chirp));
+    if (block_chirp >= signature_rounds)
+      fail($sformatf("block for chirp %0d, which was never requested", block_chirp));
     signature_last_chirp = block_chirp;
     signature_blocks++;
     signature_mask = data[55:52];
@@ -745,6 +756,15 @@ module cdm_tb;
                              block_chirp, index / 32, r));
           end
         end
+  endtask
+
+  task automatic signature_cut();
+    if (block_position % 32 != 0 || block_position == 0 || block_position >= block_size - 1)
+      fail($sformatf("block for chirp %0d ends at word %0d of %0d without os_last, not after a whole target",
+                     block_chirp, block_position, block_size));
+    signature_cuts++;
+    $display("cycle %0d: block for chirp %0d cut after %0d of %0d targets", cycle, block_chirp, block_position / 32,
+             (block_size - 1) / 32);
   endtask
 
   task automatic clear_stream_record();
@@ -790,6 +810,10 @@ module cdm_tb;
         previous[lane] = p;
       end
     end
+    if (signature_check) begin
+      signature_whole++;
+      if (signature_cuts > 0) signature_whole_after_cut++;
+    end
     blocks_received++;
     in_block = 1'b0;
   endtask
@@ -798,7 +822,8 @@ module cdm_tb;
     words_received++;
     if (first) begin
       if (in_block) begin
-        fail($sformatf("block of chirp %0d cut at word %0d by a new header", block_chirp, block_position));
+        if (signature_check) signature_cut();
+        else fail($sformatf("block of chirp %0d cut at word %0d by a new header", block_chirp, block_position));
         in_block = 1'b0;
       end
       if (data[63:56] !== 8'hA5 || data[51:48] !== 4'h0 || data[39:32] !== 8'h00 || data[47:40] > 8'(TARGETS))

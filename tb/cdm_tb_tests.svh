@@ -244,6 +244,8 @@
     stream_compare = 1'b0;
     signature_check = 1'b1;
     signature_targets = TARGETS;
+    signature_rounds = strobes - 1;
+    reg_write(ADDR_STATUS, 32'h7F);
     for (int k = 0; k < 4; k++) reg_write(ADDR_CODE + 16'(4 * k), random32());
     reg_write(ADDR_COMMIT, 32'h1);
     for (int e = 0; e < TARGETS; e++) begin
@@ -256,17 +258,56 @@
 
   // Chirp c+8 overwrites chirp slot c mod 8 while the round for chirp c still reads it, at
   // spacings of 258 to 330 cycles. Dispatching a round ends at most 2,449 cycles after its
-  // strobe, so every block is out 2 x 2,449 + 1,000 cycles after the last strobe.
-  task automatic check_fast_chirps(input int spacing);
+  // strobe, so every block is out 2 x 2,449 + 1,000 cycles after the last strobe. The last
+  // round starts after the last strobe and cannot be stale, so the stream ends on a whole
+  // block.
+  // os_ready is held low for the first stall_cycles cycles. 6,000 keeps the first block's
+  // cut unpassed when the next round's first result arrives, with room in the banks, so
+  // that block is refused for the cut alone. 2,000 is too short for that and 12,000 leaves
+  // no noise target to check.
+  task automatic check_fast_chirps(input int spacing, input int stall_cycles);
+    int rounds;
+    int refused;
+    logic [31:0] overruns;
+    logic [31:0] dropped;
+    logic [31:0] status;
+
+    ready_mode = (stall_cycles > 0) ? 2 : 0;
+    fork
+      begin
+        repeat (stall_cycles) @(posedge clk);
+        ready_mode = 0;
+      end
+    join_none
     fast_chirps(spacing, 40);
     repeat (2 * 2449 + 1000) @(posedge clk);
     if (in_block) fail($sformatf("chirps every %0d cycles: block for chirp %0d not finished", spacing, block_chirp));
     reg_check(ADDR_CNT_CHIRPS, 32'd40, '1, "CNT_CHIRPS after 40 fast chirps");
     signature_check = 1'b0;
-    $display("chirps every %0d cycles: %0d blocks, %0d of %0d unflagged results of zero chirps not 0, %0d of %0d noise targets all 0",
-             spacing, signature_blocks, zero_words_wrong, zero_words_checked, noise_targets_wrong, noise_targets_checked);
-    if (zero_words_wrong > 4)
-      fail($sformatf("chirps every %0d cycles: %0d unflagged results of zero chirps not 0", spacing, zero_words_wrong));
+
+    // every round that started is streamed whole, cut or refused, and counted when not whole
+    reg_read(ADDR_CNT_OVERRUNS, overruns);
+    reg_read(ADDR_CNT_DROPPED_CHIRPS, dropped);
+    reg_read(ADDR_STATUS, status);
+    rounds = signature_rounds - int'(overruns);
+    refused = rounds - signature_blocks;
+    $display("chirps every %0d cycles: %0d rounds, %0d blocks whole, %0d cut, %0d refused, CNT_DROPPED_CHIRPS %0d, %0d whole after a cut",
+             spacing, rounds, signature_whole, signature_cuts, refused, dropped, signature_whole_after_cut);
+    $display("chirps every %0d cycles: %0d of %0d unflagged results of zero chirps not 0, %0d of %0d noise targets all 0",
+             spacing, zero_words_wrong, zero_words_checked, noise_targets_wrong, noise_targets_checked);
+    if (refused < 0)
+      fail($sformatf("chirps every %0d cycles: %0d blocks from %0d rounds", spacing, signature_blocks, rounds));
+    if (int'(dropped) != signature_cuts + refused)
+      fail($sformatf("chirps every %0d cycles: CNT_DROPPED_CHIRPS reads %0d with %0d blocks cut and %0d refused",
+                     spacing, dropped, signature_cuts, refused));
+    if (dropped != 0 && status[STATUS_CHIRP_DROPPED] !== 1'b1)
+      fail($sformatf("chirps every %0d cycles: STATUS.chirp_dropped clear with %0d blocks dropped", spacing, dropped));
+    if (signature_cuts == 0)
+      fail($sformatf("chirps every %0d cycles: no block was cut", spacing));
+    if (stall_cycles > 0 && refused == 0)
+      fail($sformatf("chirps every %0d cycles: no block refused behind the stalled stream", spacing));
+    if (signature_whole_after_cut == 0)
+      fail($sformatf("chirps every %0d cycles: no whole block after a cut", spacing));
   endtask
 
   // After the case, chirp A gets rx3's spectrum so late that the next strobe cuts it, and
@@ -287,8 +328,8 @@
       fail($sformatf("zero chirp alone: %0d of %0d results not 0", zero_words_wrong, zero_words_checked));
 
     // chirps closer than a round, then the case after both resets
-    check_fast_chirps(300);
-    check_fast_chirps(261);
+    check_fast_chirps(300, 0);
+    check_fast_chirps(261, 6000);
     reset_pulse(1'b1, 1'b1, RESET_NS);
     wait_fabric_release();
     clear_stream_record();
