@@ -20,5 +20,6 @@ step scan make scan-cdm_rx scan-cdm_top
 step fourstate make fourstate
 step flat-timing make flat-timing
 step handoff make handoff-check
+step reset-crossings make reset-check
 
 summary
