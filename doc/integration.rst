@@ -429,7 +429,8 @@ Clocks
   partition's clock pin and taps for the elbow's registers, its clock gates and
   the packer SRAMs. The taps are trimmed after the tree on estimates and after
   routing on extracted parasitics, so that the mean latency of each
-  partition's registers and of the top's meet (run R27, table below). Release
+  partition's registers, of the top's and of each clock gate's registers meet
+  (run R28, table below). Release
   1.x fed one tree, bounded to 0.2 ns of skew at the top, with each
   partition's clock pin balanced against the partition's own tree latency. Insertion delay is at
   most 5.1 ns and skew at most 0.7 ns over every register of the four
@@ -467,7 +468,7 @@ Clocks
      - 3.626
      - 3.814
 
-.. list-table:: Clock latency at each part, release 2.0's designed clock, run R27 (ns)
+.. list-table:: Clock latency at each part, release 2.0's designed clock, run R28 (ns)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -476,28 +477,30 @@ Clocks
      - Mean, slow (fast)
      - Maximum, slow (fast)
    * - the top
-     - 3.280 (1.308)
-     - 3.464 (1.425)
-     - 3.555 (1.474)
+     - 3.880 (1.549)
+     - 3.945 (1.616)
+     - 4.028 (1.658)
    * - ``u_rx0``
-     - 3.460 (1.454)
-     - 3.589 (1.496)
-     - 3.778 (1.556)
+     - 3.857 (1.618)
+     - 3.986 (1.660)
+     - 4.175 (1.720)
    * - ``u_rx1``
-     - 3.427 (1.419)
-     - 3.557 (1.461)
-     - 3.745 (1.521)
+     - 3.874 (1.614)
+     - 4.003 (1.656)
+     - 4.192 (1.717)
    * - ``u_rx2``
-     - 3.436 (1.431)
-     - 3.566 (1.473)
-     - 3.754 (1.534)
+     - 3.861 (1.603)
+     - 3.990 (1.644)
+     - 4.179 (1.705)
    * - ``u_rx3``
-     - 3.458 (1.441)
-     - 3.588 (1.483)
-     - 3.776 (1.543)
+     - 3.851 (1.601)
+     - 3.980 (1.643)
+     - 4.169 (1.703)
 
-Flat insertion delay is 3.778 ns and skew 0.497 ns at slow, 1.556 ns and
-0.248 ns at fast. The packer banks lead their capture flip-flops by 0.62 ns.
+Flat insertion delay is 4.192 ns and skew 0.341 ns at slow, 1.720 ns and
+0.171 ns at fast. The packer banks lead their capture flip-flops by 0.451 ns
+on the timing ECO's extraction and by 0.403 and 0.406 ns in flat timing with
+OCV, which leaves the 512x64 reads +0.375 ns of setup slack.
 
 - ``hclk`` (50 MHz) enters on the top edge and is asynchronous to ``clk``. The
   only crossings between them are inside the top: the register handshake,
@@ -1086,6 +1089,70 @@ from 4.4 to 4.0 ns, while the strobes to ``u_rx0`` rose from 4.9 to 5.5 ns
 at every instance (0.05 to 0.14 ns at the fast corner), because the top's
 registers are clocked 0.2 to 0.3 ns after the partitions' mean in R13.
 
+Release 2.0's work keeps the budget set. On its layout of run R28 every group
+at every instance lies inside its budget, in flat timing of the four contexts
+in both modes and at both corners. The table gives the maximum external delay
+at slow and the minimum at fast, each with its budget.
+
+.. list-table:: External delay at each instance, func, run R28 (ns): maximum at slow, minimum at fast
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Group
+     - Budget
+     - ``u_rx0``
+     - ``u_rx1``
+     - ``u_rx2``
+     - ``u_rx3``
+   * - command
+     - 6.00 / 0.00
+     - 4.513 / 0.377
+     - 3.197 / 0.225
+     - 3.274 / 0.190
+     - 4.709 / 0.404
+   * - strobes
+     - 6.00 / 0.00
+     - 4.576 / 0.157
+     - 4.540 / 0.172
+     - 4.569 / 0.225
+     - 4.561 / 0.218
+   * - reset
+     - 4.90 / 0.10
+     - 2.770 / 0.723
+     - 1.212 / 0.276
+     - 1.381 / 0.392
+     - 1.905 / 0.587
+   * - spectra
+     - 4.50 / -0.40
+     - 3.329 / 0.003
+     - 3.260 / -0.018
+     - 3.325 / -0.009
+     - 3.090 / -0.058
+   * - response
+     - 5.50 / -0.10
+     - 3.079 / 0.439
+     - 2.344 / 0.306
+     - 1.476 / 0.292
+     - 2.139 / 0.311
+   * - status
+     - 5.50 / -0.10
+     - 3.445 / 0.876
+     - 1.834 / 0.474
+     - 1.570 / 0.422
+     - 2.812 / 0.650
+   * - scan_in
+     - 5.50 / 0.00
+     - 4.925 / 0.552
+     - 2.876 / 0.530
+     - 2.835 / 0.458
+     - 4.625 / 0.291
+   * - scan_out
+     - 5.50 / -0.10
+     - 2.388 / 0.515
+     - 2.149 / 0.291
+     - 1.343 / 0.302
+     - 2.291 / 0.371
+
 Release 1.1 (ECO 1)
 ===================
 
@@ -1147,8 +1214,18 @@ integration it differs from release 1.4 in:
   correction loop takes 14 cycles and LOOP_MAX reads 14 (15 in release 1.x),
   as the interface document gives it. There is no ECO and no
   ``build/eco1/views/``.
-- Clock: the designed trunk with trimmed taps (section Clocks). The chip's
-  clock is balanced against 3.78 ns of insertion at slow instead of 4.22 ns.
+- Mends of four faults that release 1.x has at the top's ports: with chirps
+  faster than about 370 cycles, a block is cut where a later chirp has
+  overwritten its round's slot, instead of carrying that chirp's results
+  unflagged; a host write in the cycle of a loop update counts its skip;
+  the AHB slave sees the core reset through a synchronizer, so an access whose
+  acknowledge is on its way back may complete OKAY in the first two or three
+  ``hclk`` edges after ``rst_n`` falls; IRQ_EN keeps its value through a core
+  reset, and ``irq`` stays high on a core reset with IRQ_EN[0] set (interface
+  document, sections Output stream, AHB-Lite slave, Registers and Resets).
+- Clock: the designed trunk with trimmed taps and clock gates (section
+  Clocks). The chip's clock is balanced against 4.19 ns of insertion at slow
+  instead of 4.22 ns.
 - Layout: the top is laid out again from its RTL; the partition, the
   outline, the placements, channels, pins, supplies, feed points and scan
   architecture are release 1.0's. ``u_rx0``'s own outputs and scan inputs run
@@ -1162,6 +1239,17 @@ Known weaknesses
 ================
 
 These affect integration, each with the run that showed it.
+
+- Release 1.x, 1.4 included, has four faults at the top's ports that the main
+  line mends (section Release 2.0). With chirps faster than about 370 cycles
+  a block can carry results of chirp c+8, unflagged, under chirp c's header;
+  a host write in the cycle of a loop update is not counted in CNT_SKIPPED;
+  a fall of ``rst_n`` near an ``hclk`` edge can split the AHB slave's
+  registers (an OKAY read with mixed data, a one-cycle ERROR); and a core
+  reset clears IRQ_EN, so the core-reset interrupt is a one-cycle pulse. A
+  chip on release 1.4 must keep chirps at least 440 cycles apart, avoid
+  ENTRY_SLOPE writes near a loop update, reset the fabric with the core and
+  write IRQ_EN again after a core reset.
 
 - The top's Liberty carries its reset and crossing bounds as arcs that
   ignore the clock latency, so those arcs are pessimistic by the top's clock
@@ -1181,7 +1269,7 @@ These affect integration, each with the run that showed it.
 - In release 1.x the designed clock trunk is built but switched off (run
   R10), and the top uses the tree builder's bounded tree (flat skew 0.657 ns
   against 0.7 ns, run R13). Release 2.0's work switches it on with a trim
-  after the tree and after routing (flat skew 0.497 ns, run R27).
+  after the tree and after routing (flat skew 0.341 ns, run R28).
 - The estimator's discriminator grows with the cube of the slope error near
   zero, so the loop settles at about 0.12 bin of residual error
   (``make check-numerics`` gives 235 to 315 slope units after six chirps). It

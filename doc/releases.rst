@@ -273,15 +273,52 @@ gcell 166% to 126%), and a per-region utilization check (elbow 77.5%). The
 layout checks now read extracted parasitics before the constraints, as the
 sign-off does (run R27).
 
-Release 2.0 is not declared. Its global route still ends with 410 gcell
-edges over their adjusted capacity, listed in ``signoff/pending``. The top's
-size plan is corrected once for the new estimator, from 26,400 to 28,470
-cells (release 1.0's top synthesized to 26,478 cells, release 2.0's to
-28,547), so the top is at 100.3% of it.
+Four faults of release 1.x at the top's ports are mended on the main line,
+each with a testbench check that fails on the release's RTL: a block whose
+round's chirp slot a later chirp overwrites is cut at the first stale target
+instead of carrying that chirp's results unflagged (``top_seq`` marks stale
+targets, ``top_rsp`` flags them, ``top_packer`` cuts); a host write in the
+cycle of a loop update counts its skip (``top_targets``); the AHB slave's view
+of the core reset is synchronized for its assertion (``top_cdc``), which the
+project's reset crossing check (``make reset-check``) shows by structure; and
+IRQ_EN lives on the ``hclk`` side, cleared only by the fabric reset
+(``top_ahb``). The top was laid out again with them. Its trim now also
+brings each clock gate's registers to the latest gate's, which took the flat
+skew from 0.754 to 0.341 ns on that layout, and registers legalized into the
+right margin return to the elbow (run R28).
+
+Release 2.0 is not declared. Its global route still ends with 299 gcell edges
+over their adjusted capacity, listed in ``signoff/pending`` (run R28). The
+top's size plan is corrected once for the new estimator, from 26,400 to
+28,470 cells (release 1.0's top synthesized to 26,478 cells, release 2.0's to
+28,547 in run R27 and 28,916 with the mends in run R28), so the top is at
+101.6% of it.
 
 Known weaknesses
 ----------------
 
+- Release 1.x, 1.4 included, has four faults at the top's ports, mended on
+  the main line (section Work toward release 2.0): with chirps faster than
+  about 370 cycles a block can carry results of chirp c+8, unflagged, under
+  chirp c's header; a host write in the cycle of a loop update keeps
+  ENTRY_STATE without counting the skip; a fall of ``rst_n`` near an ``hclk``
+  edge can split the AHB slave's registers; and a core reset clears IRQ_EN,
+  so the core-reset interrupt is a one-cycle pulse and later interrupts stay
+  masked.
+- The fast-chirp check (``incomplete`` run) sees few rounds, since 33 of 39
+  requests are overrun, and it infers the refused blocks from CNT_OVERRUNS and
+  the headers seen. A flagged receiver's results are not checked, and the
+  header does not tell a stale target from an incomplete slot. Its checks of a
+  cut's target boundary and of the dropped count have not been seen to fail
+  on a faulty RTL.
+- The reset crossing check (``make reset-check``) judges one clock and one raw
+  reset a run, on the top's RTL as generic gates. It does not judge reset
+  release, synchronizer quality or clock-gate enables.
+- The testbench runs at LANES = 2 only; the mends hold for any LANES by their
+  RTL, but no run shows LANES = 1.
+- ECO 1's scripts are back in the tree for release 1.4 (``eco/``,
+  ``scripts/eco1_*``, ``tools/eco1/``), outside the build and CI, and repeat
+  code of the main line's scripts.
 - Release 1.0's estimator discriminator, the power of bin 17 less that of bin
   15, grows with the cube of the slope error near zero, so the loop settles at
   about 0.12 bin of residual error instead of near zero.
@@ -300,9 +337,13 @@ Known weaknesses
   skew, not the planned designed trunk, which is switched off because its
   taps, balanced before routing, came out 0.7 ns apart (run R10); the flat
   skew leaves 0.043 ns to its limit (run R13). The main line switches the
-  trunk on with a trim after the tree and after routing (0.497 ns, run R27).
+  trunk on with a trim after the tree and after routing (0.341 ns, run R28).
   The trim's shortest delay step is about 0.13 ns, so group means stay up to
-  0.1 ns apart.
+  0.1 ns apart, and each pass moves every group to the latest one, so the
+  insertion delay grew from 3.78 ns (run R27) to 4.19 ns at slow. The packer
+  banks' lead over their capture flip-flops is 0.403 ns in flat timing of run
+  R28, under the trim's aim of 0.5 ns and the structure's goal of 0.45 ns;
+  the reads keep +0.375 ns of setup slack.
 - The top's timing models carry its reset and crossing bounds, which ignore
   the clock latency, as arcs moved by ``scripts/model_correct.py``, so those
   arcs of ``rst_n``, ``hresetn`` and ``scan_en`` are pessimistic by the
@@ -314,10 +355,10 @@ Known weaknesses
 - The top margin at the mouth beside ``u_rx1``'s pins is close to its routing
   capacity: one build of run R13 failed global routing there with 599 tracks of
   overflow, and the final one passes with its tightest gcell at 148%. On the
-  main line the tightest gcell is 126% after the split of ``u_rx0``'s nets,
-  and the global route still ends with 410 gcell edges over their adjusted
-  capacity, most in the right margin beside the packer SRAMs (run R27,
-  ``signoff/pending``).
+  main line the tightest gcell is 126% after the split of ``u_rx0``'s nets
+  (run R27), and the global route still ends with 299 gcell edges over their
+  adjusted capacity, most of them vertical in the right margin beside the
+  packer SRAMs and ``u_rx2`` (run R28, ``signoff/pending``).
 - ``tools/size_units.tcl`` repeats the settings of ``tools/synth.tcl``, which
   must be kept in step by hand. In release 1.4, ``scripts/eco1_route.tcl``
   repeats the parasitics and repair steps of the release's

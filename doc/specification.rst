@@ -1187,27 +1187,35 @@ Clock tree
 and skew at most 0.7 ns over every register of all four partitions and the top,
 measured from the flat timing.
 
-The structure is the tree builder's own tree, bounded to 0.2 ns of skew at the
-top, with two additions:
+The structure is a designed trunk ahead of the tree builder, as the plan's
+section Top clock describes:
 
-- Each partition's clock pin is balanced against the partition's own tree
-  latency from its timing view (a mean arrival of 1.933 ns at the slow corner
-  and 0.792 ns at the fast corner in run R13).
-- After the tree is built, each packer bank's clock pin is moved up its branch
-  until it leads the bank's capture flip-flops by at least 0.45 ns, because the
-  512x64 read leaves only about 0.3 ns. In run R13 each bank moved up two
-  levels. The flat timing has them 0.474 and 0.458 ns ahead of their capture
-  flip-flops.
+- From the clock port at the elbow a branch runs along each arm, with a tap
+  beside each partition's clock pin, a tap for the elbow's registers, one for
+  the clock gates and one for the packer banks. Near taps are delayed by delay
+  cells to match far ones (``flow/cdm_top/clock_trunk.tcl``).
+- The tree builder then builds the elbow's, the gates' and ``hclk``'s trees,
+  bounded to 0.2 ns of skew, and the trees behind each clock gate.
+- Each partition's tap is balanced against the partition's own tree latency
+  from its timing view (a mean arrival of 1.933 ns at the slow corner and
+  0.792 ns at the fast corner).
+- The taps are trimmed after the tree on estimates and again in the timing ECO
+  on extracted parasitics (``flow/cdm_top/clock_trim.tcl``). Delay cells ahead
+  of each clock gate first bring its registers to the latest gate's, because
+  the gated trees differ by up to 0.8 ns. Every tap then meets the latest
+  group's mean within the trim's tolerance of 0.1 ns, about its shortest delay
+  step.
+- Each packer bank's clock is trimmed to lead the bank's capture flip-flops
+  by 0.5 ns, because the 512x64 read leaves only about 0.3 ns. In run R28 the
+  lead is 0.451 ns on the timing ECO's extraction and 0.403 ns in flat timing
+  with OCV, where the reads keep +0.375 ns of setup slack.
 
-The plan asked for a designed trunk, one branch along each arm with the near
-branches delayed to match the far ones. It is in the flow behind the switch
-``CLOCK_TRUNK`` and stays off. In run R10 its taps, balanced on placement
-estimates before the tree existed, came out up to 0.7 ns apart after routing,
-and the flat skew was 1.205 ns against 0.491 ns for the bounded tree on the same
-build. The redraw moves ``u_rx0``'s clock pin 127 µm farther from the clock port
-and ``u_rx3``'s 136 µm nearer, which would widen a trunk's imbalance.
+``CLOCK_TRUNK = 0`` in ``flow/cdm_top/config.mk`` leaves the whole tree to the
+builder, bounded to 0.2 ns of skew, which release 1.x used (flat skew 0.657 ns
+in run R13). Balanced on placement estimates alone, the trunk's taps came out
+up to 0.7 ns apart after routing (run R10), which is why the trim exists.
 
-Flat timing of run R13 (ns):
+Flat timing of run R28 (ns):
 
 .. list-table::
    :header-rows: 1
@@ -1219,40 +1227,39 @@ Flat timing of run R13 (ns):
      - Fast, range
      - Fast, mean
    * - the top
-     - 3.867 to 4.153
-     - 3.955
-     - 1.558 to 1.648
-     - 1.596
+     - 3.880 to 4.028
+     - 3.945
+     - 1.549 to 1.658
+     - 1.616
    * - ``u_rx0``
-     - 3.611 to 3.928
-     - 3.740
-     - 1.491 to 1.593
-     - 1.532
+     - 3.857 to 4.175
+     - 3.986
+     - 1.618 to 1.720
+     - 1.660
    * - ``u_rx1``
-     - 3.550 to 3.868
-     - 3.679
-     - 1.463 to 1.565
-     - 1.505
+     - 3.874 to 4.192
+     - 4.003
+     - 1.614 to 1.717
+     - 1.656
    * - ``u_rx2``
-     - 3.611 to 3.929
-     - 3.740
-     - 1.473 to 1.575
-     - 1.515
+     - 3.861 to 4.179
+     - 3.990
+     - 1.603 to 1.705
+     - 1.644
    * - ``u_rx3``
-     - 3.496 to 3.814
-     - 3.626
-     - 1.432 to 1.534
-     - 1.474
+     - 3.851 to 4.169
+     - 3.980
+     - 1.601 to 1.703
+     - 1.643
    * - Insertion delay, skew
-     - 4.153, 0.657
+     - 4.192, 0.341
      -
-     - 1.648, 0.216
+     - 1.720, 0.171
      -
 
-The skew at the slow corner lies between the latest top register (a stream
-output register of the packer) and the earliest registers of ``u_rx3``, and it
-leaves 0.043 ns to the limit. At the slow corner the partitions' registers are
-clocked, on average, 0.2 to 0.3 ns before the top's.
+The skew at the slow corner is mostly the partitions' own trees, 0.318 ns from
+the first to the last register of each, and the parts' means lie within
+0.058 ns.
 
 Power
 -----
