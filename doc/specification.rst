@@ -1635,11 +1635,11 @@ timing. The whole sign-off of the partition (run R14) and of the top (run R15)
 gives the figures that only it measures. Figures that rest on the kit's SRAM
 Liberty are as good as that model.
 
-Release 2.0 changes only the top's estimator. The partition is release 1.0's,
-so its figures stand. The layout, timing, size and power figures of the top and
-of the assembled design are release 1.x's (release 1.0's top without the ECO)
-until release 2.0's top is laid out and signed off. The bench figures are
-release 2.0's, from ``make sim`` on its RTL.
+Release 2.0's work changes the top's estimator and mends four faults of the
+top; the partition is release 1.0's, so its figures stand. Its top is laid out
+and signed off in run R28, whose figures the rows give beside release 1.x's
+(release 1.0's top without the ECO). The bench figures are release 2.0's, from
+``make sim`` on its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1657,8 +1657,8 @@ release 2.0's, from ``make sim`` on its RTL.
      - 26,400 ± 10% (estimate 20,000); 28,470 ± 10% from release 2.0, the
        plan corrected once by the 2,069 cells that the new estimator added at
        its first synthesis
-     - 26,478 (3,444 flip-flops); 28,547 in release 2.0's work
-     - R13, R27
+     - 26,478 (3,444 flip-flops); 28,916 in release 2.0's work
+     - R13, R28
    * - Partition area
      - about 1.3 mm² (estimate), at most 1.77 mm² (goal)
      - 1.758 mm² (1,875.36 × 937.44 µm, 2.0:1), over the estimate, inside
@@ -1678,19 +1678,21 @@ release 2.0's, from ``make sim`` on its RTL.
        and reservation)
      - R13
    * - Elbow utilization
-     - 75% or less (floorplan check)
-     - 71.6%
-     - R13
+     - 75% or less (floorplan check); at most 80% from release 2.0
+     - 71.6%; 78.9% in release 2.0's work
+     - R13, R28
    * - Worst setup slack, slow corner
      - 0 ns or more
      - sign-off +0.293 ns (partition) and +0.101 ns (top); flat +0.164 ns;
-       stage checks after the timing ECO +0.194 ns and +0.164 ns
-     - R15, R13
+       stage checks after the timing ECO +0.194 ns and +0.164 ns. Release
+       2.0's work: top +0.229 ns, flat +0.084 ns
+     - R15, R13, R28
    * - Worst hold slack, fast corner
      - 0 ns or more
      - sign-off +0.073 ns (partition) and +0.101 ns (top); flat +0.071 ns;
-       stage checks +0.066 ns and +0.105 ns
-     - R15, R13
+       stage checks +0.066 ns and +0.105 ns. Release 2.0's work: top
+       +0.050 ns, flat +0.057 ns
+     - R15, R13, R28
    * - Partition ports, flat, all four instances
      - inside the budget set
      - every group inside. Closest: ``u_rx0`` ``scan_in`` 5.123 ns against
@@ -1703,8 +1705,9 @@ release 2.0's, from ``make sim`` on its RTL.
    * - Clock insertion delay and skew
      - 5.1 ns and 0.7 ns
      - 4.153 ns and 0.657 ns over all four instances and the top (flat, slow
-       corner), 1.648 ns and 0.216 ns at the fast corner
-     - R13
+       corner), 1.648 ns and 0.216 ns at the fast corner; release 2.0's work
+       4.192 ns and 0.341 ns, 1.720 ns and 0.171 ns
+     - R13, R28
    * - Correction loop
      - 16 cycles
      - 14 cycles in every run (13 in release 1.0, 15 with ECO 1)

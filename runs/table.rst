@@ -278,3 +278,15 @@ from ``signoff run`` with extracted parasitics and 5% OCV.
      - 0
      - 28,547 cells in the top; flat skew 0.497 ns, insertion 3.778 ns at
        slow; every stage check passes
+   * - R28
+     - top
+     - the four port mends in a new layout of the top, the clock trim per
+       clock gate; make signoff from a clean checkout of 4f8b783
+     - +0.229 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 299 gcell edges over adjusted capacity
+     - 0
+     - 28,916 cells in the top; flat skew 0.341 ns, insertion 4.192 ns at
+       slow; SIGNOFF PASS cdm_rx (30) and cdm_top (31)
+       with the release bars, 8 of 8 project checks; about 52 minutes
