@@ -687,6 +687,7 @@ module cdm_tb;
   int signature_rounds;                      // chirps 0 to signature_rounds-1 were requested
   int signature_blocks;
   int signature_cuts;
+  int signature_cut_targets;                 // whole targets before the last cut
   int signature_whole;
   int signature_whole_after_cut;
   int signature_last_chirp;
@@ -700,6 +701,7 @@ module cdm_tb;
   task automatic clear_signature_record();
     signature_blocks = 0;
     signature_cuts = 0;
+    signature_cut_targets = -1;
     signature_whole = 0;
     signature_whole_after_cut = 0;
     signature_last_chirp = -1;
@@ -763,6 +765,7 @@ module cdm_tb;
       fail($sformatf("block for chirp %0d ends at word %0d of %0d without os_last, not after a whole target",
                      block_chirp, block_position, block_size));
     signature_cuts++;
+    signature_cut_targets = block_position / 32;
     $display("cycle %0d: block for chirp %0d cut after %0d of %0d targets", cycle, block_chirp, block_position / 32,
              (block_size - 1) / 32);
   endtask

@@ -310,6 +310,104 @@
       fail($sformatf("chirps every %0d cycles: no whole block after a cut", spacing));
   endtask
 
+  // STALE TARGET IN ITS OPEN SLOT
+  // Strobe 8 overwrites chirp slot 0 delay cycles after slot cycle 112 of the slot that
+  // dispatches entry 8 lane + index for chirp 0. The slot was complete when the lane took
+  // the window fetch, so the partition does not flag it. The range bin is below 16, so the
+  // window wraps and the fetch reaches bins 0 and up after chirp 8 has written them, for
+  // delays of -1 to about 18. Chirp 0 is zero and chirp 8 noise, so the target must be
+  // flagged or read 0. Strobes 2 to 7 carry no spectrum and replace one another behind
+  // the round, and strobe 9 asks for chirp 8 in place of strobe 8's request.
+  // The first stale target in block order is the other lane's target in its open slot,
+  // or the target itself when that lane has none yet. A stale first target sets the
+  // header's mask, so that block is whole with mask F.
+  task automatic check_open_slot(input int lane, input int index, input int range_bin, input int delay);
+    int strobe [10];
+    int round_start;
+    int slot_start;
+    int first_stale;
+    logic [31:0] overruns;
+    logic [31:0] dropped;
+
+    reset_pulse(1'b1, 1'b1, RESET_NS);
+    wait_fabric_release();
+    clear_stream_record();
+    clear_signature_record();
+    stream_compare = 1'b0;
+    signature_check = 1'b1;
+    signature_targets = TARGETS;
+    signature_rounds = 9;
+    reg_write(ADDR_STATUS, 32'h7F);
+    for (int k = 0; k < 4; k++) reg_write(ADDR_CODE + 16'(4 * k), random32());
+    reg_write(ADDR_COMMIT, 32'h1);
+    for (int e = 0; e < TARGETS; e++) begin
+      logic [7:0] bin;
+      bin = (e == 8 * lane + index) ? 8'(range_bin) : 8'(random32());
+      reg_write(entry_address(e, 0), {1'b1, 23'h0, bin});
+      reg_write(entry_address(e, 1), random32());
+    end
+    reg_write(ADDR_CTRL, 32'h1);
+
+    // strobe 1 at slot cycle 100, so the round for chirp 0 starts 188 cycles later
+    strobe[1] = core_time() + 400;
+    strobe[1] += (388 - strobe[1] % 288) % 288;
+    strobe[0] = strobe[1] - 300;
+    round_start = strobe[1] + 188;
+    for (int m = 2; m < 8; m++) strobe[m] = round_start + 2 + 16 * (m - 2);
+    slot_start = round_start + 288 * index + LANE_OFFSET * lane;
+    strobe[8] = slot_start + 112 + delay;
+    strobe[9] = strobe[8] + 300;
+
+    // spectra of chirps 0 and 8 only
+    while (core_time() < strobe[0]) @(negedge clk);
+    while (core_time() <= strobe[9] + 8) begin
+      int now;
+      int bin;
+      now = core_time();
+      seq_frame = (now == strobe[0]);
+      seq_chirp = 1'b0;
+      foreach (strobe[m]) if (now == strobe[m]) seq_chirp = 1'b1;
+      bin = (now > strobe[8]) ? now - strobe[8] - 1 : now - strobe[0] - 1;
+      for (int r = 0; r < 4; r++) begin
+        sp_valid[r] = (bin >= 0 && bin < 256);
+        sp_sop[r] = (bin == 0);
+        sp_data[r] = (sp_valid[r] && now < strobe[8]) ? 32'h0 : random32();
+      end
+      @(negedge clk);
+    end
+    clear_inputs();
+    for (int waited = 0; waited < 6000 && (chirp_seen[8] == 0 || in_block); waited++) @(posedge clk);
+    signature_check = 1'b0;
+
+    first_stale = 2 * index + lane - 1;
+    reg_read(ADDR_CNT_OVERRUNS, overruns);
+    reg_read(ADDR_CNT_DROPPED_CHIRPS, dropped);
+    $display("open slot of lane %0d index %0d, strobe 8 at slot cycle %0d: %0d blocks, %0d cut after %0d targets, header masks %h and %h",
+             lane, index, 112 + delay, signature_blocks, signature_cuts, signature_cut_targets,
+             header_seen[0][55:52], header_seen[8][55:52]);
+    if (chirp_seen[0] != 1 || chirp_seen[8] != 1 || signature_blocks != 2)
+      fail($sformatf("open slot of lane %0d index %0d: %0d blocks for chirp 0, %0d for chirp 8, %0d in all",
+                     lane, index, chirp_seen[0], chirp_seen[8], signature_blocks));
+    if (first_stale <= 0) begin
+      if (signature_cuts != 0 || header_seen[0][55:52] !== 4'hF)
+        fail($sformatf("open slot of lane %0d index %0d: block for chirp 0 not whole with mask F (header %016h, %0d cut)",
+                       lane, index, header_seen[0], signature_cuts));
+    end else if (signature_cuts != 1 || signature_cut_targets != first_stale || header_seen[0][55:52] !== 4'h0) begin
+      fail($sformatf("open slot of lane %0d index %0d: block for chirp 0 cut %0d times after %0d targets with mask %h, expected once after %0d with mask 0",
+                     lane, index, signature_cuts, signature_cut_targets, header_seen[0][55:52], first_stale));
+    end
+    if (header_seen[8][55:52] !== 4'h0 || signature_whole != 1 + (first_stale <= 0))
+      fail($sformatf("open slot of lane %0d index %0d: block for chirp 8 not whole with mask 0 (header %016h)",
+                     lane, index, header_seen[8]));
+    if (zero_words_wrong != 0 || noise_targets_checked != 4 * TARGETS || noise_targets_wrong != 0)
+      fail($sformatf("open slot of lane %0d index %0d: %0d of %0d results of chirp 0 not 0, %0d of %0d noise targets all 0",
+                     lane, index, zero_words_wrong, zero_words_checked, noise_targets_wrong, noise_targets_checked));
+    if (overruns !== 32'd7)
+      fail($sformatf("open slot of lane %0d index %0d: CNT_OVERRUNS reads %0d, expected 7", lane, index, overruns));
+    if (dropped !== 32'(first_stale > 0))
+      fail($sformatf("open slot of lane %0d index %0d: CNT_DROPPED_CHIRPS reads %0d", lane, index, dropped));
+  endtask
+
   // After the case, chirp A gets rx3's spectrum so late that the next strobe cuts it, and
   // the round for the chirp before it reads a slot that was never written.
   task automatic test_incomplete();
@@ -327,9 +425,17 @@
     if (zero_words_checked != 4 * 16 * TARGETS || zero_words_wrong != 0)
       fail($sformatf("zero chirp alone: %0d of %0d results not 0", zero_words_wrong, zero_words_checked));
 
-    // chirps closer than a round, then the case after both resets
+    // chirps closer than a round
     check_fast_chirps(300, 0);
     check_fast_chirps(261, 6000);
+
+    // a stale target in its open dispatch slot, which the partition does not flag
+    check_open_slot(0, 0, 0, 2);
+    check_open_slot(0, 3, 2, 6);
+    check_open_slot(1, 1, 1, 14);
+    check_open_slot(1, 2, 3, 10);
+
+    // the case after both resets
     reset_pulse(1'b1, 1'b1, RESET_NS);
     wait_fabric_release();
     clear_stream_record();
