@@ -314,6 +314,10 @@ Known weaknesses
 - The reset crossing check (``make reset-check``) judges one clock and one raw
   reset a run, on the top's RTL as generic gates. It does not judge reset
   release, synchronizer quality or clock-gate enables.
+- A strobe that overwrites a round's slot in the last cycle of a lane's
+  dispatch slot, at the pin, is counted in the next slot, because the top
+  registers the strobe first; the target of the ending slot, whose fetch ended
+  about 140 cycles before, is then not marked stale.
 - The testbench runs at LANES = 2 only; the mends hold for any LANES by their
   RTL, but no run shows LANES = 1.
 - ECO 1's scripts are back in the tree for release 1.4 (``eco/``,
@@ -402,9 +406,11 @@ Known weaknesses
   bench: it shows only when the finish cycle alone is misaligned or faulty,
   which the partitions cannot produce. The same estimator is in the main
   line's RTL, where the same mutant survived again, with the partition's
-  control survivors 92 (``rx_fft`` ``start_0`` never reset) and 105
+  control survivors 92 (``rx_fft`` ``start_0`` never reset) and 104 or 105
   (``rx_lane_schedule`` ``take`` inverted), inside the sign-off's allowance
-  (run R27).
+  (runs R27 and R28). Run R28 also left survivor 23, the stale window's index
+  compare in ``top_seq``, which a check of four open dispatch slots in the
+  ``incomplete`` run now fails on.
 - On the main line the sign-off's rtl check proves all but 402 of 12,251
   compare points; those, in the estimator's squarers, rest on 20,000 random
   cycles (run R27).
