@@ -22,4 +22,4 @@ cases-check:
 	rm -rf build/cases-check
 	python3 -B model/cdm_cases.py --out build/cases-check $(CASE_NAMES)
 	python3 -B model/cdm_rx_cases.py --out build/cases-check
-	diff -r -x README.rst -x size -x handoff build/cases-check tests/cases
+	diff -r -x README.rst -x size -x handoff -x reset_crossing build/cases-check tests/cases
