@@ -318,14 +318,16 @@
   // delays of -1 to about 18. Chirp 0 is zero and chirp 8 noise, so the target must be
   // flagged or read 0. Strobes 2 to 7 carry no spectrum and replace one another behind
   // the round, and strobe 9 asks for chirp 8 in place of strobe 8's request.
-  // The first stale target in block order is the other lane's target in its open slot,
-  // or the target itself when that lane has none yet. A stale first target sets the
-  // header's mask, so that block is whole with mask F.
+  // The other lane's target in its open slot, one place earlier in block order, is left
+  // out of the round, so the target itself is the first stale one and the block is cut
+  // just before it. Lane 0's first slot has no such target, and a stale first target
+  // sets the header's mask, so that block is whole with mask F.
   task automatic check_open_slot(input int lane, input int index, input int range_bin, input int delay);
     int strobe [10];
     int round_start;
     int slot_start;
     int first_stale;
+    int left_out;
     logic [31:0] overruns;
     logic [31:0] dropped;
 
@@ -335,7 +337,9 @@
     clear_signature_record();
     stream_compare = 1'b0;
     signature_check = 1'b1;
-    signature_targets = TARGETS;
+    first_stale = 2 * index + lane - 1;
+    left_out = (first_stale < 0) ? -1 : 8 * (first_stale % 2) + first_stale / 2;
+    signature_targets = TARGETS - (left_out >= 0);
     signature_rounds = 9;
     reg_write(ADDR_STATUS, 32'h7F);
     for (int k = 0; k < 4; k++) reg_write(ADDR_CODE + 16'(4 * k), random32());
@@ -343,7 +347,7 @@
     for (int e = 0; e < TARGETS; e++) begin
       logic [7:0] bin;
       bin = (e == 8 * lane + index) ? 8'(range_bin) : 8'(random32());
-      reg_write(entry_address(e, 0), {1'b1, 23'h0, bin});
+      reg_write(entry_address(e, 0), {e != left_out, 23'h0, bin});
       reg_write(entry_address(e, 1), random32());
     end
     reg_write(ADDR_CTRL, 32'h1);
@@ -379,7 +383,6 @@
     for (int waited = 0; waited < 6000 && (chirp_seen[8] == 0 || in_block); waited++) @(posedge clk);
     signature_check = 1'b0;
 
-    first_stale = 2 * index + lane - 1;
     reg_read(ADDR_CNT_OVERRUNS, overruns);
     reg_read(ADDR_CNT_DROPPED_CHIRPS, dropped);
     $display("open slot of lane %0d index %0d, strobe 8 at slot cycle %0d: %0d blocks, %0d cut after %0d targets, header masks %h and %h",
@@ -399,7 +402,7 @@
     if (header_seen[8][55:52] !== 4'h0 || signature_whole != 1 + (first_stale <= 0))
       fail($sformatf("open slot of lane %0d index %0d: block for chirp 8 not whole with mask 0 (header %016h)",
                      lane, index, header_seen[8]));
-    if (zero_words_wrong != 0 || noise_targets_checked != 4 * TARGETS || noise_targets_wrong != 0)
+    if (zero_words_wrong != 0 || noise_targets_checked != 4 * signature_targets || noise_targets_wrong != 0)
       fail($sformatf("open slot of lane %0d index %0d: %0d of %0d results of chirp 0 not 0, %0d of %0d noise targets all 0",
                      lane, index, zero_words_wrong, zero_words_checked, noise_targets_wrong, noise_targets_checked));
     if (overruns !== 32'd7)
