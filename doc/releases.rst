@@ -310,7 +310,9 @@ Known weaknesses
   the headers seen. A flagged receiver's results are not checked, and the
   header does not tell a stale target from an incomplete slot. Its checks of a
   cut's target boundary and of the dropped count have not been seen to fail
-  on a faulty RTL.
+  on a faulty RTL. The open-slot cases leave the other lane's open target out
+  of the round, so that the tested target is the first stale one, and no case
+  checks an open slot in each lane at once.
 - The reset crossing check (``make reset-check``) judges one clock and one raw
   reset a run, on the top's RTL as generic gates. It does not judge reset
   release, synchronizer quality or clock-gate enables.
