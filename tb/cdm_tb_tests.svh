@@ -437,6 +437,7 @@
     check_open_slot(0, 3, 2, 6);
     check_open_slot(1, 1, 1, 14);
     check_open_slot(1, 2, 3, 10);
+    check_open_slot(1, 3, 1, 8);
 
     // the case after both resets
     reset_pulse(1'b1, 1'b1, RESET_NS);
