@@ -411,8 +411,9 @@ Known weaknesses
   control survivors 92 (``rx_fft`` ``start_0`` never reset) and 104 or 105
   (``rx_lane_schedule`` ``take`` inverted), inside the sign-off's allowance
   (runs R27 and R28). Run R28 also left survivor 23, the stale window's index
-  compare in ``top_seq``, which a check of four open dispatch slots in the
-  ``incomplete`` run now fails on.
+  compare of one entry in ``top_seq``; the ``incomplete`` run's cases of an
+  overwriting strobe in five open dispatch slots catch it (sign-off mutant
+  check on commit 0df5386).
 - On the main line the sign-off's rtl check proves all but 402 of 12,251
   compare points; those, in the estimator's squarers, rest on 20,000 random
   cycles (run R27).

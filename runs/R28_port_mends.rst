@@ -186,6 +186,19 @@ run R27, and 23 (``u_seq.open_index[2]`` stuck at 1 in the stale window's
 compare), which a better test answers after this run. The flat timing equals
 the working build's: skew 0.341 ns and insertion 4.192 ns at slow.
 
+After the run
+-------------
+
+The testbench then gained cases in which the overwriting strobe lands just
+after the window take in an open dispatch slot, each with the other lane's
+open target left out of the round, so that the tested target is the first
+stale one. A scratch copy of the RTL with the survivor's change on entry 3
+alone, and one on entry 11 alone, each fail the ``incomplete`` run. On the
+same layout, ``signoff run --only lock,design,bench,coverage,mutants`` passed
+on commit 0df5386 with survivors 92, 93 and 104 only (mutants 1,289 s before
+the last case, 784 s with it), and gatesim passed on 7690e51, the commit
+before, which lacks the case for entry 11.
+
 Not run or not met
 ------------------
 
