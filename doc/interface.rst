@@ -682,8 +682,9 @@ follows.
      - strobe m and the fetches of the round for chirp m-8, which chirps
        faster than about 370 cycles allow
      - Chirp m overwrites the slot. Every target of that round that is not yet
-       dispatched at the strobe, or is in its dispatch slot, is stale. Its
-       peaks are marked and its results flagged, so its block is cut (section
+       dispatched at the strobe, or is in its dispatch slot (a strobe sampled
+       in the slot's last cycle counts in the next slot), is stale. Its peaks
+       are marked and its results flagged, so its block is cut (section
        Output stream)
    * - Target-table entry
      - host write and loop update in one cycle

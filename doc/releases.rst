@@ -316,10 +316,6 @@ Known weaknesses
 - The reset crossing check (``make reset-check``) judges one clock and one raw
   reset a run, on the top's RTL as generic gates. It does not judge reset
   release, synchronizer quality or clock-gate enables.
-- A strobe that overwrites a round's slot in the last cycle of a lane's
-  dispatch slot, at the pin, is counted in the next slot, because the top
-  registers the strobe first; the target of the ending slot, whose fetch ended
-  about 140 cycles before, is then not marked stale.
 - The testbench runs at LANES = 2 only; the mends hold for any LANES by their
   RTL, but no run shows LANES = 1.
 - ECO 1's scripts are back in the tree for release 1.4 (``eco/``,
