@@ -295,6 +295,32 @@ feed-points: build/flow/cdm_top/stamps/gds.done
 feed-points-check: build/flow/cdm_top/stamps/gds.done
 	python3 scripts/feed_points.py build/flow/cdm_top/final.def signoff/cdm_top.toml --check
 
+# The kit's recommended DRC rules, which the sign-off's drc check leaves out, on
+# each level's GDS
+recommended-drc-%: build/flow/%/stamps/gds.done
+	python3 scripts/recommended_drc.py --gds $(call results,$*)/6_final.gds --top $* \
+	  --run-dir build/drc/$*/recommended
+
+# The recommended DRC check must fail on the bad cases of tests/cases/drc (two
+# 6.0 um lines 4.0 um apart, the second 6.0 or 2.2 um wide) and pass at 5.0 um
+.PHONY: recommended-drc-negative
+recommended-drc-negative:
+	@mkdir -p build/drc/negative
+	@for case in wide:4.0:6.0 narrow:4.0:2.2 spaced:5.0:6.0; do \
+	  IFS=: read name space second <<< "$$case"; \
+	  gds=build/drc/negative/$$name.gds; \
+	  python3 tests/cases/drc/tm2_lines.py $$gds $$space $$second || exit 1; \
+	  python3 scripts/recommended_drc.py --gds $$gds --top tm2_lines --run-dir build/drc/negative/$$name \
+	    > build/drc/negative/$$name.log 2>&1; status=$$?; \
+	  if [ $$name = spaced ]; then \
+	    [ $$status -eq 0 ] || { echo "recommended DRC check failed on $$name"; tail -5 build/drc/negative/$$name.log; exit 1; }; \
+	    grep 'RECOMMENDED DRC PASS' build/drc/negative/$$name.log; \
+	  else \
+	    [ $$status -ne 0 ] || { echo "recommended DRC check passed on $$name"; exit 1; }; \
+	    grep -E '^  TM2.bR +1 at' build/drc/negative/$$name.log || { echo "no TM2.bR marker on $$name"; exit 1; }; \
+	  fi; \
+	done
+
 # The top's outline, instances, channels, margins, pins, notch and chains
 floorplan-check-cdm_top: build/flow/cdm_top/stamps/place.done
 	$(call layout_script,scripts/top_floorplan_check.tcl,ODB=$(call results,cdm_top)/3_place.odb \

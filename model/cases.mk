@@ -15,11 +15,11 @@ $(CASE_FILES) &: $(CASE_SOURCES)
 check-numerics:
 	python3 -B model/check_numerics.py
 
-# The committed cases must be what the model writes now. The size and hand-off
-# folders hold bad inputs of the project's own checks.
+# The committed cases must be what the model writes now. The size, hand-off,
+# reset crossing and DRC folders hold bad inputs of the project's own checks.
 .PHONY: cases-check
 cases-check:
 	rm -rf build/cases-check
 	python3 -B model/cdm_cases.py --out build/cases-check $(CASE_NAMES)
 	python3 -B model/cdm_rx_cases.py --out build/cases-check
-	diff -r -x README.rst -x size -x handoff -x reset_crossing build/cases-check tests/cases
+	diff -r -x README.rst -x size -x handoff -x reset_crossing -x drc build/cases-check tests/cases

@@ -13,10 +13,11 @@ step cases make cases-check
 # Both levels through detailed routing and the timing ECO, each stage held to
 # its rules. The partition goes on to its views, which the top's synthesis and
 # layout read. The top's supply feed points in its sign-off configuration must
-# match its grid.
+# match its grid, and both GDS must meet the kit's recommended DRC rules.
 step flow-cdm_rx make check-cdm_rx-place check-cdm_rx-cts check-cdm_rx-route check-cdm_rx-eco
 step flow-cdm_top make check-cdm_top-place check-cdm_top-cts check-cdm_top-route check-cdm_top-eco cdm_top-gds
 step feed-points make feed-points-check
+step recommended-drc make recommended-drc-cdm_rx recommended-drc-cdm_top recommended-drc-negative
 step floorplan-cdm_top make floorplan-check-cdm_top
 step size make size-cdm_rx size-cdm_top
 step size-negative make size-check-negative

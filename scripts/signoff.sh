@@ -16,6 +16,7 @@ grep -h '^SIGNOFF' "$STEP_LOGS"/signoff-cdm_rx.log "$STEP_LOGS"/signoff-cdm_top.
 step size make size-cdm_rx size-cdm_top
 step floorplan-cdm_top make floorplan-check-cdm_top
 step feed-points make feed-points-check
+step recommended-drc make recommended-drc-cdm_rx recommended-drc-cdm_top
 step scan make scan-cdm_rx scan-cdm_top
 step fourstate make fourstate
 step flat-timing make flat-timing
