@@ -89,72 +89,72 @@ reason = "the slave answers every transfer as a single one and applies no protec
 [power]
 sources.VDD = [
   ["TopMetal2", 4754.840, 12.340],
-  ["TopMetal2", 4754.840, 33.780],
-  ["TopMetal2", 4754.840, 93.780],
-  ["TopMetal2", 4754.840, 153.780],
-  ["TopMetal2", 4754.840, 213.780],
-  ["TopMetal2", 4754.840, 273.780],
-  ["TopMetal2", 4754.840, 333.780],
-  ["TopMetal2", 4754.840, 393.780],
-  ["TopMetal2", 4754.840, 453.780],
-  ["TopMetal2", 4754.840, 513.780],
-  ["TopMetal2", 4754.840, 573.780],
-  ["TopMetal2", 4754.840, 633.780],
-  ["TopMetal2", 4754.840, 693.780],
-  ["TopMetal2", 4754.840, 753.780],
-  ["TopMetal2", 4754.840, 813.780],
-  ["TopMetal2", 4754.840, 873.780],
-  ["TopMetal2", 4754.840, 933.780],
-  ["TopMetal2", 4754.840, 993.780],
-  ["TopMetal2", 4754.840, 1053.780],
-  ["TopMetal2", 4754.840, 1113.780],
-  ["TopMetal2", 4754.840, 1173.780],
-  ["TopMetal2", 4754.840, 1233.780],
-  ["TopMetal2", 4754.840, 1293.780],
-  ["TopMetal2", 4754.840, 1353.780],
-  ["TopMetal2", 4754.840, 1413.780],
-  ["TopMetal2", 4754.840, 1473.780],
-  ["TopMetal2", 4754.840, 1533.780],
-  ["TopMetal2", 4754.840, 1593.780],
-  ["TopMetal2", 4754.840, 1653.780],
-  ["TopMetal2", 4754.840, 1713.780],
-  ["TopMetal2", 4754.840, 1773.780],
-  ["TopMetal2", 4754.840, 1833.780],
-  ["TopMetal2", 4754.840, 1893.780],
-  ["TopMetal2", 1.000, 1953.780],
-  ["TopMetal2", 4754.840, 1953.780],
-  ["TopMetal2", 1.000, 2013.780],
-  ["TopMetal2", 4754.840, 2013.780],
-  ["TopMetal2", 1.000, 2073.780],
-  ["TopMetal2", 4754.840, 2073.780],
-  ["TopMetal2", 1.000, 2133.780],
-  ["TopMetal2", 4754.840, 2133.780],
-  ["TopMetal2", 1.000, 2193.780],
-  ["TopMetal2", 4754.840, 2193.780],
-  ["TopMetal2", 1.000, 2253.780],
-  ["TopMetal2", 4754.840, 2253.780],
-  ["TopMetal2", 1.000, 2313.780],
-  ["TopMetal2", 4754.840, 2313.780],
-  ["TopMetal2", 1.000, 2373.780],
-  ["TopMetal2", 4754.840, 2373.780],
-  ["TopMetal2", 1.000, 2433.780],
-  ["TopMetal2", 4754.840, 2433.780],
-  ["TopMetal2", 1.000, 2493.780],
-  ["TopMetal2", 4754.840, 2493.780],
-  ["TopMetal2", 1.000, 2553.780],
-  ["TopMetal2", 4754.840, 2553.780],
-  ["TopMetal2", 1.000, 2613.780],
-  ["TopMetal2", 4754.840, 2613.780],
-  ["TopMetal2", 1.000, 2673.780],
-  ["TopMetal2", 4754.840, 2673.780],
-  ["TopMetal2", 1.000, 2733.780],
-  ["TopMetal2", 4754.840, 2733.780],
-  ["TopMetal2", 1.000, 2793.780],
-  ["TopMetal2", 4754.840, 2793.780],
-  ["TopMetal2", 1.000, 2853.780],
-  ["TopMetal2", 4754.840, 2853.780],
-  ["TopMetal2", 1.000, 2913.780],
-  ["TopMetal2", 4754.840, 2913.780],
+  ["TopMetal2", 4754.840, 34.780],
+  ["TopMetal2", 4754.840, 94.780],
+  ["TopMetal2", 4754.840, 154.780],
+  ["TopMetal2", 4754.840, 214.780],
+  ["TopMetal2", 4754.840, 274.780],
+  ["TopMetal2", 4754.840, 334.780],
+  ["TopMetal2", 4754.840, 394.780],
+  ["TopMetal2", 4754.840, 454.780],
+  ["TopMetal2", 4754.840, 514.780],
+  ["TopMetal2", 4754.840, 574.780],
+  ["TopMetal2", 4754.840, 634.780],
+  ["TopMetal2", 4754.840, 694.780],
+  ["TopMetal2", 4754.840, 754.780],
+  ["TopMetal2", 4754.840, 814.780],
+  ["TopMetal2", 4754.840, 874.780],
+  ["TopMetal2", 4754.840, 934.780],
+  ["TopMetal2", 4754.840, 994.780],
+  ["TopMetal2", 4754.840, 1054.780],
+  ["TopMetal2", 4754.840, 1114.780],
+  ["TopMetal2", 4754.840, 1174.780],
+  ["TopMetal2", 4754.840, 1234.780],
+  ["TopMetal2", 4754.840, 1294.780],
+  ["TopMetal2", 4754.840, 1354.780],
+  ["TopMetal2", 4754.840, 1414.780],
+  ["TopMetal2", 4754.840, 1474.780],
+  ["TopMetal2", 4754.840, 1534.780],
+  ["TopMetal2", 4754.840, 1594.780],
+  ["TopMetal2", 4754.840, 1654.780],
+  ["TopMetal2", 4754.840, 1714.780],
+  ["TopMetal2", 4754.840, 1774.780],
+  ["TopMetal2", 4754.840, 1834.780],
+  ["TopMetal2", 4754.840, 1894.780],
+  ["TopMetal2", 1.000, 1954.780],
+  ["TopMetal2", 4754.840, 1954.780],
+  ["TopMetal2", 1.000, 2014.780],
+  ["TopMetal2", 4754.840, 2014.780],
+  ["TopMetal2", 1.000, 2074.780],
+  ["TopMetal2", 4754.840, 2074.780],
+  ["TopMetal2", 1.000, 2134.780],
+  ["TopMetal2", 4754.840, 2134.780],
+  ["TopMetal2", 1.000, 2194.780],
+  ["TopMetal2", 4754.840, 2194.780],
+  ["TopMetal2", 1.000, 2254.780],
+  ["TopMetal2", 4754.840, 2254.780],
+  ["TopMetal2", 1.000, 2314.780],
+  ["TopMetal2", 4754.840, 2314.780],
+  ["TopMetal2", 1.000, 2374.780],
+  ["TopMetal2", 4754.840, 2374.780],
+  ["TopMetal2", 1.000, 2434.780],
+  ["TopMetal2", 4754.840, 2434.780],
+  ["TopMetal2", 1.000, 2494.780],
+  ["TopMetal2", 4754.840, 2494.780],
+  ["TopMetal2", 1.000, 2554.780],
+  ["TopMetal2", 4754.840, 2554.780],
+  ["TopMetal2", 1.000, 2614.780],
+  ["TopMetal2", 4754.840, 2614.780],
+  ["TopMetal2", 1.000, 2674.780],
+  ["TopMetal2", 4754.840, 2674.780],
+  ["TopMetal2", 1.000, 2734.780],
+  ["TopMetal2", 4754.840, 2734.780],
+  ["TopMetal2", 1.000, 2794.780],
+  ["TopMetal2", 4754.840, 2794.780],
+  ["TopMetal2", 1.000, 2854.780],
+  ["TopMetal2", 4754.840, 2854.780],
+  ["TopMetal2", 1.000, 2914.780],
+  ["TopMetal2", 4754.840, 2914.780],
   ["TopMetal2", 1.000, 2924.830],
   ["TopMetal2", 4754.840, 2924.830],
 ]

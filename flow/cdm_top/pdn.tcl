@@ -23,11 +23,13 @@ foreach inst [$block getInsts] {
 # margins, and the TopMetal2 chip grid across the whole L. The chip's grid
 # continues past the outline's left and right edges, so its straps run out to
 # the boundary and their ends there are the feed points. The notch edges face
-# the range-FFT block and feed nothing.
+# the range-FFT block and feed nothing. The TopMetal2 straps are wider than
+# 5.0 um and run side by side for far more than 50 um, so the kit's rule TM2.bR
+# asks 5.0 um between them.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -spacing 2.0 -pitch 75.6 -offset 13.6
-add_pdn_stripe -grid top -layer TopMetal2 -width 6.0 -spacing 4.0 -pitch 60.0 -offset 20.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer TopMetal2 -width 6.0 -spacing 5.0 -pitch 60.0 -offset 20.0 -extend_to_boundary
 
 # Each margin and channel gets its own pair of straps along its middle, so
 # that its rows are joined whatever the pitch above.
