@@ -9,7 +9,7 @@ in four tables: topmetal2, pad, mim and npnsubstratetie. This check
    counts the markers of the recommended rules alone (the tables' other rules
    are main rules, left to the sign-off);
 2. measures rule TM2.bR between two lines that are both wider than its width
-   bound, with the bounds read from the kit's rule values. The deck writes the
+   bound, with the bounds that the deck used. The deck writes the
    rule as a separation from the wide lines with shielding, and that reports a
    line of any width beside a wide one but not two wide lines side by side (as
    the cases in tests/cases/drc show), so this part adds those pairs.
@@ -109,17 +109,31 @@ def centre_of_text(value):
 
 
 # PART 2: TM2.bR BETWEEN TWO WIDE LINES
-def rule_values():
-    path = os.path.join(deck_dir(), "rule_decks", "sg13g2_tech_default.json")
-    try:
-        rules = json.load(open(path))["drc_rules"]
-        return float(rules["TM2_bR"]), float(rules["TM2_bR_w"]), float(rules["TM2_bR_cr"])
-    except (OSError, ValueError, KeyError, TypeError) as error:
-        fail("can't read rule TM2.bR's values from %s: %s" % (path, error))
+def rule_values(run_dir):
+    # The values that the deck used: the file that run_drc.py names in its log,
+    # with the deck's default file for any value that file lacks.
+    log = open(os.path.join(run_dir, "run_drc.log"), errors="replace").read()
+    chosen = re.search(r"Using DRC JSON file: (\S+)", log)
+    if not chosen:
+        fail("run_drc.py's log does not name its rule values file")
+    keys = ("TM2_bR", "TM2_bR_w", "TM2_bR_cr")
+    paths = [chosen.group(1), os.path.join(deck_dir(), "rule_decks", "sg13g2_tech_default.json")]
+    values = {}
+    for path in paths:
+        try:
+            rules = json.load(open(path))["drc_rules"]
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            fail("can't read rule values from %s: %s" % (path, error))
+        for key in keys:
+            if key not in values and key in rules:
+                values[key] = float(rules[key])
+    if len(values) != len(keys):
+        fail("rule TM2.bR's values are not in " + " or ".join(paths))
+    return tuple(values[key] for key in keys)
 
 
-def wide_pairs(gds, top):
-    space, width, run = rule_values()
+def wide_pairs(gds, top, run_dir):
+    space, width, run = rule_values(run_dir)
     layout = db.Layout()
     layout.read(gds)
     cell = layout.cell(top)
@@ -163,7 +177,7 @@ def main():
 
     status = run_deck(args.gds, args.top, args.run_dir)
     database, markers = read_database(args.run_dir)
-    space, width, run, pairs = wide_pairs(args.gds, args.top)
+    space, width, run, pairs = wide_pairs(args.gds, args.top, args.run_dir)
 
     total = 0
     print("recommended rules of the kit's deck (%s, exit status %d):" % (database, status))
