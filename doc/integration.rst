@@ -360,7 +360,7 @@ joined to ``VDD`` inside the block.
   of its own over the block.
 - The top's supply pins are the TopMetal2 straps themselves, all horizontal.
 
-.. list-table:: Supply pins, run R13
+.. list-table:: Supply pins, run R29
    :header-rows: 1
    :widths: 12 14 14 60
 
@@ -378,8 +378,15 @@ joined to ``VDD`` inside the block.
      - 68, 17 on the left edge and 51 on the right edge
 
 - The straps are 6.0 µm wide at a pitch of 60 µm per rail, with ``VDD``
-  centred at y = 33.78 + 60 k µm and ``VSS`` at y = 23.78 + 60 k µm, and 2.2 µm
-  straps along the margins and channels.
+  centred at y = 34.78 + 60 k µm and ``VSS`` at y = 23.78 + 60 k µm, and 2.2 µm
+  straps along the margins and channels. A ``VSS`` strap and the ``VDD`` strap
+  above it are 5.0 µm apart, the space that the kit's recommended rule TM2.bR
+  asks beside a line wider than 5.0 µm over a parallel run of more than
+  50 µm. The chip's straps that continue them keep that space, and no chip
+  TopMetal2 shape may come nearer than 5.0 µm to them along such a run.
+  ``make recommended-drc-cdm_top`` holds the top's GDS to the kit's
+  recommended rules (Surdo-CDM releases, section Known weaknesses, says what
+  it covers that the sign-off does not).
 - The top arm's straps run across the whole width (x 0 to 4,755.84 µm), so they
   end on both the left and the right edge. The right arm's straps start 2 µm
   right of the notch's right edge (x 2,822.96 µm) and end on the right edge
@@ -393,7 +400,7 @@ joined to ``VDD`` inside the block.
   feed-points`` writes them into the top's sign-off configuration as the supply
   sources of the IR analysis, and ``make feed-points-check`` fails when the two
   differ. The counts above are that script's rule applied to the DEF of run
-  R13.
+  R29.
 
 Static IR drop is limited to 2.5% per rail in total. We allow 1.0% inside a
 partition and 1.5% in the top, because the drops of the two levels add. The
@@ -430,7 +437,7 @@ Clocks
   the packer SRAMs. The taps are trimmed after the tree on estimates and after
   routing on extracted parasitics, so that the mean latency of each
   partition's registers, of the top's and of each clock gate's registers meet
-  (run R28, table below). Release
+  (run R29, table below). Release
   1.x fed one tree, bounded to 0.2 ns of skew at the top, with each
   partition's clock pin balanced against the partition's own tree latency. Insertion delay is at
   most 5.1 ns and skew at most 0.7 ns over every register of the four
@@ -468,7 +475,7 @@ Clocks
      - 3.626
      - 3.814
 
-.. list-table:: Clock latency at each part, release 2.0's designed clock, run R28 (ns)
+.. list-table:: Clock latency at each part, release 2.0's designed clock, run R29 (ns)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -477,30 +484,30 @@ Clocks
      - Mean, slow (fast)
      - Maximum, slow (fast)
    * - the top
-     - 3.880 (1.549)
-     - 3.945 (1.616)
-     - 4.028 (1.658)
+     - 3.663 (1.461)
+     - 3.720 (1.528)
+     - 3.806 (1.569)
    * - ``u_rx0``
-     - 3.857 (1.618)
-     - 3.986 (1.660)
-     - 4.175 (1.720)
+     - 3.693 (1.549)
+     - 3.822 (1.591)
+     - 4.011 (1.651)
    * - ``u_rx1``
-     - 3.874 (1.614)
-     - 4.003 (1.656)
-     - 4.192 (1.717)
+     - 3.698 (1.533)
+     - 3.828 (1.575)
+     - 4.016 (1.635)
    * - ``u_rx2``
-     - 3.861 (1.603)
-     - 3.990 (1.644)
-     - 4.179 (1.705)
+     - 3.705 (1.536)
+     - 3.835 (1.578)
+     - 4.023 (1.638)
    * - ``u_rx3``
-     - 3.851 (1.601)
-     - 3.980 (1.643)
-     - 4.169 (1.703)
+     - 3.713 (1.548)
+     - 3.842 (1.590)
+     - 4.031 (1.650)
 
-Flat insertion delay is 4.192 ns and skew 0.341 ns at slow, 1.720 ns and
-0.171 ns at fast. The packer banks lead their capture flip-flops by 0.451 ns
-on the timing ECO's extraction and by 0.403 and 0.406 ns in flat timing with
-OCV, which leaves the 512x64 reads +0.375 ns of setup slack.
+Flat insertion delay is 4.031 ns and skew 0.368 ns at slow, 1.651 ns and
+0.190 ns at fast. The packer banks lead their capture flip-flops by 0.486 and
+0.517 ns in flat timing with OCV, which leaves the 512x64 reads +0.509 ns of
+setup slack (run R29).
 
 - ``hclk`` (50 MHz) enters on the top edge and is asynchronous to ``clk``. The
   only crossings between them are inside the top: the register handshake,
@@ -1089,12 +1096,12 @@ from 4.4 to 4.0 ns, while the strobes to ``u_rx0`` rose from 4.9 to 5.5 ns
 at every instance (0.05 to 0.14 ns at the fast corner), because the top's
 registers are clocked 0.2 to 0.3 ns after the partitions' mean in R13.
 
-Release 2.0's work keeps the budget set. On its layout of run R28 every group
+Release 2.0's work keeps the budget set. On its layout of run R29 every group
 at every instance lies inside its budget, in flat timing of the four contexts
 in both modes and at both corners. The table gives the maximum external delay
 at slow and the minimum at fast, each with its budget.
 
-.. list-table:: External delay at each instance, func, run R28 (ns): maximum at slow, minimum at fast
+.. list-table:: External delay at each instance, func, run R29 (ns): maximum at slow, minimum at fast
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -1106,52 +1113,52 @@ at slow and the minimum at fast, each with its budget.
      - ``u_rx3``
    * - command
      - 6.00 / 0.00
-     - 4.513 / 0.377
-     - 3.197 / 0.225
-     - 3.274 / 0.190
-     - 4.709 / 0.404
+     - 4.716 / 0.333
+     - 2.552 / 0.242
+     - 3.227 / 0.208
+     - 4.189 / 0.426
    * - strobes
      - 6.00 / 0.00
-     - 4.576 / 0.157
-     - 4.540 / 0.172
-     - 4.569 / 0.225
-     - 4.561 / 0.218
+     - 5.075 / 0.260
+     - 4.917 / 0.241
+     - 4.736 / 0.215
+     - 4.800 / 0.239
    * - reset
      - 4.90 / 0.10
-     - 2.770 / 0.723
-     - 1.212 / 0.276
-     - 1.381 / 0.392
-     - 1.905 / 0.587
+     - 3.106 / 0.900
+     - 1.483 / 0.418
+     - 1.917 / 0.562
+     - 2.784 / 0.808
    * - spectra
      - 4.50 / -0.40
-     - 3.329 / 0.003
-     - 3.260 / -0.018
-     - 3.325 / -0.009
-     - 3.090 / -0.058
+     - 3.255 / -0.008
+     - 3.435 / 0.024
+     - 3.253 / -0.014
+     - 3.309 / -0.006
    * - response
      - 5.50 / -0.10
-     - 3.079 / 0.439
-     - 2.344 / 0.306
-     - 1.476 / 0.292
-     - 2.139 / 0.311
+     - 3.510 / 0.475
+     - 2.496 / 0.312
+     - 1.496 / 0.333
+     - 2.337 / 0.374
    * - status
      - 5.50 / -0.10
-     - 3.445 / 0.876
-     - 1.834 / 0.474
-     - 1.570 / 0.422
-     - 2.812 / 0.650
+     - 3.818 / 0.975
+     - 1.660 / 0.416
+     - 1.636 / 0.441
+     - 3.031 / 0.725
    * - scan_in
      - 5.50 / 0.00
-     - 4.925 / 0.552
-     - 2.876 / 0.530
-     - 2.835 / 0.458
-     - 4.625 / 0.291
+     - 4.999 / 0.513
+     - 3.044 / 0.541
+     - 2.893 / 0.617
+     - 4.549 / 0.281
    * - scan_out
      - 5.50 / -0.10
-     - 2.388 / 0.515
-     - 2.149 / 0.291
-     - 1.343 / 0.302
-     - 2.291 / 0.371
+     - 2.444 / 0.476
+     - 1.921 / 0.275
+     - 1.445 / 0.364
+     - 2.375 / 0.541
 
 Release 1.1 (ECO 1)
 ===================
@@ -1269,7 +1276,7 @@ These affect integration, each with the run that showed it.
 - In release 1.x the designed clock trunk is built but switched off (run
   R10), and the top uses the tree builder's bounded tree (flat skew 0.657 ns
   against 0.7 ns, run R13). Release 2.0's work switches it on with a trim
-  after the tree and after routing (flat skew 0.341 ns, run R28).
+  after the tree and after routing (flat skew 0.368 ns, run R29).
 - The estimator's discriminator grows with the cube of the slope error near
   zero, so the loop settles at about 0.12 bin of residual error
   (``make check-numerics`` gives 235 to 315 slope units after six chirps). It

@@ -287,8 +287,14 @@ brings each clock gate's registers to the latest gate's, which took the flat
 skew from 0.754 to 0.341 ns on that layout, and registers legalized into the
 right margin return to the elbow (run R28).
 
-Release 2.0 is not declared. Its global route still ends with 299 gcell edges
-over their adjusted capacity, listed in ``signoff/pending`` (run R28). The
+The top's TopMetal2 straps are 5.0 µm apart, as the kit's recommended rule
+TM2.bR asks beside lines wider than 5.0 µm, and the project's recommended DRC
+check runs on both levels' GDS in CI and in ``make signoff``. The top was laid
+out again with the moved straps (run R29): its global placement is the same,
+cell for cell, and from detailed placement on the layout differs.
+
+Release 2.0 is not declared. Its global route still ends with 331 gcell edges
+over their adjusted capacity, listed in ``signoff/pending`` (run R29). The
 top's size plan is corrected once for the new estimator, from 26,400 to
 28,470 cells (release 1.0's top synthesized to 26,478 cells, release 2.0's to
 28,547 in run R27 and 28,916 with the mends in run R28), so the top is at
@@ -297,6 +303,20 @@ top's size plan is corrected once for the new estimator, from 26,400 to
 Known weaknesses
 ----------------
 
+- Release 1.x, 1.4 included, breaks the kit's recommended rule TM2.bR in the
+  top's chip grid (``cdm_top:drc:rule/TM2.bR``, and the same in
+  ``cdm_top_eco1``): its TopMetal2 straps are 6.0 µm wide and 4.0 µm apart,
+  where the rule asks 5.0 µm beside a line wider than 5.0 µm over a parallel
+  run of more than 50 µm. The project's recommended DRC check reports 49
+  markers, one for each VSS and VDD strap pair, on the grid of commit
+  0d4da79, whose straps are release 1.4's. The main line spaces them 5.0 µm
+  apart (section Work toward release 2.0).
+- The sign-off's drc check runs none of the kit's recommended rules, and the
+  kit's deck writes TM2.bR as a shielded separation from the wide lines,
+  which reports a line of any width beside a wide one but not two wide lines
+  side by side. The project's recommended DRC check (``make
+  recommended-drc-cdm_top``) runs the deck's recommended rules and measures
+  the pairs of wide lines itself; it is not part of the sign-off's verdict.
 - Release 1.x, 1.4 included, has four faults at the top's ports, mended on
   the main line (section Work toward release 2.0): with chirps faster than
   about 370 cycles a block can carry results of chirp c+8, unflagged, under
@@ -339,13 +359,15 @@ Known weaknesses
   skew, not the planned designed trunk, which is switched off because its
   taps, balanced before routing, came out 0.7 ns apart (run R10); the flat
   skew leaves 0.043 ns to its limit (run R13). The main line switches the
-  trunk on with a trim after the tree and after routing (0.341 ns, run R28).
+  trunk on with a trim after the tree and after routing (0.368 ns, run R29).
   The trim's shortest delay step is about 0.13 ns, so group means stay up to
-  0.1 ns apart, and each pass moves every group to the latest one, so the
-  insertion delay grew from 3.78 ns (run R27) to 4.19 ns at slow. The packer
-  banks' lead over their capture flip-flops is 0.403 ns in flat timing of run
-  R28, under the trim's aim of 0.5 ns and the structure's goal of 0.45 ns;
-  the reads keep +0.375 ns of setup slack.
+  0.1 ns apart (in flat timing of run R29 the top's registers are 0.10 to
+  0.12 ns earlier than the partitions' on average), and each pass moves every
+  group to the latest one, so the insertion delay grew from 3.78 ns (run R27)
+  to 4.03 ns at slow (run R29). The packer banks' lead over their capture
+  flip-flops is 0.486 and 0.517 ns in flat timing of run R29, above the
+  structure's goal of 0.45 ns and, for one bank, under the trim's aim of
+  0.5 ns; the reads keep +0.509 ns of setup slack.
 - The top's timing models carry its reset and crossing bounds, which ignore
   the clock latency, as arcs moved by ``scripts/model_correct.py``, so those
   arcs of ``rst_n``, ``hresetn`` and ``scan_en`` are pessimistic by the
@@ -358,9 +380,10 @@ Known weaknesses
   capacity: one build of run R13 failed global routing there with 599 tracks of
   overflow, and the final one passes with its tightest gcell at 148%. On the
   main line the tightest gcell is 126% after the split of ``u_rx0``'s nets
-  (run R27), and the global route still ends with 299 gcell edges over their
-  adjusted capacity, most of them vertical in the right margin beside the
-  packer SRAMs and ``u_rx2`` (run R28, ``signoff/pending``).
+  (run R27), and the global route still ends with 331 gcell edges over their
+  adjusted capacity by 338 tracks, most of them vertical left and right of the
+  packer SRAMs and in the right margin beside ``u_rx2`` (run R29,
+  ``signoff/pending``).
 - ``tools/size_units.tcl`` repeats the settings of ``tools/synth.tcl``, which
   must be kept in step by hand. In release 1.4, ``scripts/eco1_route.tcl``
   repeats the parasitics and repair steps of the release's
@@ -406,13 +429,13 @@ Known weaknesses
   line's RTL, where the same mutant survived again, with the partition's
   control survivors 92 (``rx_fft`` ``start_0`` never reset) and 104 or 105
   (``rx_lane_schedule`` ``take`` inverted), inside the sign-off's allowance
-  (runs R27 and R28). Run R28 also left survivor 23, the stale window's index
-  compare of one entry in ``top_seq``; the ``incomplete`` run's cases of an
-  overwriting strobe in five open dispatch slots catch it (sign-off mutant
-  check on commit 0df5386).
-- On the main line the sign-off's rtl check proves all but 402 of 12,251
+  (runs R27, R28 and R29). Run R28 also left survivor 23, the stale window's
+  index compare of one entry in ``top_seq``; the ``incomplete`` run's cases of
+  an overwriting strobe in five open dispatch slots catch it (sign-off mutant
+  check on commit 0df5386, and run R29).
+- On the main line the sign-off's rtl check proves all but 398 of 12,449
   compare points; those, in the estimator's squarers, rest on 20,000 random
-  cycles (run R27).
+  cycles (run R29).
 
 Status history
 --------------

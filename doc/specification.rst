@@ -1206,16 +1206,16 @@ section Top clock describes:
   group's mean within the trim's tolerance of 0.1 ns, about its shortest delay
   step.
 - Each packer bank's clock is trimmed to lead the bank's capture flip-flops
-  by 0.5 ns, because the 512x64 read leaves only about 0.3 ns. In run R28 the
-  lead is 0.451 ns on the timing ECO's extraction and 0.403 ns in flat timing
-  with OCV, where the reads keep +0.375 ns of setup slack.
+  by 0.5 ns, because the 512x64 read leaves only about 0.3 ns. In run R29 the
+  banks lead by 0.486 and 0.517 ns in flat timing with OCV, where the reads
+  keep +0.509 ns of setup slack.
 
 ``CLOCK_TRUNK = 0`` in ``flow/cdm_top/config.mk`` leaves the whole tree to the
 builder, bounded to 0.2 ns of skew, which release 1.x used (flat skew 0.657 ns
 in run R13). Balanced on placement estimates alone, the trunk's taps came out
 up to 0.7 ns apart after routing (run R10), which is why the trim exists.
 
-Flat timing of run R28 (ns):
+Flat timing of run R29 (ns):
 
 .. list-table::
    :header-rows: 1
@@ -1227,39 +1227,39 @@ Flat timing of run R28 (ns):
      - Fast, range
      - Fast, mean
    * - the top
-     - 3.880 to 4.028
-     - 3.945
-     - 1.549 to 1.658
-     - 1.616
+     - 3.663 to 3.806
+     - 3.720
+     - 1.461 to 1.569
+     - 1.528
    * - ``u_rx0``
-     - 3.857 to 4.175
-     - 3.986
-     - 1.618 to 1.720
-     - 1.660
+     - 3.693 to 4.011
+     - 3.822
+     - 1.549 to 1.651
+     - 1.591
    * - ``u_rx1``
-     - 3.874 to 4.192
-     - 4.003
-     - 1.614 to 1.717
-     - 1.656
+     - 3.698 to 4.016
+     - 3.828
+     - 1.533 to 1.635
+     - 1.575
    * - ``u_rx2``
-     - 3.861 to 4.179
-     - 3.990
-     - 1.603 to 1.705
-     - 1.644
+     - 3.705 to 4.023
+     - 3.835
+     - 1.536 to 1.638
+     - 1.578
    * - ``u_rx3``
-     - 3.851 to 4.169
-     - 3.980
-     - 1.601 to 1.703
-     - 1.643
+     - 3.713 to 4.031
+     - 3.842
+     - 1.548 to 1.650
+     - 1.590
    * - Insertion delay, skew
-     - 4.192, 0.341
+     - 4.031, 0.368
      -
-     - 1.720, 0.171
+     - 1.651, 0.190
      -
 
 The skew at the slow corner is mostly the partitions' own trees, 0.318 ns from
-the first to the last register of each, and the parts' means lie within
-0.058 ns.
+the first to the last register of each. The partitions' means lie within
+0.020 ns, and the top's registers are 0.102 to 0.122 ns earlier on average.
 
 Power
 -----
@@ -1637,7 +1637,7 @@ Liberty are as good as that model.
 
 Release 2.0's work changes the top's estimator and mends four faults of the
 top; the partition is release 1.0's, so its figures stand. Its top is laid out
-and signed off in run R28, whose figures the rows give beside release 1.x's
+and signed off in run R29, whose figures the rows give beside release 1.x's
 (release 1.0's top without the ECO). The bench figures are release 2.0's, from
 ``make sim`` on its RTL.
 
@@ -1658,7 +1658,7 @@ and signed off in run R28, whose figures the rows give beside release 1.x's
        plan corrected once by the 2,069 cells that the new estimator added at
        its first synthesis
      - 26,478 (3,444 flip-flops); 28,916 in release 2.0's work
-     - R13, R28
+     - R13, R29
    * - Partition area
      - about 1.3 mm² (estimate), at most 1.77 mm² (goal)
      - 1.758 mm² (1,875.36 × 937.44 µm, 2.0:1), over the estimate, inside
@@ -1679,20 +1679,20 @@ and signed off in run R28, whose figures the rows give beside release 1.x's
      - R13
    * - Elbow utilization
      - 75% or less (floorplan check); at most 80% from release 2.0
-     - 71.6%; 78.9% in release 2.0's work
-     - R13, R28
+     - 71.6%; 78.8% in release 2.0's work
+     - R13, R29
    * - Worst setup slack, slow corner
      - 0 ns or more
      - sign-off +0.293 ns (partition) and +0.101 ns (top); flat +0.164 ns;
        stage checks after the timing ECO +0.194 ns and +0.164 ns. Release
-       2.0's work: top +0.229 ns, flat +0.084 ns
-     - R15, R13, R28
+       2.0's work: top +0.223 ns, flat +0.141 ns
+     - R15, R13, R29
    * - Worst hold slack, fast corner
      - 0 ns or more
      - sign-off +0.073 ns (partition) and +0.101 ns (top); flat +0.071 ns;
        stage checks +0.066 ns and +0.105 ns. Release 2.0's work: top
-       +0.050 ns, flat +0.057 ns
-     - R15, R13, R28
+       +0.122 ns, flat +0.071 ns
+     - R15, R13, R29
    * - Partition ports, flat, all four instances
      - inside the budget set
      - every group inside. Closest: ``u_rx0`` ``scan_in`` 5.123 ns against
@@ -1706,8 +1706,8 @@ and signed off in run R28, whose figures the rows give beside release 1.x's
      - 5.1 ns and 0.7 ns
      - 4.153 ns and 0.657 ns over all four instances and the top (flat, slow
        corner), 1.648 ns and 0.216 ns at the fast corner; release 2.0's work
-       4.192 ns and 0.341 ns, 1.720 ns and 0.171 ns
-     - R13, R28
+       4.031 ns and 0.368 ns, 1.651 ns and 0.190 ns
+     - R13, R29
    * - Correction loop
      - 16 cycles
      - 14 cycles in every run (13 in release 1.0, 15 with ECO 1)
@@ -1718,8 +1718,9 @@ and signed off in run R28, whose figures the rows give beside release 1.x's
      - bench, workload
    * - Static IR drop, partition and top
      - 1.0% and 1.5%
-     - 0.220% and 0.439%, 0.66% together, the top fed at its 137 feed points
-     - R15
+     - 0.220% and 0.439%, 0.66% together, the top fed at its 137 feed points;
+       release 2.0's work: top 0.443%, 0.66% together
+     - R15, R29
 
 In release 1.0 both levels gave SIGNOFF PASS in one ``make signoff`` from a
 clean checkout (run R15), with the locked goals on ``die_area_um2`` met (1.758 mm² against

@@ -15,19 +15,19 @@ cdm_top,bench_lane_targets_per_chirp,8
 cdm_top,bench_loop_cycles,14
 cdm_top,bench_target_cycles,288
 cdm_top,bench_targets_per_chirp,16
-cdm_top,cell_area_um2,536661
+cdm_top,cell_area_um2,536536
 cdm_top,core_area_um2,1.394e+07
 cdm_top,die_area_um2,1.40041e+07
 cdm_top,excepted_endpoints,10285
 cdm_top,exceptions,14
-cdm_top,hold_slack_ns,0.049773
+cdm_top,hold_slack_ns,0.121619
 cdm_top,max_delays_ns,27
 cdm_top,period_ns,7.692
-cdm_top,power_mw,269.347
-cdm_top,setup_slack_ns,0.228797
+cdm_top,power_mw,269.182
+cdm_top,setup_slack_ns,0.22339
 cdm_top,synth_cells,28916
 cdm_top,timed_endpoints,24032
-cdm_top,wire_length_um,2.29293e+06
+cdm_top,wire_length_um,2.28461e+06
 cdm_top_eco1,bench_lane_targets_per_chirp,8
 cdm_top_eco1,bench_loop_cycles,15
 cdm_top_eco1,bench_target_cycles,288

@@ -290,3 +290,16 @@ from ``signoff run`` with extracted parasitics and 5% OCV.
      - 28,916 cells in the top; flat skew 0.341 ns, insertion 4.192 ns at
        slow; SIGNOFF PASS cdm_rx (30) and cdm_top (31)
        with the release bars, 8 of 8 project checks; about 52 minutes
+   * - R29
+     - top
+     - the TopMetal2 straps 5.0 µm apart for the kit's rule TM2.bR, the top
+       laid out again; make signoff on the working tree of 622eb1c
+     - +0.223 (sign-off)
+     - 0
+     - +0.122 (sign-off)
+     - 331 gcell edges over adjusted capacity
+     - 0
+     - 28,916 cells in the top; flat skew 0.368 ns, insertion 4.031 ns at
+       slow; SIGNOFF PASS cdm_rx (30) and cdm_top (31) with the release
+       bars, 9 of 9 project checks, the recommended DRC check among them;
+       about 80 minutes
