@@ -161,5 +161,7 @@ Not run or not met
   section Known weaknesses); its layouts were not rebuilt.
 - The sign-off's verdict does not include the recommended rules; the
   project's check runs beside it, in CI and in ``make signoff``.
-- No clean-checkout ``make signoff`` was run on the final commit; CI's result
-  on landing is the run from committed files.
+- No clean-checkout ``make signoff`` was run on the final commit. ``.ci/run``
+  (``make ci``) passed in a clean clone of commit 0297a01 with an empty
+  ``HOME``: 22 of 22 steps, the recommended DRC check and its bad cases among
+  them, in 52 minutes.
